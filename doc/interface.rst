@@ -1,0 +1,529 @@
+attn_engine interface
+=====================
+
+The engine takes query rows and K and V tiles on one 128-bit AXI4-Stream input, and returns one
+output row of 64 INT8 values for each query row on a 64-bit AXI4-Stream output. Both streams run
+on core_clk. Software controls the engine through a 32-bit AXI4-Lite slave on cfg_clk, and a level
+interrupt signals the end of a job. The streams follow the AMBA 4 AXI4-Stream Protocol
+Specification, and the register slave follows the AXI4-Lite part of the AMBA AXI and ACE Protocol
+Specification. This document gives what is seen at the ports and registers. The arithmetic is in
+*Specification*, section Arithmetic.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 0.943 ns
+   * - cfg_clk
+     - in
+     - 1
+     -
+     - register clock, core_clk divided by 2 with rising edges aligned
+   * - core_rst_n
+     - in
+     - 1
+     - core_clk
+     - core reset, active low, synchronous
+   * - cfg_rst_n
+     - in
+     - 1
+     - cfg_clk
+     - register reset, active low, synchronous
+   * - s_axis_tdata
+     - in
+     - 128
+     - core_clk
+     - input beat
+   * - s_axis_tuser
+     - in
+     - 2
+     - core_clk
+     - kind of beat: 0 query, 1 K tile, 2 V tile, 3 reserved
+   * - s_axis_tlast
+     - in
+     - 1
+     - core_clk
+     - last beat of a query row or tile
+   * - s_axis_tvalid
+     - in
+     - 1
+     - core_clk
+     - input beat valid
+   * - s_axis_tready
+     - out
+     - 1
+     - core_clk
+     - input beat accepted
+   * - m_axis_tdata
+     - out
+     - 64
+     - core_clk
+     - output beat
+   * - m_axis_tlast
+     - out
+     - 1
+     - core_clk
+     - last beat of an output row
+   * - m_axis_tvalid
+     - out
+     - 1
+     - core_clk
+     - output beat valid
+   * - m_axis_tready
+     - in
+     - 1
+     - core_clk
+     - output beat accepted
+   * - s_axil_awaddr
+     - in
+     - 12
+     - cfg_clk
+     - write byte address
+   * - s_axil_awvalid, s_axil_awready
+     - in, out
+     - 1
+     - cfg_clk
+     - write address handshake
+   * - s_axil_wdata
+     - in
+     - 32
+     - cfg_clk
+     - write data
+   * - s_axil_wstrb
+     - in
+     - 4
+     - cfg_clk
+     - write byte strobes
+   * - s_axil_wvalid, s_axil_wready
+     - in, out
+     - 1
+     - cfg_clk
+     - write data handshake
+   * - s_axil_bresp
+     - out
+     - 2
+     - cfg_clk
+     - write response, always OKAY
+   * - s_axil_bvalid, s_axil_bready
+     - out, in
+     - 1
+     - cfg_clk
+     - write response handshake
+   * - s_axil_araddr
+     - in
+     - 12
+     - cfg_clk
+     - read byte address
+   * - s_axil_arvalid, s_axil_arready
+     - in, out
+     - 1
+     - cfg_clk
+     - read address handshake
+   * - s_axil_rdata
+     - out
+     - 32
+     - cfg_clk
+     - read data
+   * - s_axil_rresp
+     - out
+     - 2
+     - cfg_clk
+     - read response, always OKAY
+   * - s_axil_rvalid, s_axil_rready
+     - out, in
+     - 1
+     - cfg_clk
+     - read data handshake
+   * - irq
+     - out
+     - 1
+     - cfg_clk
+     - done interrupt, level, active high
+   * - scan_en
+     - in
+     - 1
+     - both
+     - scan shift enable and clock-gate test enable, 0 in functional mode
+   * - scan_in
+     - in
+     - 8
+     - both
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - both
+     - scan chain outputs, 0 in the RTL, driven by the chains in the layout
+
+Input stream
+------------
+
+Beat formats
+~~~~~~~~~~~~
+
+Byte i of a beat is s_axis_tdata[8i + 7:8i]. A query row is 64 INT8 elements q[0] to q[63], and a
+tile holds 128 keys by 64 dimensions of INT8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 66
+
+   * - TUSER
+     - kind
+     - beats
+     - byte i of beat b
+   * - 0
+     - query row
+     - 4
+     - q[16b + i]
+   * - 1
+     - K tile
+     - 512
+     - K[16j + i][d] for b = 8d + j (d = 0 to 63, j = 0 to 7), so the tile arrives transposed,
+       one dimension of 16 keys a beat
+   * - 2
+     - V tile
+     - 512
+     - V[k][16j + i] for b = 4k + j (k = 0 to 127, j = 0 to 3), so the tile arrives by key
+   * - 3
+     - reserved
+     - 1
+     - ignored
+
+TLAST is set on the last beat of a query row or tile (beat 3 or beat 511) and on no other beat.
+
+Acceptance
+~~~~~~~~~~
+
+Every beat is first taken into a one-beat input register. s_axis_tready is high when that
+register is empty, or when the beat it holds leaves in the same cycle, and it is computed from
+registered state only, never from the same cycle's s_axis inputs. A beat that may not proceed
+stays in the register, and s_axis_tready stays low until it leaves. Such a beat has completed its
+handshake at the port and is said to wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - kind
+     - what happens to the beat in the input register
+   * - query
+     - During a job it proceeds into the query buffer while the job still needs rows and the
+       buffer has room, and waits once the job has accepted ROW_COUNT rows. While no job runs it
+       waits if K valid and V valid are both set, and becomes the first beat of the next job.
+       While no job runs and either valid bit is clear it is dropped and sets QUERY_DROPPED.
+   * - K or V tile
+     - Waits while a job runs. Otherwise it is written to its tile memory.
+   * - reserved
+     - Always dropped, in or out of a job, and sets RESERVED_TUSER.
+
+Units and TLAST
+~~~~~~~~~~~~~~~
+
+Query, K and V beats are counted in units, whether they are used or dropped. A unit is a query
+row or a tile. It starts at its first beat and is complete when the beat at its last position
+(beat 3 of a query row, beat 511 of a tile) carries TLAST and no earlier beat did. A reserved beat
+belongs to no unit, and its TLAST is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - TLAST on an earlier beat
+     - BAD_TLAST is set and the unit is dropped. The next beat starts a new unit.
+   * - no TLAST on the last beat
+     - BAD_TLAST is set and the unit is dropped. The next beat starts a new unit.
+   * - a beat of another kind before the unit is complete
+     - BAD_TLAST is set and the unit is dropped. The new beat is the first beat of a new unit.
+
+A dropped query row is not counted and never reaches the score array, so the job still waits for
+ROW_COUNT complete rows. A dropped tile leaves its valid bit clear and its count unchanged. These
+rules resynchronise a stream that was cut in mid-unit by a core reset. The rest of the cut unit
+is counted from 0, ends with TLAST at the wrong position and is dropped, and the unit after it is
+tracked correctly.
+
+Tile state
+~~~~~~~~~~
+
+K valid (V valid) clears when the first beat of a K (V) tile leaves the input register, and sets
+in the cycle that tile completes. The same cycle increments K_TILES (V_TILES) in TILE_COUNT,
+which counts completed tiles since the last core reset and wraps at 16 bits. A tile beat that
+waits during a job changes neither. A core reset clears both valid bits and both counts.
+
+Output stream
+-------------
+
+Each query row of a job gives one output row of eight beats, in the order of the query rows.
+Byte i of beat b is o[8b + i], as INT8 in two's complement, with byte i in m_axis_tdata[8i + 7:8i].
+TLAST is set on beat 7 of every row. TDATA and TLAST are stable while TVALID is high and TREADY
+low. The output has a FIFO of 16 beats, and when it is full the engine stops without losing data.
+m_axis_tvalid is low while the core is in reset, and beats still in the FIFO when a core reset
+begins are lost.
+
+Registers
+---------
+
+Access
+~~~~~~
+
+Addresses are 12-bit byte addresses and data is 32 bits. The write address and write data are
+accepted independently, in either order or in the same cycle, and each is held until the other
+arrives. The write takes effect at the cfg edge at which both are held and no write response is
+pending, and s_axil_bvalid rises at that edge. One write and one read can be outstanding. A read
+returns the register's value at the edge at which its address is accepted, and s_axil_rvalid rises
+at that edge. Every response is OKAY.
+
+Byte strobes apply to every writable byte, so a write with s_axil_wstrb[0] low changes no bit of
+byte 0 (START, IRQ_ENABLE, IRQ_STATUS and ERROR included). An address must match an offset below
+exactly. Every other address reads 0 and ignores writes, as do the bits marked reserved. Writes
+to read-only registers are ignored. All ready and valid outputs of the slave are low while the
+cfg logic is in reset.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 15 9 13 54
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x41544E01
+     - engine identifier
+   * - 0x004
+     - CAPABILITY
+     - RO
+     - 0x00102010
+     - [7:0] LANES (16, or 8 in an 8-lane build, which reads 0x00102008), [15:8] row slots (32),
+       [23:16] keys per row divided by 8 (16)
+   * - 0x008
+     - CTRL
+     - WO
+     - 0
+     - [0] START, writing 1 requests a job. Reads 0.
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0
+     - [0] BUSY, [1] K_VALID, [2] V_VALID, [3] CORE_RESET
+   * - 0x010
+     - ROW_COUNT
+     - RW
+     - 0
+     - [15:0] query rows of the next job
+   * - 0x014
+     - SCORE_SCALE
+     - RW
+     - 0x0100
+     - [15:0] unsigned score scale of the next job
+   * - 0x018
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [0] DONE
+   * - 0x01C
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - [0] DONE, sticky, write 1 to clear
+   * - 0x020
+     - ERROR
+     - RW1C
+     - 0
+     - sticky causes, write 1 to clear: [0] RESERVED_TUSER, [1] BAD_TLAST, [2] START_NO_TILE,
+       [3] START_BUSY, [4] ZERO_ROWS, [5] QUERY_DROPPED
+   * - 0x024
+     - CYCLES
+     - RO
+     - 0
+     - core cycles of the last completed job
+   * - 0x028
+     - TILE_COUNT
+     - RO
+     - 0
+     - [15:0] K_TILES, [31:16] V_TILES, completed tiles since the last core reset
+
+BUSY, K_VALID, V_VALID, CYCLES and TILE_COUNT are core state. A core reset clears them and a cfg
+reset leaves them. CORE_RESET reads 1 from the first core edge at which core_rst_n is sampled low
+until the first edge at which it is sampled high. The other registers are cfg state, which a cfg
+reset returns to the values above and a core reset leaves.
+
+Jobs
+----
+
+Starting a job
+~~~~~~~~~~~~~~
+
+Software loads a K tile and a V tile, writes ROW_COUNT and SCORE_SCALE, and writes 1 to
+CTRL.START. Before the START it must see both counts in TILE_COUNT advance past their values from
+before the load, because a valid bit alone can come from the previous tile of its kind.
+
+The START write takes effect at a cfg edge, and the core takes the request at the next core edge,
+one core cycle later. If STATUS.CORE_RESET reads 1 when the write takes effect, the request goes no
+further and sets START_BUSY. Otherwise the core checks it at its own edge and
+refuses it if any of the following holds, setting the bit of every cause that applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - cause
+     - condition at the core's START edge
+   * - START_BUSY
+     - a job runs, including a job whose last output beat is accepted at that same edge
+   * - START_NO_TILE
+     - K valid or V valid is clear, or a tile beat leaves the input register at that edge
+   * - ZERO_ROWS
+     - ROW_COUNT is 0
+
+A refused START starts nothing and leaves a running job as it was. An accepted START sets BUSY at
+that edge and samples ROW_COUNT and SCORE_SCALE. Writes take effect one at a time, so every write
+that took effect before the START write is seen, and later writes apply only to the next job.
+
+Running and ending a job
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A job accepts exactly ROW_COUNT complete query rows. Query beats that waited for the START belong
+to the job. The job ends at the core edge at which its last output beat is accepted. At that edge
+BUSY clears and CYCLES is written with the number of core cycles from the START edge to that edge,
+and the done event sets IRQ_STATUS.DONE. irq is IRQ_STATUS.DONE AND IRQ_ENABLE.DONE, and stays high
+until software clears either bit.
+
+Errors
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 40 34
+
+   * - bit
+     - name
+     - raised when
+     - outcome
+   * - 0
+     - RESERVED_TUSER
+     - a beat with TUSER 3 leaves the input register
+     - the beat is dropped, with no effect on units, counts or the job
+   * - 1
+     - BAD_TLAST
+     - a unit is dropped under the TLAST rules
+     - the query row is not used, or the tile stays invalid
+   * - 2
+     - START_NO_TILE
+     - a START finds a tile invalid or loading
+     - nothing starts
+   * - 3
+     - START_BUSY
+     - a START finds a job running, or the core in reset
+     - nothing starts, and a running job continues
+   * - 4
+     - ZERO_ROWS
+     - a START finds ROW_COUNT at 0
+     - nothing starts
+   * - 5
+     - QUERY_DROPPED
+     - a query beat is in the input register while no job runs and a tile is invalid
+     - the beat is dropped
+
+Each error and the done event is raised in the core and reaches its sticky bit within two cfg
+cycles. A bit once set stays set until software writes 1 to it. A read accepted two cfg cycles or
+more after the event returns the bit set.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - requests
+     - outcome
+   * - a read accepted at the edge at which a write to the same register takes effect
+     - the read returns the value from before the write
+   * - write address and write data in either order or together
+     - the same write, taking effect once both are held and no response is pending
+   * - a second write address or write data while the first is held
+     - waits, with its ready low, until the held write takes effect
+   * - a write 1 to clear and a new event of the same bit at one edge
+     - the bit stays set
+   * - two events of one kind in consecutive core cycles
+     - the bit is set
+   * - events of different kinds in one cycle
+     - every bit concerned is set
+   * - a START with several refusal causes
+     - every cause is set and nothing starts
+   * - a START at the edge that accepts the job's last output beat
+     - START_BUSY, and the job ends normally
+   * - a START at an edge at which a tile beat is written
+     - START_NO_TILE
+   * - a START taken by the core just before a core reset acts
+     - the reset aborts whatever it started, and no done is raised
+   * - score writer, softmax and value array on one score bank
+     - a fixed priority decides the order, which changes only the timing, and the output is
+       the same bit for bit
+
+Resets
+------
+
+The logic of a domain is in reset from the second edge of its clock at which its reset port is
+sampled low until the second edge at which it is sampled high. Each reset port must be low for at
+least four cycles of its own clock. No port accepts a transfer while the logic behind it is in
+reset, and every port accepts again from the first cycle after its reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - seen at
+     - core reset alone
+     - cfg reset alone
+   * - input stream
+     - s_axis_tready low. A beat held in the input register is lost.
+     - unchanged, and tile loads and query rows go on
+   * - output stream
+     - m_axis_tvalid low. Beats in the FIFO are lost.
+     - unchanged
+   * - job
+     - aborted, with no done event and no irq. BUSY, K_VALID, V_VALID, CYCLES and TILE_COUNT
+       read 0, and CORE_RESET reads 1.
+     - a running job completes with the parameters it sampled, and BUSY and CYCLES follow it
+   * - register slave
+     - unchanged. The cfg registers keep their values, and a START is refused with START_BUSY.
+     - every ready and valid output low. A transfer in progress is abandoned, and the cfg
+       registers return to their reset values.
+   * - irq
+     - unchanged
+     - low
+   * - core events
+     - an event raised before the reset still sets its bit, and none is raised during it
+     - an event raised while the cfg side is in reset, or within one cfg cycle of its start or
+       end, can be lost
+
+When both resets are asserted, each domain behaves as in its own column. After both have ended,
+every register holds its reset value. The two resets may be released in either order, and the
+domain still in reset behaves as its column says until it is released.
+
+After a core reset the stream may still carry the rest of an aborted job. While both tiles are
+invalid its query beats are dropped with QUERY_DROPPED, and a unit cut by the reset is dropped
+with BAD_TLAST, so the stream drains until the next tiles arrive. Software then clears ERROR,
+reloads both tiles, and waits for both counts in TILE_COUNT to advance before the next START.

@@ -1,0 +1,663 @@
+attn_engine specification
+=========================
+
+``attn_engine`` is the materialized-score attention engine of the Balabac-ATTN transformer
+inference chip. It computes one attention head group on a loaded tile of 128 keys by 64 dimensions.
+For each query row q of 64 INT8 elements it forms 128 scores s = scale * q.K^T, turns them into
+probabilities p = 2^((s - max) * log2 e), and returns o = p.V / sum(p) as 64 INT8 values.
+K and V are INT8 and stay loaded for a whole job. The scores are held in four single-port SRAM
+banks, and each probability overwrites its score in place.
+
+The engine is hardened flat on ASAP7 for 1.06 GHz and delivered as one hard macro, which the chip
+instantiates 32 times, once for each head group. It is planned at about 50,000 standard cells and
+eight SRAM macros. The ports, stream formats and registers are specified in *Interface*, and
+what the chip must provide is in *Integration notes*.
+
+The parameter LANES sets the number of multiply-accumulate lanes in each array. It is 16, and 8
+is also supported (section Lane count).
+
+Arithmetic
+----------
+
+The reference model (``model/attn_model.py``) implements the steps below with integer arithmetic,
+and the RTL matches it bit for bit. ``python3 model/attn_model.py selftest`` checks the model
+against hand-worked cases and the ranges given here.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+rhe(n, 2^k) rounds the exact quotient n / 2^k of a signed integer n half to even. With
+q = floor(n / 2^k) and r = n - q * 2^k, the result is q + 1 if r > 2^(k-1), or if r = 2^(k-1)
+and q is odd, and q otherwise. rhe(n, d) applies the same rule to division by any positive
+integer d. Saturation clamps a value to a range: sat16 to [-32768, 32767], sat8 to [-128, 127]
+and satu8 to [0, 255].
+
+Steps
+~~~~~
+
+The inputs of one row are q[d], K[k][d] and V[k][d] (INT8, k = 0 to 127, d = 0 to 63) and
+SCORE_SCALE (unsigned, 16 bits).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 52 42
+
+   * - step
+     - operation
+     - range and width
+   * - 1
+     - raw[k] = sum over d of q[d] * K[k][d]
+     - -1,040,384 to 2^20, 22-bit signed accumulator
+   * - 2
+     - s[k] = sat16(rhe(raw[k] * SCORE_SCALE, 2^16))
+     - signed Q8.8
+   * - 3
+     - m = max over k of s[k]
+     - signed Q8.8
+   * - 4
+     - delta[k] = m - s[k]
+     - 0 to 65,535, Q8.8
+   * - 5
+     - y[k] = rhe(delta[k] * LOG2E, 2^7), with LOG2E = 47,274 (log2 e in UQ1.15)
+     - 0 to 24,203,919, 16 fraction bits
+   * - 6
+     - n = y >> 16, f = y & 0xFFFF, i = f >> 11, r = f & 0x7FF
+     - n 0 to 369, i 5 bits, r 11 bits
+   * - 7
+     - mant = T[i] - rhe((T[i] - T[i+1]) * r, 2^11)
+     - 32,768 to 65,536
+   * - 8
+     - p[k] = satu8(rhe(mant, 2^(8+n)))
+     - UQ0.8, 0 to 255
+   * - 9
+     - sum = sum over k of p[k]
+     - 255 to 32,640, 15 bits
+   * - 10
+     - recip = rhe(2^24, sum)
+     - 514 to 65,793, 17 bits
+   * - 11
+     - acc[d] = sum over k of p[k] * V[k][d]
+     - magnitude at most 4,177,920, 24-bit signed accumulator
+   * - 12
+     - o[d] = sat8(rhe(acc[d] * recip, 2^24))
+     - INT8
+
+T is the exponent table, T[i] = 2^16 * 2^(-i/32) rounded to the nearest integer for i = 0 to 31,
+and T[32] = 32,768 is used only as the upper neighbour of T[31]:
+
+.. code-block:: text
+
+   65536 64132 62757 61413 60097 58809 57549 56316 55109 53928 52773
+   51642 50535 49452 48393 47356 46341 45348 44376 43425 42495 41584
+   40693 39821 38968 38133 37316 36516 35734 34968 34219 33486 (32768)
+
+Ranges and accuracy
+~~~~~~~~~~~~~~~~~~~
+
+The widths follow from the INT8 inputs. A product is at most 128 * 128 = 2^14, so 64 of them
+reach 2^20 only when q and K are all -128, which needs 22 bits. The row maximum has delta 0, so
+mant = 65,536 and rhe(65,536, 2^8) = 256, which satu8 clamps to 255. This is the only value that
+satu8 changes. Every other key has p from 0 to 255. p is 0 exactly when n is 9 or more, which
+is delta of 1,598 or more (6.24 in score units). The sum therefore lies between 255 (one key at
+255) and 128 * 255 = 32,640, and the reciprocal between rhe(2^24, 32,640) = 514 and
+rhe(2^24, 255) = 65,793. The accumulators reach at most 128 * 255 * 128 = 4,177,920, under 2^23.
+
+Over all 65,536 values of delta, p stays within 0.51 of 256 * e^(-delta/256), capped at 255.
+The reciprocal is within 0.5 of 2^24 / sum, so the output differs from acc / sum by at most
+0.5 + 128 * 32,640 / 2^25 = 0.62. acc / sum lies in [-128, 127], and with this error the product
+never rounds outside the INT8 range, so the sat8 of step 12 never changes a value. It is kept so
+that every narrowing saturates.
+
+Units and pipeline
+------------------
+
+Every unit runs on core_clk except the registers, which run on cfg_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - unit
+     - module
+     - function
+   * - stream input
+     - attn_stream_in
+     - one-beat input register, unit and TLAST tracking, K and V tile writes, query buffer writes
+   * - query buffer
+     - attn_query_buffer
+     - two query rows of 64 bytes (the current row and the next), one element a cycle to the score array
+   * - score array
+     - attn_score_array
+     - LANES signed 8x8 multiply-accumulate lanes, one key each, query element broadcast
+   * - score scaler and writer
+     - attn_score_writer
+     - scales each raw score to Q8.8, packs four scores a word, writes the banks, tracks the row max
+   * - bank arbiter
+     - attn_bank_arbiter
+     - grants each score bank to one of four requests a cycle and drives its pins in the same cycle
+   * - score banks
+     - attn_score_bank
+     - wrapper of one 256x64 macro
+   * - slot table
+     - attn_slot_table
+     - row max and row sum of each of the 32 slots
+   * - softmax
+     - attn_softmax, attn_exp2
+     - four exp2 lanes, writes UQ0.8 probabilities back, sums the row
+   * - reciprocal
+     - attn_reciprocal
+     - computes 2^24 / sum when the value array starts the row, one quotient bit a cycle
+   * - value array
+     - attn_value_array
+     - LANES lanes, one output dimension each, probability broadcast
+   * - output stage
+     - attn_output_stage, attn_out_fifo
+     - scales each accumulator by the reciprocal, rounds to INT8, packs 64-bit beats into a 16-beat FIFO
+   * - row sequencer
+     - attn_row_sequencer
+     - row counts of the three stages, slot reuse, clock-gate requests
+   * - job control
+     - attn_job_ctrl, attn_event_pulse
+     - START, refusals, job end, cycle count, event pulses to the cfg side
+   * - registers
+     - attn_regs
+     - AXI4-Lite slave, configuration and status, interrupt
+   * - resets and clock gates
+     - attn_reset_dist, attn_clock_gate
+     - reset port and distribution registers, the kit's integrated clock gate
+
+The score array takes one K word a cycle, which holds 16 keys at one dimension, and the query
+element of that dimension is broadcast to every lane. The 8x8 product is registered, and the
+22-bit accumulate loop closes in one cycle. A key group of LANES keys takes 64 cycles. At the end
+of a group the accumulators are copied into a capture register and the next group starts without
+a bubble. At 16 lanes a row is 8 groups, or 512 cycles. At 8 lanes each group uses one half of the
+K word, and a row is 16 groups, or 1,024 cycles.
+
+One shared scaler drains the LANES captured scores, one a cycle, so it needs LANES of the 64
+cycles of the next group. It writes four scores to a bank word, holds up to two words in its queue, and
+stores the row max in the slot table when the slot's last word has been written.
+
+The softmax starts a row when its slot is complete. It reads one bank word (four scores) a cycle,
+computes four probabilities, writes them back over their scores and adds them to the row sum,
+which it stores in the slot table. A score read to its probability written back takes at most
+12 cycles without contention, and a row of 32 words takes about 44 cycles.
+
+The value array starts row n when the softmax has written back the last word of row n. For each
+pass g over the output dimensions, and each key k, it broadcasts p[k] and lane d adds
+p[k] * V[k][g * LANES + d] into a 24-bit accumulator. A pass takes 128 cycles, so a row takes
+4 passes (512 cycles) at 16 lanes and 8 passes (1,024 cycles) at 8. At the end of a pass the
+accumulators go to a capture register with the row's reciprocal, and the next pass starts at once.
+The reciprocal is computed from the slot's sum at the start of the row and is ready long before
+the first pass ends. Because it travels with each capture, a later row's reciprocal can never scale
+an earlier row.
+
+The output stage multiplies each captured accumulator by its reciprocal, rounds to INT8 and packs
+eight values to a beat. A 16-lane pass gives two beats, and a row gives eight. When the FIFO is
+full the output stage holds, and the arrays behind it stop when their capture registers are full,
+so back-pressure loses no data.
+
+Memories and word layouts
+-------------------------
+
+All eight macros are the kit's fakeram views behind the wrappers ``attn_tile_ram`` and
+``attn_score_bank``. Read data appears after the clock edge that follows a read with ce_in high,
+and is used only in that cycle. The kit's behavioural model ORs writes into the old word and
+returns X when ce_in is low, so the testbench uses the project's own models with the same pins
+(``tb/models``), in which a write replaces the word and the read data holds between reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - instances
+     - macro
+     - contents
+   * - k_ram0, k_ram1
+     - fakeram_256x128
+     - K transposed. Word 8d + j holds K[16j + i][d] in byte i (i = 0 to 15, j = 0 to 7).
+       k_ram0 holds dimensions 0 to 31 (words 0 to 255), k_ram1 dimensions 32 to 63.
+   * - v_ram0, v_ram1
+     - fakeram_256x128
+     - V by key. Word 4k + j holds V[k][16j + i] in byte i (j = 0 to 3).
+       v_ram0 holds keys 0 to 63 (words 0 to 255), v_ram1 keys 64 to 127.
+   * - s_bank0 to s_bank3
+     - fakeram_256x64
+     - 32 row slots of 128 scores. Slot s lives in bank s mod 4 at words 32 * (s div 4) to
+       32 * (s div 4) + 31. Word w of a slot holds keys 4w to 4w + 3, 16 bits each, key 4w in bits
+       15:0. A probability overwrites the low byte of its score's field, and the high byte is
+       written as 0.
+
+Byte i of a 128-bit word is bits 8i + 7 to 8i. Tile word b of the stream is written to address
+b mod 256 of the first macro of its pair for b below 256, and of the second one otherwise.
+Query row n of a job uses slot n mod 32.
+
+The slot table is a 32-entry register file beside the arbiter, with a row max (16 bits) and a row
+sum (15 bits) for each slot. The writer stores the max when the slot completes, and the softmax
+stores the sum. Every row therefore keeps its own max and sum, however far the score array runs
+ahead of the value array under output back-pressure.
+
+Bank arbiter and row schedule
+-----------------------------
+
+Four requests compete for the score banks: the score writer, the softmax read, the softmax
+write-back and the value-array read. Each names a bank and an address. The arbiter grants each
+bank to one request in the cycle the request arrives, and drives that bank's address, write data,
+write enable and chip enable from combinational logic. The requests therefore come from registers
+placed beside the bank group. A request that loses is held and asked again in the next cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - priority
+     - request
+     - reason
+   * - 1
+     - softmax write-back
+     - never refused, so the 12-cycle bound from read to write-back holds
+   * - 2
+     - value-array read
+     - the throughput path
+   * - 3
+     - score writer
+     - four words to write in each 64-cycle group, with a two-word queue
+   * - 4
+     - softmax read
+     - issued only when the write-back pipeline has room
+
+Row n passes three stages. The score array computes it and the writer fills its slot. The
+softmax starts when the slot is complete and its max is stored. The value array starts the row
+when the softmax has written back its last word. While the value array works on row n, the
+score array works on row n + 1 or n + 2, so the three requesters normally use three different
+banks and only the softmax read and write-back meet on one bank. The writer starts a slot only
+after the value array has finished the row that used it 32 rows earlier. The contention changes
+only the timing, never a result.
+
+Throughput
+~~~~~~~~~~
+
+The goal of the specification is row_cycles * LANES at most 8,192 * 1.09 = 8,929.28, which is
+558 cycles a row at 16 lanes and 1,116 at 8. row_cycles is measured over a job of 64 rows on a
+loaded tile, from the first accepted query beat to the last accepted output beat, divided by 64
+and rounded up.
+
+Both arrays need 8,192 / LANES cycles a row, 512 at 16 lanes, and the stages overlap across rows,
+so the steady interval is 512 cycles. The first row costs about 650 cycles more than the interval.
+These are the score row that must finish before the softmax may start (512 cycles), and about
+140 cycles for the query load, the scaler's drain of the last group, the softmax, the reciprocal
+and the output stage. A 64-row job then takes about 64 * 512 + 650 = 33,418 cycles, or 523 a
+row, which leaves 35 cycles (6%) of margin against 558. At 8 lanes the same count gives
+(64 * 1,024 + 1,024 + 140) / 64, about 1,043 cycles a row against 1,116.
+
+The testbench's workload run (``test=workload``) measures this with the output always ready and
+prints ``FIGURE row_cycles N`` and ``FIGURE lanes N``, the latter read from the CAPABILITY
+register.
+
+Lane count
+----------
+
+The requirement accepts 8 to 16 lanes. The design takes 8 or 16, and elaboration fails with an
+error for any other value. A K word holds 16 keys, and only 8 and 16 divide it, so every other
+count splits key groups across K words. The value array also needs ceil(64 / LANES) whole passes
+of 128 cycles, which misses the goal at five of the seven other counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - LANES
+     - value passes
+     - value cycles a row
+     - allowed a row
+     - whole key groups in a K word
+   * - 8
+     - 8
+     - 1,024
+     - 1,116
+     - yes
+   * - 9
+     - 8
+     - 1,024
+     - 992
+     - no
+   * - 10
+     - 7
+     - 896
+     - 892
+     - no
+   * - 11
+     - 6
+     - 768
+     - 811
+     - no
+   * - 12
+     - 6
+     - 768
+     - 744
+     - no
+   * - 13
+     - 5
+     - 640
+     - 686
+     - no
+   * - 14
+     - 5
+     - 640
+     - 637
+     - no
+   * - 15
+     - 5
+     - 640
+     - 595
+     - no
+   * - 16
+     - 4
+     - 512
+     - 558
+     - yes
+
+Stream use and job flow
+-----------------------
+
+Software loads a K tile and a V tile through the input stream, writes ROW_COUNT and SCORE_SCALE,
+and sets CTRL.START. The job then accepts exactly ROW_COUNT query rows and ends when its last
+output beat has been accepted. The exact rules at the ports and registers are given in
+*Interface*. The rules below keep a single stream from blocking.
+
+Every beat first enters a one-beat input register, and s_axis_tready is computed from registered
+state only. A beat that may not proceed waits in that register. Tile beats wait while a job runs.
+Query beats wait while no job runs and both tiles are valid, and also during a job once all its
+rows have been accepted.
+
+A tile's valid bit clears when its first beat is written and sets when the tile completes, and
+each completed tile advances its count in TILE_COUNT. START is refused with START_NO_TILE while
+either valid bit is clear, which includes a tile that is partly loaded. A valid bit alone cannot
+tell an old tile from a new one, because a V tile that has not started yet leaves the previous
+V valid. Software therefore waits until both counts in TILE_COUNT have advanced before it sets
+START.
+
+After a core reset the stream may still carry the rest of an aborted job. While no job runs and
+either tile is invalid, query beats are accepted and dropped, and QUERY_DROPPED is set, so these
+rows drain instead of waiting for a START that cannot be given. A tile or query row cut by the
+reset is tracked from its next beat as a new unit. Its TLAST then arrives at the wrong beat, so
+the unit is dropped with BAD_TLAST and the beat count restarts after that TLAST. The next unit is
+tracked correctly.
+
+A tile beat placed in the stream ahead of a job's last query row waits for the job to end, and
+the rows behind it never arrive, so the stream is blocked. Only a core reset recovers it, after
+which both tiles must be loaded again. *Integration notes* give the ordering rule.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - clock
+     - period
+     - source
+   * - core_clk
+     - 0.943 ns
+     - 1.06 GHz from the chip's clock tree
+   * - cfg_clk
+     - 1.886 ns
+     - core_clk divided by 2 outside the block, rising edges aligned
+
+The two clocks come from the same source, so they are timed as synchronous, with the same
+waveform origin. Every path between them is timed at one core period, which the clock definitions
+give without an exception. No crossing needs a synchronizer. The specification's limit for the
+cfg_clk period is 1.887 ns, the requirement's 1,887 ps rounded. The SDC uses 1.886 ns, twice the
+core period, which is the shorter and therefore stricter of the two.
+
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes. The two clocks enter on separate
+ports, and the divider and both branches of the chip's tree are outside the block, so the chip
+must keep the skew between the core_clk and cfg_clk ports within 20 ps in either direction.
+Paths between the domains carry that skew on top of the uncertainty, so the SDC gives them 48 ps
+for setup and 28 ps for hold. Setup closes at SS (0.63 V, 100 C), and hold at SS and FF
+(0.77 V, 0 C), with 5% on-chip variation on cells and nets and 10% on the SRAM macros, whose
+timing view is typical only.
+
+The port budgets follow from the requirement's delays. An input stream signal arrives 425 ps
+after the edge, which leaves 943 - 425 - 28 = 490 ps to the input register. An output has 380 ps
+outside the block, which leaves 535 ps from the launching register, and s_axis_tready comes from a
+register for this reason. The AXI4-Lite ports have 940 ps outside the block in each direction,
+which leaves 1,886 - 940 - 28 = 918 ps inside.
+
+Transfers between the domains are levels and pulses, never toggles, because a pair of toggles
+falls out of step when one domain alone is reset. START is a cfg-domain pulse one cfg cycle long,
+and the core takes its rising edge. Each core event (done and each error cause raised in the core)
+becomes a pulse exactly two core cycles long, so that exactly one cfg edge samples it, and the cfg
+side ORs it into its sticky bit. Each domain sees the other's reset as a registered level.
+
+Resets
+------
+
+core_rst_n and cfg_rst_n are active low and synchronous to their own clocks. Each is taken into
+one register at the block's edge, so the port sees one load, and is then distributed from a
+second register. A reset forces every clock gate of its domain open, so gated registers see
+clock edges while it is asserted.
+
+Each reset must be held low for at least four cycles of its own clock, which is four core cycles
+for core_rst_n and four cfg cycles (eight core cycles) for cfg_rst_n. The distributed reset is
+asserted from the second edge at which the port is sampled low until the second edge at which it
+is sampled high, and the logic behind it is in reset for that time.
+
+One edge inside that window clears every register, gated or not, because the forced enable passes
+each gate's latch in the low phase before the edge. The length is therefore set by the handshakes
+with the other domain. The cfg side reads the core's port register as STATUS.CORE_RESET and
+refuses a START while it is set, so a core reset must span one cfg edge, which takes two core
+cycles. A cfg reset holds the core's event pulse registers at 0, and must outlast one pulse of
+two core cycles. Four cycles of each clock are twice the first need and four times the second.
+
+A core reset alone aborts the job without a done, returns every core unit to idle, empties the
+output FIFO, and clears BUSY, both tile valid bits, TILE_COUNT and CYCLES. A cfg reset alone
+returns the registers to their reset values while a running job completes. No port accepts a
+transfer while the logic behind it is in reset. *Interface*, section Resets, gives what each
+reset does at the ports and registers, alone and together.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 46 30
+
+   * - mode
+     - name
+     - clocks
+     - settings
+   * - functional
+     - func
+     - core_clk 0.943 ns, cfg_clk 1.886 ns
+     - scan_en = 0
+   * - scan shift
+     - shift
+     - core_clk and cfg_clk both 10 ns, in phase
+     - scan_en = 1
+
+Scan is full, over eight chains from scan_in[7:0] to scan_out[7:0], with chain lengths within 5%
+of each other. Flip-flops are swapped to scan flip-flops after the floorplan and stitched by
+location after the first global placement, so the RTL ties scan_out to 0. A chain that passes
+from one clock tree to the other does so through a lockup latch. Each unit that idles has one
+clock gate, the kit's integrated clock gate behind ``attn_clock_gate``, with its test enable on
+scan_en, and its enable forced during reset and at the start of a job. The shift-mode port
+budgets are 4 ns in and out. The flip-flop count and chain lengths are to be measured by the
+scan insertion run.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.6 wide by 1 tall, sized so that standard cells and macros fill 54%
+of the core. The macros cover 4 * 16.72 * 84 + 4 * 16.72 * 42 = 8,427 um2. With the estimate of
+about 7,500 um2 of cells the core is (8,427 + 7,500) / 0.54, about 29,500 um2, which makes it
+about 217 um wide and 136 um tall. The cell count and cell area are to be measured by the first
+synthesis, and the outline is then recomputed by the same rule and fixed at RTL freeze.
+
+Macros
+~~~~~~
+
+Each macro is 16.72 um wide, with all its signal pins on M4 along its west edge when placed R0,
+read data at the bottom and address and enables at the top. A 256x128 is 84 um tall and a
+256x64 42 um, so two 256x128 macros cannot be stacked in a 136 um core. All eight sit along the
+north edge in three groups, west to east in data-flow order. In each group two macros face each
+other across a pin channel of 20 um, which holds the group's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - group
+     - west column
+     - east column
+     - channel holds
+   * - K, west
+     - k_ram0 MY, against the west core edge
+     - k_ram1 R0
+     - K read registers and tile write registers
+   * - score banks, centre
+     - s_bank0 R180 over s_bank1 MY
+     - s_bank2 MX over s_bank3 R0
+     - bank arbiter and bank pin logic
+   * - V, east
+     - v_ram0 MY
+     - v_ram1 R0, against the east core edge
+     - V read registers and tile write registers
+
+The upper banks are flipped vertically, so that the address and enable pins of all four banks meet
+in the middle of the channel beside the arbiter. A group is 2 * 16.72 + 20 = 53.4 um wide, so the
+row of three is 160 um, which leaves about 28 um between neighbouring groups in a 217 um core.
+The macro row is 84 um tall, which leaves a logic band of about 52 um below it. Each macro is
+moved down by less than one M4 pitch so that its pins sit on M4 tracks, and standard-cell rows
+keep a halo of 1.08 um around it.
+
+Logic band and pins
+~~~~~~~~~~~~~~~~~~~
+
+The logic band holds, west to east, the stream input and query buffer, the score array under the
+K group, the scaler between the K and bank groups, the softmax under the banks, the value array
+under the V group, and the output stage and FIFO by the east pins. The registers and job control
+sit at the south centre beside their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 28
+
+   * - edge
+     - ports
+     - pins
+     - length available
+   * - west
+     - input stream, below the K group
+     - 133
+     - about 52 um
+   * - east
+     - output stream, below the V group
+     - 67
+     - about 52 um
+   * - south
+     - AXI4-Lite, irq, scan, clocks and resets
+     - 128
+     - about 217 um
+
+The west edge is the densest, at one pin every 0.39 um, which is about eight M4 tracks.
+
+M7 reservation
+~~~~~~~~~~~~~~
+
+Signals route on M7 and below, and M8 and M9 carry power only. M7 is vertical, and one third of its
+tracks over the block belong to the chip's cluster buses, which cross every engine. The reserved
+tracks form vertical stripes, each one third of its pitch wide, spread evenly across the die at a
+pitch of about 21.6 um. The floorplan divides the die width into a whole number of stripe pitches
+and centres one stripe in each.
+
+Inside the block the stripes are routing obstructions on M7, so the engine's router never uses
+them. The abstract LEF must say the opposite to the chip's router. It obstructs M7 everywhere
+outside the stripes, which covers the engine's own M7 wiring and its M6 to M8 power vias, and
+leaves the stripes open. Obstructing only the stripes would keep the cluster buses out of the
+tracks reserved for them and let them short to the engine's wires elsewhere. M1 to M6 are
+obstructed over the whole block.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails under the cell rows, M5 and M6 straps over the core and the macros,
+whose VDD and VSS are M4 stripes, and M8 and M9 straps. M7 holds only the vias between M6 and M8,
+outside the reserved stripes. The block's power pins are its M9 straps.
+
+Static IR drop must be at most 3% on each rail, at the workload's power at TT (0.7 V, so 21 mV),
+with 2 mW for each 256x64 macro and 3.5 mW for each 256x128 added, 22 mW in all. It is measured
+from the block's own M9 pins, because the engine is the only level of this project and the chip's
+grid above it has a budget of its own. The straps are sized for about 2% (14 mV), so that a third
+of the limit remains as margin. The strap pitches and the measured drop are to be measured by the
+power-grid stage and the sign-off ir check, and *Integration notes* carry both.
+
+Vt mix and leakage
+------------------
+
+Timing closes first with LVT, RVT and SLVT cells. A stage after routing then swaps cells to RVT
+until at least 30% of the cells are RVT and at most 35% are SLVT, with no setup or hold miss at SS
+or FF. Leakage at TT is reported before and after that stage. The project's own script measures
+the mix from the final netlist. The mix and both leakage figures are to be measured by the Vt
+recovery run.
+
+Verification
+------------
+
+The testbench is self-checking and written from this specification and *Interface*. It compares
+every output beat with its own model, which it ties to the reference model through the committed
+vectors in ``tests/cases``. Its runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run
+     - what it shows
+   * - workload
+     - 64 rows on a loaded tile with distinct row maxima, checked bit for bit, the throughput
+       figures and the activity for power
+   * - random traffic
+     - random gaps on the input stream and random m_axis_tready, including over 5,000 cycles of
+       back-pressure in mid-job, and tile beats offered during a job
+   * - errors
+     - every error cause, each START refusal and their combinations, ROW_COUNT of 0 followed by a
+       normal job, two error beats in consecutive core cycles, and sticky bits set and cleared in
+       one cycle
+   * - resets
+     - each reset alone in mid-traffic and in each cycle of a START and of a done transfer, both
+       together, and an access in the first cycle after each reset ends
+   * - minimum resets
+     - each reset at its minimum length, alone and together, from a random start state
+   * - extreme data
+     - saturated scores, equal scores, one dominant score, SCORE_SCALE 0 and 0xFFFF
+   * - stream recovery
+     - a core reset in mid-job with the stream left running, a tile cut by a reset, a tile beat
+       ahead of the last query row, and a START during a partial tile and before both tile
+       counts have advanced
+   * - vectors
+     - every job of ``tests/cases/vectors`` against the reference model's expected beats
+
+The project's own scripts add a scan shift simulation through all eight chains, a four-state
+reset simulation in which no control output is unknown after reset, and the floorplan check,
+which holds the placed design to the utilization, halos, pin sides, macro orientations, scan
+chains, routing layers and M7 reservation given here. It also reads the abstract LEF and fails if
+a reserved stripe is obstructed or any other part of M7 is open.
+
+Risks
+-----
+
+- The arbiter's same-cycle path from a request register to a bank's address and enable pins,
+  against the macro's setup of about 50 ps with 10% derate for its typical-only view.
+- SRAM clock-to-output of about 218 ps (240 ps derated) into the K, V and probability consumers.
+  Each read is registered in its group's channel before it fans out.
+- The 8x8 multipliers of both arrays at SS, with at least 30% RVT after recovery.
+- M5 and M6 congestion from the 128-bit tile buses, the query and probability broadcasts and the
+  score-bank channel, once a third of M7 is gone. The RVT swap spends whatever margin the
+  reservation leaves.
+- About 50 ps of hold at the SRAM inputs at every corner, which costs hold buffers in the
+  channels.
+- The SRAM figures above come from a typical-only view and are estimates.
