@@ -1,0 +1,21 @@
+# synthesis, place and route, simulation and equivalence
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+NUM_CORES ?= 8
+
+# synthesis: design description, constraints, netlist, stages for the equivalence check
+SYNTH_SCRIPT := tools/synth.tcl
+synth_run = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) > $(5) 2>&1 || { tail -30 $(5); exit 1; }
+
+# one layout stage: script, log; the stages find their databases in RESULTS_DIR
+pnr_run = RESULTS_DIR=$(FLOW) $(PNR) -threads $(NUM_CORES) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+# a layout check on a database: script, database, log, further variables
+pnr_check = $(4) CHECK_DB=$(2) $(PNR) -threads $(NUM_CORES) -no_splash -exit $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+
+# equivalence of the placed netlist with the RTL
+EQUIV_SCRIPT := tools/eqcheck.sh
+equiv_run = $(EQUIV_SCRIPT) $(1) $(2) $(3) $(4) > $(5) 2>&1 || { tail -30 $(5); exit 1; }
