@@ -1,0 +1,136 @@
+source flow/settings.tcl
+set_thread_count $NUM_CORES
+source flow/liberty.tcl
+read_db $RESULTS_DIR/3_1_global_place.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# the clock port behind a clock pin, through clock gates and buffers
+proc clock_port {net} {
+    while {[set driver [driver_of $net]] ne ""} {
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        set net [$input getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lassign [centre $inst] x y
+        lappend flops [list $x $y $inst [clock_port [[$inst findITerm CLK] getNet]]]
+    }
+}
+set count [llength $flops]
+
+# Chains take equal vertical slices of the flops from west to east. Each runs
+# up the west half of its slice and back down the east half, so that it
+# starts and ends near the scan pins on the south edge; its flops of one
+# clock come before those of the other, so it crosses between the trees once.
+set flops [lsort -integer -index 0 $flops]
+set chains {}
+for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+    set slice [lrange $flops [expr {$chain * $count / $SCAN_CHAINS}] [expr {($chain + 1) * $count / $SCAN_CHAINS - 1}]]
+    set half [expr {[llength $slice] / 2}]
+    set path [concat [lsort -integer -index 1 [lrange $slice 0 $half-1]] \
+        [lsort -integer -decreasing -index 1 [lrange $slice $half end]]]
+    set ordered {}
+    foreach clock [lsort -unique [lmap flop $path { lindex $flop 3 }]] {
+        foreach flop $path {
+            if {[lindex $flop 3] eq $clock} {
+                lappend ordered $flop
+            }
+        }
+    }
+    lappend chains $ordered
+}
+
+proc port_bterms {name} {
+    global block
+    set found {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^(\w+)\[\d+\]$} [$bterm getName] -> base] && $base eq $name} {
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            lappend found [list [$box xMin] $bterm]
+        }
+    }
+    lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
+proc net_of_bterm {bterm} {
+    global block
+    set net [$bterm getNet]
+    if {$net eq "NULL" || $net eq ""} {
+        set net [odb::dbNet_create $block [$bterm getName]]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# scan pins are paired with the chains in the same west to east order
+set scan_in [port_bterms $SCAN_IN_PORT]
+set scan_out [port_bterms $SCAN_OUT_PORT]
+set lockup_master [$db findMaster $SCAN_LOCKUP_CELL]
+set lockups 0
+for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+    set previous [net_of_bterm [lindex $scan_in $chain]]
+    set previous_clock ""
+    set previous_inst ""
+    foreach flop [lindex $chains $chain] {
+        lassign $flop x y inst clock
+        if {$previous_clock ne "" && $clock ne $previous_clock} {
+            set latch [odb::dbInst_create $block $lockup_master scan_lockup_$chain]
+            [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+            [$latch findITerm D] connect $previous
+            set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
+            [$latch findITerm Q] connect $previous
+            $latch setLocation {*}[$previous_inst getLocation]
+            $latch setPlacementStatus PLACED
+            incr lockups
+        }
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block scan_[$inst getName]]
+        }
+        set previous [$output getNet]
+        set previous_clock $clock
+        set previous_inst $inst
+    }
+
+    # the output was tied low, directly or through a port buffer
+    set port [lindex $scan_out $chain]
+    set driver [driver_of [$port getNet]]
+    set cell [[$driver getInst] getMaster]
+    if {[string match TIE* [$cell getName]]} {
+        $port disconnect
+        $port connect $previous
+    } else {
+        set input [[$driver getInst] findITerm A]
+        $input disconnect
+        $input connect $previous
+    }
+    puts "chain $chain: [llength [lindex $chains $chain]] flops from [[lindex $scan_in $chain] getName] to [$port getName]"
+}
+puts "scan flops: $count in $SCAN_CHAINS chains, $lockups lockup latches"
+
+write_db $RESULTS_DIR/3_2_scan_stitch.odb
