@@ -10,7 +10,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 LAYOUT_COMMON := flow/settings.tcl flow/liberty.tcl
 SUM := scripts/content_sum
 
-.PHONY: test model-selftest lint signoff-ci synth floorplan place eqcheck check-constraints check-floorplan early ci-flow picture clean-flow FORCE
+.PHONY: test model-selftest lint signoff-ci synth floorplan place equivalence check-constraints check-floorplan early ci-flow picture clean-flow FORCE
 
 # the test command of CI
 test:
@@ -102,15 +102,15 @@ check-constraints: $(FLOW)/3_place.odb
 	@tail -qn 1 $(LOGS)/check_constraints_func.log $(LOGS)/check_constraints_shift.log
 
 # equivalence of the placed netlist, scan chains included, with the RTL
-$(FLOW)/eqcheck.sum: $(FLOW)/3_place.v FORCE
+$(FLOW)/equivalence.sum: $(FLOW)/3_place.v FORCE
 	@$(SUM) $@ $< design.json $(RTL) $(EQUIV_SCRIPT)
 
-$(FLOW)/eqcheck.pass: $(FLOW)/eqcheck.sum
+$(FLOW)/equivalence.pass: $(FLOW)/equivalence.sum
 	rm -f $@
-	$(call equiv_run,design.json,$(FLOW)/3_place.v,$(FLOW)/1_synth.stages,$(FLOW)/eqcheck,$(LOGS)/eqcheck.log)
-	tail -n 1 $(LOGS)/eqcheck.log | tee $@
+	$(call equiv_run,design.json,$(FLOW)/3_place.v,$(FLOW)/1_synth.stages,$(FLOW)/equivalence,$(LOGS)/equivalence.log)
+	tail -n 1 $(LOGS)/equivalence.log | tee $@
 
-eqcheck: $(FLOW)/eqcheck.pass
+equivalence: $(FLOW)/equivalence.pass
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(FLOW)/2_1_floorplan.odb $(FLOW)/3_place.odb
@@ -122,7 +122,7 @@ check-floorplan: $(FLOW)/2_1_floorplan.odb $(FLOW)/3_place.odb
 early: $(FLOW)/3_place.def
 	signoff run signoff/attn_engine.toml --early $< --out build/signoff_early -j $(NUM_CORES)
 
-ci-flow: place check-constraints eqcheck early check-floorplan
+ci-flow: place check-constraints equivalence early check-floorplan
 
 # placement picture, drawn by OpenROAD from the DEF
 $(FLOW)/picture.sum: $(FLOW)/3_place.def FORCE
