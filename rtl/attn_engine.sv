@@ -585,6 +585,7 @@ module attn_engine
   attn_out_fifo u_out_fifo (
     .clk(value_clk),
     .rst(rst),
+    .rst_early(core_rst_early),
     .push(out_push),
     .push_data(out_push_data),
     .push_last(out_push_last),

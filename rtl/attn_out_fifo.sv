@@ -1,6 +1,7 @@
 module attn_out_fifo (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_early,
 
   input  logic        push,
   input  logic [63:0] push_data,
@@ -33,8 +34,10 @@ module attn_out_fifo (
   assign rd_next = rd_ptr + 5'd1;
   assign head = entry[rd_ptr[3:0]];
 
+  // the pin register's early copy empties the port a cycle ahead of the units,
+  // so no beat leaves while the logic behind it is in reset
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_early) begin
       wr_ptr <= 5'd0;
       rd_ptr <= 5'd0;
       m_axis_tvalid <= 1'b0;

@@ -153,7 +153,7 @@ module attn_regs
     end
   end
 
-  assign irq = irq_done & irq_enable;
+  assign irq = irq_done & irq_enable & accept;
 
   // read data is taken in the cycle the address is accepted
   always_comb begin
