@@ -117,7 +117,13 @@ module attn_output_stage #(
 
   always_ff @(posedge clk) begin
     if (advance && d_valid) begin
-      pack[8*position +: 8] <= d_byte;
+      // constant selects, since a variable one on the left flattens to a slice at a
+      // negative offset, which the simulator of the flattened design reads at offset zero
+      for (int i = 0; i < 7; i++) begin
+        if (position == 3'(i)) begin
+          pack[8*i +: 8] <= d_byte;
+        end
+      end
     end
   end
 

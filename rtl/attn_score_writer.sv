@@ -146,7 +146,13 @@ module attn_score_writer #(
 
   always_ff @(posedge clk) begin
     if (advance && d_valid) begin
-      pack[16*key[1:0] +: 16] <= d_score;
+      // constant selects, since a variable one on the left flattens to a slice at a
+      // negative offset, which the simulator of the flattened design reads at offset zero
+      for (int i = 0; i < 3; i++) begin
+        if (key[1:0] == 2'(i)) begin
+          pack[16*i +: 16] <= d_score;
+        end
+      end
       running_max <= next_max;
       if (key == 7'd127) begin
         max_wr_data <= next_max;
