@@ -71,7 +71,8 @@
       "+test=extreme",
       "+test=recovery",
       "+test=vectors",
-      "+test=registers"
+      "+test=registers",
+      "+test=slots"
     ]
   },
   "spec": "doc/specification.rst",

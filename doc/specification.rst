@@ -640,6 +640,10 @@ vectors in ``tests/cases``. Its runs are listed below.
        counts have advanced
    * - vectors
      - every job of ``tests/cases/vectors`` against the reference model's expected beats
+   * - slot reuse
+     - a job of 64 rows or more with the output held until all 32 slots are full and the input
+       stops, then released a few rows at a time, checked bit for bit; the input must stop only
+       with at least 32 rows accepted and not yet returned
 
 The project's own scripts add a scan shift simulation through all eight chains, a four-state
 reset simulation in which no control output is unknown after reset, and the floorplan check,

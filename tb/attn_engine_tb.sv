@@ -1965,6 +1965,68 @@ module attn_engine_tb;
     out_ready_pct = 100;
   endtask
 
+  // true once the input stream has taken no beat for quiet cycles while beats wait
+  function automatic bit input_blocked(int quiet);
+    return input_queue.size() > 0 && core_cycle - last_in_cycle > quiet;
+  endfunction
+
+  // output held until the score side has filled every slot and stopped taking rows,
+  // then released for a few rows at a time, so that slots are reused at many row counts
+  task automatic test_slots();
+    int rows;
+    int base;
+    int holds;
+    int release_rows;
+    longint stop;
+    watchdog_cycles = 150000;
+    random_tile(tk1);
+    random_tile(tv1);
+    load_tiles(tk1, tv1);
+    check_quiet();
+
+    rows = 64 + int'(rnd(16));
+    base = out_rows_compared;
+    holds = 0;
+    out_hold_until = core_cycle + 1000000;
+    start_job(rows, 16'h0100 + int'(rnd(16'h0300)), int'(rnd(3)));
+    push_random_rows(rows);
+    rows_planned += rows;
+    last_in_cycle = core_cycle;
+    while (out_rows_compared < base + rows && !run_done) begin
+
+      // hold until rows stop being taken, or every row is in
+      stop = core_cycle + 40000;
+      while (!input_blocked(1500) && input_queue.size() > 0 && core_cycle < stop)
+        @(posedge core_clk);
+      if (core_cycle >= stop)
+        fail("input stream neither blocked nor drained under output back-pressure");
+      if (input_queue.size() > 0) begin
+        holds++;
+        $display("slots: stream blocked after %0d rows taken, %0d rows out",
+                 job_rows_done, out_rows_compared - base);
+        if (job_rows_done - (out_rows_compared - base) < 32)
+          fail($sformatf("stream blocked with only %0d rows between input and output",
+                         job_rows_done - (out_rows_compared - base)));
+      end
+
+      // release for one to twelve rows with random ready
+      release_rows = 1 + int'(rnd(12));
+      out_ready_pct = 30 + int'(rnd(71));
+      out_hold_until = 0;
+      wait_rows_compared(((out_rows_compared + release_rows) < (base + rows)) ?
+                         (out_rows_compared + release_rows) : (base + rows), 40000);
+      if (out_rows_compared < base + rows && input_queue.size() > 0)
+        out_hold_until = core_cycle + 1000000;
+    end
+    out_hold_until = 0;
+    out_ready_pct = 100;
+    wait_job_done();
+    if (holds < 4)
+      fail($sformatf("test construction: the stream blocked only %0d times", holds));
+    check_quiet();
+    note_check($sformatf("%0d-row job with the output held until every slot was full, %0d times, then released a few rows at a time: slots reused, bit-exact", rows, holds));
+  endtask
+
   task automatic push_rows_planned(vec_t q);
     push_row(q);
     rows_planned += 1;
@@ -2430,6 +2492,7 @@ module attn_engine_tb;
       "recovery": test_recovery();
       "vectors": test_vectors();
       "registers": test_registers();
+      "slots": test_slots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_wait(100);
