@@ -19,3 +19,11 @@ pnr_check = $(4) CHECK_DB=$(2) $(PNR) -threads $(NUM_CORES) -no_splash -exit $(1
 # equivalence of the placed netlist with the RTL
 EQUIV_SCRIPT := tools/eqcheck.sh
 equiv_run = $(EQUIV_SCRIPT) $(1) $(2) $(3) $(4) > $(5) 2>&1 || { tail -30 $(5); exit 1; }
+
+# four-state simulation with the kit's cell models, their specify blocks off:
+# top, include folders, sources, cell model libraries, log
+SIM_THREADS := 4
+SIM_TIME_LIMIT := 150
+sim_run = timeout --verbose $(SIM_TIME_LIMIT) $(SIM) sim --top $(1) --timescale 1ns/1ps -nospecify \
+	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(addprefix +incdir+,$(2)) $(3) \
+	$(addprefix -v ,$(4)) > $(5) 2>&1
