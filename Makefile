@@ -27,7 +27,7 @@ lint:
 
 # design, bench and mutants on the RTL
 signoff-ci:
-	signoff run signoff/attn_engine.toml --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run signoff/attn_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j $(NUM_CORES)
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_5_scan_swap.odb
@@ -138,3 +138,108 @@ clean-flow:
 	rm -rf $(FLOW)
 
 FORCE:
+
+# clock trees, and repair at both corners
+cts: $(FLOW)/4_cts.odb
+route: $(FLOW)/6_final.odb
+gds: $(FLOW)/6_final.gds
+
+$(FLOW)/4_cts.sum: $(FLOW)/3_place.odb FORCE
+	@$(SUM) $@ $< flow/cts.tcl flow/corners.tcl $(LAYOUT_COMMON) $(FUNC_SDC)
+
+$(FLOW)/4_cts.odb $(FLOW)/4_cts.def &: $(FLOW)/4_cts.sum
+	$(call pnr_run,flow/cts.tcl,$(LOGS)/4_cts.log)
+
+# global and detailed routing, fill, and the final database, DEF and netlist
+$(FLOW)/6_final.sum: $(FLOW)/4_cts.odb FORCE
+	@$(SUM) $@ $< flow/route.tcl flow/corners.tcl $(LAYOUT_COMMON) $(FUNC_SDC)
+
+$(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v &: $(FLOW)/6_final.sum
+	$(call pnr_run,flow/route.tcl,$(LOGS)/5_route.log)
+
+# GDS of the routed DEF with the kit's cell layouts; the SRAMs have none
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram_256x128.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW)/6_gds.sum: $(FLOW)/6_final.def FORCE
+	@$(SUM) $@ $< flow/stream_gds.py
+
+$(FLOW)/6_final.gds: $(FLOW)/6_gds.sum
+	$(PYTHON_EXE) flow/stream_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt --top attn_engine --allow-empty 'fakeram_.*' \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) $(FLOW)/6_final.def $@ \
+		> $(LOGS)/6_gds.log 2>&1 || { tail -30 $(LOGS)/6_gds.log; exit 1; }
+
+# the project's own checks on the final layout
+check-vt-mix: $(FLOW)/6_final.odb
+	$(call pnr_check,scripts/check_vt_mix.tcl,$<,$(LOGS)/check_vt_mix.log)
+	@tail -n 1 $(LOGS)/check_vt_mix.log
+
+check-utilization: $(FLOW)/6_final.odb
+	$(call pnr_check,scripts/check_utilization.tcl,$<,$(LOGS)/check_utilization.log)
+	@tail -n 1 $(LOGS)/check_utilization.log
+
+check-m7-reservation: $(FLOW)/6_final.odb
+	$(call pnr_check,scripts/check_m7_reservation.tcl,$<,$(LOGS)/check_m7_reservation.log)
+	@tail -n 1 $(LOGS)/check_m7_reservation.log
+
+OWN_CHECKS := check-vt-mix check-utilization check-m7-reservation check-floorplan scan-sim reset-sim
+
+# routed layout picture, drawn by OpenROAD from the DEF
+doc/figures/layout.png: $(FLOW)/6_final.def flow/layout_picture.tcl
+	@mkdir -p doc/figures
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ RESULTS_DIR=$(FLOW) openroad -no_splash -exit flow/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
+
+layout-picture: doc/figures/layout.png
+
+# the whole sign-off on the routed layout, then the project's own checks
+signoff-full: $(FLOW)/6_final.gds
+	signoff run signoff/attn_engine.toml --out build/signoff_full -j 4 > $(LOGS)/signoff_full.log 2>&1; \
+		status=$$?; tail -n 40 $(LOGS)/signoff_full.log; exit $$status
+
+signoff:
+	scripts/run_checks.sh gds signoff-full $(OWN_CHECKS)
+
+.PHONY: cts route gds check-vt-mix check-utilization check-m7-reservation layout-picture signoff-full signoff
+
+# scan shift through every chain, and control outputs after reset from an all-X start
+SIMCHECKS := build/simchecks
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
+MEMORY_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
+SIM_NETLIST ?= $(firstword $(shell ls -t $(FLOW)/6_final.v $(FLOW)/3_place.v 2>/dev/null) $(FLOW)/3_place.v)
+RESET_RTL ?= $(RTL)
+
+# The kit's cell models come in RVT only, so a netlist is simulated from a
+# copy that names each LVT and SLVT cell by its RVT twin of the same function.
+netlist_copy = { test -f $(1) || { echo "$(1) not found"; false; }; } \
+	&& sed -E 's/^(\s*\w+_ASAP7_75t_)(L|SL)(\s)/\1R\3/' $(1) > $(2)
+
+# one run: top, include folders, sources, log, the testbench's PASS line
+sim_check = { rm -f $(4); \
+	{ $(call sim_run,$(1),$(2),$(3) $(MEMORY_MODELS),$(CELL_MODELS),$(4)) && grep -q '^$(5)' $(4); }; \
+	status=$$?; tail -n 20 $(4); [ $$status -eq 0 ]; }
+
+scan-sim:
+	@mkdir -p $(SIMCHECKS)/scan
+	@echo "netlist $(SIM_NETLIST)"
+	@python3 tests/scan/scan_chains.py $(SIM_NETLIST) --include $(SIMCHECKS)/scan/chains.svh \
+		&& $(call netlist_copy,$(SIM_NETLIST),$(SIMCHECKS)/scan/netlist.v) \
+		&& $(call sim_check,scan_shift_tb,$(SIMCHECKS)/scan,tests/scan/scan_shift_tb.sv $(SIMCHECKS)/scan/netlist.v,$(SIMCHECKS)/scan/shift.log,scan shift: PASS) \
+		&& echo "scan-sim: PASS" || { echo "scan-sim: FAIL"; exit 1; }
+
+reset-sim:
+	@mkdir -p $(SIMCHECKS)/reset
+	@failed=""; \
+	echo "rtl"; \
+	$(call sim_check,reset_x_tb,,tests/reset/reset_x_tb.sv $(RESET_RTL),$(SIMCHECKS)/reset/rtl.log,reset from X: PASS) \
+		|| failed="$$failed rtl"; \
+	echo "netlist $(SIM_NETLIST)"; \
+	{ $(call netlist_copy,$(SIM_NETLIST),$(SIMCHECKS)/reset/netlist.v) \
+		&& $(call sim_check,reset_x_tb,,tests/reset/reset_x_tb.sv $(SIMCHECKS)/reset/netlist.v,$(SIMCHECKS)/reset/netlist.log,reset from X: PASS); } \
+		|| failed="$$failed netlist"; \
+	if [ -z "$$failed" ]; then echo "reset-sim: PASS"; else echo "reset-sim: FAIL ($${failed# })"; exit 1; fi
+
+.PHONY: scan-sim reset-sim

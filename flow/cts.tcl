@@ -110,24 +110,51 @@ check_power_grid -net VSS
 estimate_parasitics -placement
 
 # clock arrival of the port registers against each tree's mean
-set port_registers [concat \
+set port_cells [concat \
     [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
     [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
-set port_clock_pins [lsort -unique [lmap cell $port_registers { get_full_name $cell }]]
+set port_cells [lsort -unique [lmap cell $port_cells { get_full_name $cell }]]
 foreach clock {core_clk cfg_clk} {
-    dict for {corner pins} [::clock_arrival::sinks $clock] {
-        set mean [::clock_arrival::mean $pins]
+    foreach corner {ss ff} {
+        set mean [mean_clock_arrival $clock $corner]
         set spread 0.0
         set count 0
-        dict for {pin time} $pins {
-            if {[get_full_name [$pin instance]] in $port_clock_pins} {
-                set spread [expr {max($spread, abs($time - $mean))}]
-                incr count
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set cell [$pin instance]
+            if {[get_property $cell is_macro] || [get_full_name $cell] ni $port_cells} continue
+            tee -variable arrival -quiet [list report_arrival -scene $corner $pin]
+            if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $arrival -> early late]} {
+                error "no arrival of $clock at [get_full_name $pin]"
             }
+            set spread [expr {max($spread, abs(($early + $late) / 2 - $mean))}]
+            incr count
         }
         puts [format "%s %s: mean arrival %.1f, %d port registers within %.1f of it" $clock $corner $mean $count $spread]
     }
 }
+
+# scan_en reaches every scan flop and clock gate through a tree of its own, of
+# buffers and inverter pairs
+set nets [list [[$block findBTerm $SCAN_ENABLE_PORT] getNet]]
+set buffers 0
+set levels 0
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                incr buffers
+                lappend next [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {[llength $next]} {
+        incr levels
+    }
+    set nets $next
+}
+puts "scan_en: $buffers buffers and inverters in $levels levels"
 
 report_clock_skew
 report_checks -path_delay max -group_path_count 5 -format end -scenes ss

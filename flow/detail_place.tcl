@@ -5,7 +5,9 @@ read_db $RESULTS_DIR/3_2_scan_stitch.odb
 read_sdc $SDC_FILE
 source $PLATFORM_DIR/setRC.tcl
 
-# electrical repair, which also gives scan_en its buffer tree, then setup
+# a buffer at every port that switches, then electrical repair, which also
+# gives scan_en its buffer tree, then setup
+buffer_ports
 estimate_parasitics -placement
 repair_design
 

@@ -65,8 +65,8 @@ place_unit k_ram1 [expr {$core_left + $macro_width + $MACRO_CHANNEL}] $core_top 
 # score banks in the centre, the upper pair flipped so that all address pins meet mid-channel
 set bank_left [expr {($core_left + $core_right - $group_width) / 2}]
 set bank_right [expr {$bank_left + $macro_width + $MACRO_CHANNEL}]
-place_unit s_bank1 $bank_left [place_unit s_bank0 $bank_left $core_top R180] MY
-place_unit s_bank3 $bank_right [place_unit s_bank2 $bank_right $core_top MX] R0
+place_unit s_bank1 $bank_left [expr {[place_unit s_bank0 $bank_left $core_top R180] - $MACRO_STACK_GAP}] MY
+place_unit s_bank3 $bank_right [expr {[place_unit s_bank2 $bank_right $core_top MX] - $MACRO_STACK_GAP}] R0
 
 # V group against the east edge
 place_unit v_ram0 [expr {$core_right - $group_width}] $core_top MY

@@ -90,6 +90,8 @@ proc net_of_bterm {bterm} {
 set scan_in [port_bterms $SCAN_IN_PORT]
 set scan_out [port_bterms $SCAN_OUT_PORT]
 set lockup_master [$db findMaster $SCAN_LOCKUP_CELL]
+set scan_out_gate_master [$db findMaster $SCAN_OUT_GATE_CELL]
+set scan_enable_net [[$block findBTerm $SCAN_ENABLE_PORT] getNet]
 set lockups 0
 for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     set previous [net_of_bterm [lindex $scan_in $chain]]
@@ -116,6 +118,16 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
         set previous_clock $clock
         set previous_inst $inst
     }
+
+    # Each chain leaves through an AND with scan_en, so that scan_out reads 0 in
+    # functional mode as the RTL ties it, rather than the unknown state of a data flop.
+    set gate [odb::dbInst_create $block $scan_out_gate_master scan_out_gate_$chain]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable_net
+    set previous [odb::dbNet_create $block scan_out_gate_${chain}_y]
+    [$gate findITerm Y] connect $previous
+    $gate setLocation {*}[$previous_inst getLocation]
+    $gate setPlacementStatus PLACED
 
     # the output was tied low, directly or through a port buffer
     set port [lindex $scan_out $chain]

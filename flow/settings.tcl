@@ -33,8 +33,9 @@ set MAX_ROUTING_LAYER M7
 set M7_RESERVED_SHARE [expr {1.0 / 3}]
 set M7_STRIPE_PITCH 21.6
 
-# macros
+# macros; a stacked pair keeps the M4 spacing of wide metal between its obstructions
 set MACRO_CHANNEL 22.0
+set MACRO_STACK_GAP 0.072
 set MACRO_ROWS_HALO_X 1.08
 set MACRO_ROWS_HALO_Y 1.08
 
@@ -60,6 +61,7 @@ set SCAN_ENABLE_PORT scan_en
 set SCAN_IN_PORT scan_in
 set SCAN_OUT_PORT scan_out
 set SCAN_LOCKUP_CELL DLLx1_ASAP7_75t_R
+set SCAN_OUT_GATE_CELL AND2x2_ASAP7_75t_R
 
 # placement
 set PLACE_DENSITY 0.62
@@ -71,3 +73,6 @@ set CTS_MAX_SLEW 60
 set CTS_WIRE_LAYER M5
 set CTS_MACRO_BUFFER BUFx12_ASAP7_75t_R
 set HOLD_SLACK_MARGIN 10
+
+# routing; a gap takes fill of its neighbours' Vt flavour, so each flavour has its own
+set FILL_CELLS {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
