@@ -351,6 +351,8 @@ module attn_engine_tb;
   int row_maxima [$];
   bit core_status_reset = 1'b1;
   int core_reset_edges = 0;
+  // the state before the first reset is random, so its first two edges are not judged
+  bit core_powered_up = 1'b0;
   longint last_core_low_cycle = 0;
   longint last_cfg_low_cycle = 0;
   event_t pending_events [$];
@@ -599,7 +601,7 @@ module attn_engine_tb;
           output_beat();
         if (in_handshake)
           in_beats_accepted++;
-      end else begin
+      end else if (core_powered_up) begin
         if (out_handshake)
           output_beat();
         release_held();
@@ -607,6 +609,7 @@ module attn_engine_tb;
           input_beat();
       end
     end else begin
+      core_powered_up = 1'b1;
       if (core_status_reset)
         core_reset_leave();
       if (prev_out_valid && !prev_out_ready && core_cycle - last_core_low_cycle > 2) begin
@@ -781,6 +784,7 @@ module attn_engine_tb;
   logic [3:0] w_strb_held;
   int writes_waiting_b = 0;
   int cfg_reset_edges = 0;
+  bit cfg_powered_up = 1'b0;
   longint last_write_cycle = -1;
   int reads_beside_write = 0;
   bit prev_b_valid = 1'b0;
@@ -879,8 +883,10 @@ module attn_engine_tb;
     if (cfg_rst_n !== 1'b1) begin
       cfg_reset_edges++;
       last_cfg_low_cycle = core_cycle;
-      if (cfg_reset_edges <= 2)
-        cfg_edge();
+      if (cfg_reset_edges <= 2) begin
+        if (cfg_powered_up)
+          cfg_edge();
+      end
       else begin
         registers_to_defaults();
         aw_held = 1'b0;
@@ -899,6 +905,7 @@ module attn_engine_tb;
           fail($sformatf("irq is %b at the edge %0d of a cfg reset", irq, cfg_reset_edges));
       end
     end else begin
+      cfg_powered_up = 1'b1;
       cfg_reset_edges = 0;
       cfg_edge();
     end
