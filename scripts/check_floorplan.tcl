@@ -301,6 +301,8 @@ proc scan_next {net} {
                 lappend found [list lockup $inst]
             } elseif {[regexp {^(BUF|HB)} $cell]} {
                 lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match AND2* $cell] && $pin eq "A" && [string match scan_out_gate_* [$inst getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
             }
         }
     }
