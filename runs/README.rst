@@ -1,0 +1,82 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is at SS for setup and at FF
+for hold, from the stage's own timing unless the stage is sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 10 10 10 10 10 10
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - 01
+     - synthesis, 42,297 cells at 16 lanes
+     -
+     -
+     -
+     -
+     -
+     - 5,919
+   * - 02
+     - detailed placement
+     - +29.8
+     - 0
+     - +21.6 (SS)
+     -
+     -
+     -
+   * - 03
+     - mutants and coverage on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 04
+     - clock tree, SRAM clock pins tried three ways
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 05, route 1
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 2 markers
+     -
+   * - 05, route 2
+     - whole sign-off, FAIL
+     - +36.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 6,968
+   * - 05, route 4
+     - whole sign-off, FAIL
+     - +30.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 6,998
+   * - 06
+     - whole sign-off, PASS
+     - +24.7
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 6,979
