@@ -8,7 +8,7 @@ It is hardened flat on ASAP7 at 1.06 GHz as one hard macro, which the chip place
 
 ![routed layout](doc/figures/layout.png)
 
-The picture is the routed layout of run 05 (`runs/05_first_route.rst`), which differs from run 06 only by the eight scan output gates: the K tile RAMs at the
+The picture is the routed layout of sign-off run 06: the K tile RAMs at the
 west, the four score banks in the centre and the V tile RAMs at the east along the north edge, the
 logic band below them, and the stripes of M7 kept free for the chip's buses.
 
