@@ -3,9 +3,10 @@ attn_engine integration notes
 
 ``attn_engine`` is delivered as one hard macro, which the chip instantiates 32 times, once for each
 head group. The hand-off holds the GDS, the abstract LEF, the final netlist, the SPEF, the SDC of
-each mode and a Liberty view at SS, TT and FF. The outline is a rectangle 1.6 wide by 1 tall and
-is fixed at RTL freeze. Its size is to be measured by the first synthesis and will be entered here
-with the frozen outline. The ports and registers are specified in *Interface*.
+each mode and a Liberty view at SS, TT and FF. The outline is fixed at RTL freeze. The die is
+210.384 um wide and 133.11 um tall, with a core of 206.064 by 128.79 um inside a margin of
+2.16 um, sized from the first synthesis (run 01, *First synthesis and the lane count*). The ports
+and registers are specified in *Interface*.
 
 Stream data and ordering
 ------------------------
@@ -64,7 +65,9 @@ In scan shift both clocks run at 10 ns in phase, with scan_en at 1. scan_en must
 functional mode.
 
 The Liberty view is based on these port budgets, measured from the mean clock arrival at the
-block's registers.
+block's registers. In sign-off run 06 that mean is 225 ps after the core_clk port and 91 ps after
+the cfg_clk port at SS (160 ps and 64 ps at TT). The port registers stand within 6.3 ps of it, and
+the core_clk tree has 34.8 ps of skew.
 
 .. list-table::
    :header-rows: 1
@@ -99,23 +102,28 @@ job completes. *Interface*, section Resets, gives the full behaviour.
 Power
 -----
 
-The block's VDD and VSS pins are its M9 straps, and M8 and M9 carry only power. The strap pitch
-is to be filled from the layout.
+The block's VDD and VSS pins are its M9 straps, 1.6 um wide at a pitch of 21.6 um, and M8 and M9
+carry only power.
 
 The static IR drop inside the block is measured from its own M9 pins, at the workload's power at
 TT with 2 mW for each 256x64 macro and 3.5 mW for each 256x128. The limit is 3% of each rail, and
-the grid is sized for about 2%. The block's figure is to be filled from the sign-off ir check.
-The drop of the chip's grid down to the M9 pins is not included, and comes on top of this figure.
+the grid is sized for about 2%. Sign-off run 06 measured 0.42% on VDD (2.95 mV) and 0.41% on VSS
+(2.84 mV). The drop of the chip's grid down to the M9 pins is not included, and comes on top of
+these figures.
+
+The block draws 63.13 mW at TT in the workload, 45.94 mW of it in the SRAM macros (sign-off
+run 06). The power and IR figures rest on assumed macro powers and the macros' typical-only
+views, and are estimates.
 
 M7 reservation
 --------------
 
 One third of the M7 tracks over the block are reserved for the chip's cluster buses, in vertical
-stripes spread evenly across the block at a pitch of about 21.6 um. The abstract LEF leaves these
-stripes open and obstructs the rest of M7, which holds the engine's own M7 wiring and its power
-vias between M6 and M8. The chip's router may therefore route M7 over the block only inside the
-stripes, whose exact positions are the openings in that obstruction. M1 to M6 are obstructed over
-the whole block.
+stripes spread evenly across the block, ten stripes 7.013 um wide at a pitch of 21.038 um. The
+abstract LEF leaves these stripes open and obstructs the rest of M7, which holds the engine's own
+M7 wiring and its power vias between M6 and M8. The chip's router may therefore route M7 over
+the block only inside the stripes, whose exact positions are the openings in that obstruction.
+M1 to M6 are obstructed over the whole block.
 
 Pins
 ----
@@ -135,12 +143,50 @@ Pins
    * - north
      - none
 
-Pin layers and positions are given by the abstract LEF.
+Pin layers and positions are given by the abstract LEF. Every port that switches has its own
+buffer inside the block.
 
 Scan
 ----
 
-The block has eight full-scan chains from scan_in[7:0] to scan_out[7:0], enabled by scan_en, with
-lengths within 5% of each other. A chain that passes from the core_clk tree to the cfg_clk tree
-does so through a lockup latch inside the block, so the chip can shift all chains with both clocks
-in phase. The chain lengths are to be measured by the scan insertion run.
+The block has eight full-scan chains from scan_in[7:0] to scan_out[7:0], enabled by scan_en. They
+hold 7,942 flip-flops, 992 or 993 in each chain (sign-off run 06). A chain that passes from the
+core_clk tree to the cfg_clk tree does so through a lockup latch inside the block, so the chip can
+shift all chains with both clocks in phase. There are 2 such latches. Each chain ends on an AND
+with scan_en, so scan_out reads 0 in functional mode.
+
+The chains are paired with the scan pins in west-to-east order, so scan_in[i] does not always lead
+to scan_out[i]. The pattern generator must use the pairs of the table, which the stitch of the
+layout of sign-off run 06 gave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - scan input
+     - scan output
+     - flip-flops
+   * - scan_in[0]
+     - scan_out[5]
+     - 993
+   * - scan_in[1]
+     - scan_out[0]
+     - 992
+   * - scan_in[2]
+     - scan_out[1]
+     - 993
+   * - scan_in[3]
+     - scan_out[2]
+     - 993
+   * - scan_in[4]
+     - scan_out[3]
+     - 993
+   * - scan_in[5]
+     - scan_out[4]
+     - 992
+   * - scan_in[6]
+     - scan_out[6]
+     - 993
+   * - scan_in[7]
+     - scan_out[7]
+     - 993

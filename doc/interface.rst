@@ -165,7 +165,8 @@ Ports
      - out
      - 8
      - both
-     - scan chain outputs, 0 in the RTL, driven by the chains in the layout
+     - scan chain outputs, 0 in the RTL, driven by the chains in the layout and 0 there while
+       scan_en is 0. *Integration notes*, section Scan, pair them with scan_in.
 
 Input stream
 ------------

@@ -356,6 +356,10 @@ of 128 cycles, which misses the goal at five of the seven other counts.
      - 558
      - yes
 
+LANES is 16. The first synthesis gave 42,297 cells at 16 lanes and 35,143 at 8 (run 01, *First
+synthesis and the lane count*). 16 lanes are nearer the planned 50,000 cells, and only they meet
+the throughput goal with margin.
+
 Stream use and job flow
 -----------------------
 
@@ -410,13 +414,19 @@ give without an exception. No crossing needs a synchronizer. The specification's
 cfg_clk period is 1.887 ns, the requirement's 1,887 ps rounded. The SDC uses 1.886 ns, twice the
 core period, which is the shorter and therefore stricter of the two.
 
-Uncertainty is 28 ps for setup and 8 ps for hold in both modes. The two clocks enter on separate
-ports, and the divider and both branches of the chip's tree are outside the block, so the chip
-must keep the skew between the core_clk and cfg_clk ports within 20 ps in either direction.
-Paths between the domains carry that skew on top of the uncertainty, so the SDC gives them 48 ps
-for setup and 28 ps for hold. Setup closes at SS (0.63 V, 100 C), and hold at SS and FF
-(0.77 V, 0 C), with 5% on-chip variation on cells and nets and 10% on the SRAM macros, whose
-timing view is typical only.
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes, and hold is repaired to a margin
+of 10 ps. The two clocks enter on separate ports, and the divider and both branches of the chip's
+tree are outside the block, so the chip must keep the skew between the core_clk and cfg_clk ports
+within 20 ps in either direction. Paths between the domains carry that skew on top of the
+uncertainty, so the SDC gives them 48 ps for setup and 28 ps for hold. Setup closes at SS
+(0.63 V, 100 C), and hold at SS and FF (0.77 V, 0 C), with 5% on-chip variation on cells and nets
+and 10% on the SRAM macros, whose timing view is typical only. Sign-off run 06 closes setup at SS
+with 24.7 ps of slack and hold at FF with 7.5 ps.
+
+Each SRAM clock pin sits behind its own BUFx12 on the register tree, fed from the parent net of
+the nearest ungated leaf. The K macros and the banks are clocked within 30 ps of the register mean
+at SS, and the V macros about 45 ps after it (run 04, *SRAM clocks on the register tree*). These
+arrivals rest on the typical-only SRAM view and are estimates.
 
 The port budgets follow from the requirement's delays. An input stream signal arrives 425 ps
 after the edge, which leaves 943 - 425 - 28 = 490 ps to the input register. An output has 380 ps
@@ -478,12 +488,22 @@ Modes and scan
 
 Scan is full, over eight chains from scan_in[7:0] to scan_out[7:0], with chain lengths within 5%
 of each other. Flip-flops are swapped to scan flip-flops after the floorplan and stitched by
-location after the first global placement, so the RTL ties scan_out to 0. A chain that passes
-from one clock tree to the other does so through a lockup latch. Each unit that idles has one
-clock gate, the kit's integrated clock gate behind ``attn_clock_gate``, with its test enable on
-scan_en, and its enable forced during reset and at the start of a job. The shift-mode port
-budgets are 4 ns in and out. The flip-flop count and chain lengths are to be measured by the
-scan insertion run.
+location after the first global placement, so the RTL ties scan_out to 0. The layout of sign-off
+run 06 has 7,942 scan flip-flops in eight chains of 992 or 993. A chain that passes from one clock
+tree to the other does so through a lockup latch (DLLx1), and there are 2 of them. Each chain ends
+on an AND with scan_en, so scan_out reads 0 in functional mode. The chains take equal slices of
+the flops from west to east and are paired with the scan pins in the same order, so scan_in[i]
+does not always lead to scan_out[i]. *Integration notes*, section Scan, give the pairs.
+
+Each unit that idles has one clock gate, the kit's integrated clock gate behind
+``attn_clock_gate``, with its test enable on scan_en, and its enable forced during reset and at
+the start of a job. The shift-mode port budgets are 4 ns in and out.
+
+RTL freeze
+----------
+
+The RTL is frozen, together with the outline of section Floorplan. A later change to the RTL
+needs a reason from a report, a review or a failing test, and must fit the frozen outline.
 
 Floorplan
 ---------
@@ -492,19 +512,21 @@ Outline
 ~~~~~~~
 
 The outline is a rectangle 1.6 wide by 1 tall, sized so that standard cells and macros fill 54%
-of the core. The macros cover 4 * 16.72 * 84 + 4 * 16.72 * 42 = 8,427 um2. With the estimate of
-about 7,500 um2 of cells the core is (8,427 + 7,500) / 0.54, about 29,500 um2, which makes it
-about 217 um wide and 136 um tall. The cell count and cell area are to be measured by the first
-synthesis, and the outline is then recomputed by the same rule and fixed at RTL freeze.
+of the core. The macros cover 4 * 16.72 * 84 + 4 * 16.72 * 42 = 8,427 um2, and the first
+synthesis gave 42,297 cells of 5,919 um2 (run 01, *First synthesis and the lane count*). The
+core must therefore hold (8,427 + 5,919) / 0.54 = 26,567 um2. 477 rows of 3,816 sites give a core
+of 206.064 by 128.79 um, which is 54.06% full at the floorplan. With a margin of 2.16 um on each
+side the die is 210.384 by 133.11 um. The routed layout of sign-off run 06 holds 47,134 cells of
+6,979 um2, which fill 58.50% of the core.
 
 Macros
 ~~~~~~
 
 Each macro is 16.72 um wide, with all its signal pins on M4 along its west edge when placed R0,
 read data at the bottom and address and enables at the top. A 256x128 is 84 um tall and a
-256x64 42 um, so two 256x128 macros cannot be stacked in a 136 um core. All eight sit along the
+256x64 42 um, so two 256x128 macros cannot be stacked in a 128.79 um core. All eight sit along the
 north edge in three groups, west to east in data-flow order. In each group two macros face each
-other across a pin channel of 20 um, which holds the group's registers.
+other across a pin channel of 22 um, which holds the group's registers.
 
 .. list-table::
    :header-rows: 1
@@ -528,11 +550,12 @@ other across a pin channel of 20 um, which holds the group's registers.
      - V read registers and tile write registers
 
 The upper banks are flipped vertically, so that the address and enable pins of all four banks meet
-in the middle of the channel beside the arbiter. A group is 2 * 16.72 + 20 = 53.4 um wide, so the
-row of three is 160 um, which leaves about 28 um between neighbouring groups in a 217 um core.
-The macro row is 84 um tall, which leaves a logic band of about 52 um below it. Each macro is
-moved down by less than one M4 pitch so that its pins sit on M4 tracks, and standard-cell rows
-keep a halo of 1.08 um around it.
+in the middle of the channel beside the arbiter. A group is 2 * 16.72 + 22 = 55.44 um wide, so
+the row of three is 166.32 um, which leaves 19.87 um between neighbouring groups in the 206.064 um
+core. The macro row is 84 um tall, which leaves a logic band of about 45 um below it. Every macro
+has its pins on M4 tracks. The lower score banks stand 72 nm below the upper ones, because the
+banks' M4 obstructions are wide metal and need that spacing (run 05, *First routes to GDS and
+sign-off*, section Route 1). Standard-cell rows keep a halo of 1.08 um around each macro.
 
 Logic band and pins
 ~~~~~~~~~~~~~~~~~~~
@@ -553,26 +576,28 @@ sit at the south centre beside their pins.
    * - west
      - input stream, below the K group
      - 133
-     - about 52 um
+     - about 45 um
    * - east
      - output stream, below the V group
      - 67
-     - about 52 um
+     - about 45 um
    * - south
      - AXI4-Lite, irq, scan, clocks and resets
      - 128
-     - about 217 um
+     - about 206 um
 
-The west edge is the densest, at one pin every 0.39 um, which is about eight M4 tracks.
+The west edge is the densest, at one pin every 0.34 um, which is about seven M4 tracks. Every
+port that switches has its own buffer beside its pin.
 
 M7 reservation
 ~~~~~~~~~~~~~~
 
-Signals route on M7 and below, and M8 and M9 carry power only. M7 is vertical, and one third of its
-tracks over the block belong to the chip's cluster buses, which cross every engine. The reserved
-tracks form vertical stripes, each one third of its pitch wide, spread evenly across the die at a
-pitch of about 21.6 um. The floorplan divides the die width into a whole number of stripe pitches
-and centres one stripe in each.
+Signals route on M2 to M7, and M1 serves only for pin access. M8 and M9 carry power only. M7 is
+vertical, and one third of its tracks over the block belong to the chip's cluster buses, which
+cross every engine. The reserved tracks form vertical stripes, each one third of its pitch wide,
+spread evenly across the die. The floorplan divides the die width into the whole number of
+stripe pitches nearest to 21.6 um and centres one stripe in each, which gives ten stripes
+7.013 um wide at a pitch of 21.038 um.
 
 Inside the block the stripes are routing obstructions on M7, so the engine's router never uses
 them. The abstract LEF must say the opposite to the chip's router. It obstructs M7 everywhere
@@ -588,12 +613,38 @@ The grid has M1 and M2 rails under the cell rows, M5 and M6 straps over the core
 whose VDD and VSS are M4 stripes, and M8 and M9 straps. M7 holds only the vias between M6 and M8,
 outside the reserved stripes. The block's power pins are its M9 straps.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+   * - M5
+     - vertical
+     - 0.12
+     - 3.6
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M8
+     - horizontal
+     - 1.2
+     - 5.4
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+
 Static IR drop must be at most 3% on each rail, at the workload's power at TT (0.7 V, so 21 mV),
 with 2 mW for each 256x64 macro and 3.5 mW for each 256x128 added, 22 mW in all. It is measured
 from the block's own M9 pins, because the engine is the only level of this project and the chip's
 grid above it has a budget of its own. The straps are sized for about 2% (14 mV), so that a third
-of the limit remains as margin. The strap pitches and the measured drop are to be measured by the
-power-grid stage and the sign-off ir check, and *Integration notes* carry both.
+of the limit remains as margin. Sign-off run 06 measured 0.42% on VDD (2.95 mV) and 0.41% on VSS
+(2.84 mV), and *Integration notes* carry both. They are estimates, because the macro powers are
+assumed and the SRAM views are typical only.
 
 Vt mix and leakage
 ------------------
@@ -601,8 +652,10 @@ Vt mix and leakage
 Timing closes first with LVT, RVT and SLVT cells. A stage after routing then swaps cells to RVT
 until at least 30% of the cells are RVT and at most 35% are SLVT, with no setup or hold miss at SS
 or FF. Leakage at TT is reported before and after that stage. The project's own script measures
-the mix from the final netlist. The mix and both leakage figures are to be measured by the Vt
-recovery run.
+the mix from the final netlist. On the layout of sign-off run 06 it finds SLVT 2.81% and RVT
+89.11% of 47,134 cells, so the recovery stage swaps nothing and leakage at TT is 1.06 mW both
+before and after it (sign-off run 06). The figure rests on the SRAM macros' typical-only view and
+is an estimate.
 
 Verification
 ------------
