@@ -91,8 +91,8 @@ second review of the fixed plan found four more cases, R2-1 to R2-4. *Specificat
      - serious
      - Inside the block the stripes are routing obstructions. The abstract LEF obstructs M7
        everywhere outside them, power vias included, and leaves the stripes open.
-     - floorplan check, which reads the abstract LEF and fails if a stripe is obstructed or any
-       other part of M7 is open
+     - not yet covered: the abstract LEF is not built yet; its check must fail if a stripe is
+       obstructed or any other part of M7 is open
    * - R2-2
      - A core reset after row 10 of a 64-row job left row 11 waiting in the input register for a
        START, which was refused for want of tiles, while the new tiles sat behind row 11. Another

@@ -701,8 +701,8 @@ vectors in ``tests/cases``. Its runs are listed below.
 The project's own scripts add a scan shift simulation through all eight chains, a four-state
 reset simulation in which no control output is unknown after reset, and the floorplan check,
 which holds the placed design to the utilization, halos, pin sides, macro orientations, scan
-chains, routing layers and M7 reservation given here. It also reads the abstract LEF and fails if
-a reserved stripe is obstructed or any other part of M7 is open.
+chains, routing layers and M7 reservation given here. The abstract LEF is not built yet. Its check,
+still to be written, must fail if a reserved stripe is obstructed or any other part of M7 is open.
 
 Risks
 -----
