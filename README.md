@@ -42,7 +42,8 @@ The design is signed off: sign-off run 06 gives SIGNOFF PASS at both corners in 
 and the project's own checks pass on the same layout (Vt mix, utilization, M7 reservation,
 floorplan and scan targets, the scan shift through all eight chains, and the four-state reset
 simulation). The RTL is frozen with the outline above. The pending list (`signoff/pending`) is
-empty.
+empty. The stages of `make signoff`, run from a clean clone of commit 5c82768,
+rebuilt the synthesized netlist and the routed DEF identical, byte for byte, to those of run 06.
 
 Open:
 
