@@ -43,7 +43,9 @@ and the project's own checks pass on the same layout (Vt mix, utilization, M7 re
 floorplan and scan targets, the scan shift through all eight chains, and the four-state reset
 simulation). The RTL is frozen with the outline above. The pending list (`signoff/pending`) is
 empty. The stages of `make signoff`, run from a clean clone of commit 5c82768,
-rebuilt the synthesized netlist and the routed DEF identical, byte for byte, to those of run 06.
+rebuilt the synthesized netlist and the routed DEF identical, byte for byte, to those of run 06. That
+run's whole sign-off also gave SIGNOFF PASS, and its own checks passed (8 of 8). Its lock check
+had no lock folder beside the clone to compare with; run 06 compared it and passed.
 
 Open:
 
