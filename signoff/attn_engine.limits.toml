@@ -67,3 +67,19 @@ max = 8929.28
 figure = "bench_lanes"
 min = 8
 max = 16
+
+# outline fixed at RTL freeze: 210.384 by 133.11 um, 54% at the first synthesis
+[[goal]]
+figure = "die_width_um"
+min = 210.38
+max = 210.39
+
+[[goal]]
+figure = "die_height_um"
+min = 133.10
+max = 133.12
+
+[[goal]]
+figure = "die_area_um2"
+min = 28004.0
+max = 28004.5
