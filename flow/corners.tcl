@@ -23,3 +23,30 @@ proc report_corner_slacks {} {
         }
     }
 }
+
+# one line of setup and hold figures for a stage's record
+proc worst_slack_at {corner side} {
+    set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1]
+    tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]
+}
+
+proc report_stage_timing {label} {
+    puts [format "%s: worst setup %.2f TNS %.2f (ss), worst hold %.2f (ss) %.2f (ff), hold TNS %.2f" $label \
+        [worst_slack_at ss max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [worst_slack_at ss min] [worst_slack_at ff min] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+}
+
+# no instance may use a master whose fast view the two-corner session cuts short
+proc check_timed_masters {} {
+    global FF_ARC_MISMATCH_CELLS
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $FF_ARC_MISMATCH_CELLS} {
+            incr found
+        }
+    }
+    if {$found} {
+        error "$found instances use masters whose FF arcs the two-corner session drops"
+    }
+    puts "no instance uses a master whose FF arcs the two-corner session drops"
+}

@@ -17,6 +17,14 @@ set LAYOUT_DONT_USE_CELLS {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_
 set ASAP7_USE_VT {LVT RVT SLVT}
 set DONT_USE_CELLS {DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* FAx1_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
 
+# The kit's FF view of these RVT cells has a non-unate arc that their SS view
+# lacks, so a timing session with both corners loaded drops it at FF and reads
+# their hold delays a few ps long. They stay out of synthesis and every repair,
+# so the flow's FF timing equals the one-corner timing of sign-off.
+set FF_ARC_MISMATCH_CELLS {XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XOR2xp5_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R XNOR2xp5_ASAP7_75t_R HAxp5_ASAP7_75t_R}
+lappend DONT_USE_CELLS {*}$FF_ARC_MISMATCH_CELLS
+lappend LAYOUT_DONT_USE_CELLS {*}$FF_ARC_MISMATCH_CELLS
+
 # floorplan
 set PLACE_SITE asap7sc7p5t
 set CORE_UTILIZATION 54
