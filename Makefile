@@ -141,7 +141,9 @@ FORCE:
 
 # clock trees, and repair at both corners
 cts: $(FLOW)/4_cts.odb
-route: $(FLOW)/6_final.odb
+route: $(FLOW)/5_route.odb
+eco: $(FLOW)/6_1_eco.odb
+final: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 
 $(FLOW)/4_cts.sum: $(FLOW)/3_place.odb FORCE
@@ -150,12 +152,26 @@ $(FLOW)/4_cts.sum: $(FLOW)/3_place.odb FORCE
 $(FLOW)/4_cts.odb $(FLOW)/4_cts.def &: $(FLOW)/4_cts.sum
 	$(call pnr_run,flow/cts.tcl,$(LOGS)/4_cts.log)
 
-# global and detailed routing, fill, and the final database, DEF and netlist
-$(FLOW)/6_final.sum: $(FLOW)/4_cts.odb FORCE
+# global and detailed routing, and fill
+$(FLOW)/5_route.sum: $(FLOW)/4_cts.odb FORCE
 	@$(SUM) $@ $< flow/route.tcl flow/corners.tcl $(LAYOUT_COMMON) $(FUNC_SDC)
 
-$(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v &: $(FLOW)/6_final.sum
+$(FLOW)/5_route.odb $(FLOW)/5_route.def &: $(FLOW)/5_route.sum
 	$(call pnr_run,flow/route.tcl,$(LOGS)/5_route.log)
+
+# timing repair on the routed and extracted layout
+$(FLOW)/6_1_eco.sum: $(FLOW)/5_route.odb FORCE
+	@$(SUM) $@ $< flow/eco_timing.tcl flow/extraction.tcl flow/corners.tcl $(LAYOUT_COMMON) $(FUNC_SDC)
+
+$(FLOW)/6_1_eco.odb: $(FLOW)/6_1_eco.sum
+	$(call pnr_run,flow/eco_timing.tcl,$(LOGS)/6_1_eco.log)
+
+# Vt recovery, and the final database, DEF, netlist and parasitics
+$(FLOW)/6_final.sum: $(FLOW)/6_1_eco.odb FORCE
+	@$(SUM) $@ $< flow/vt_recovery.tcl flow/extraction.tcl flow/corners.tcl $(LAYOUT_COMMON) $(FUNC_SDC)
+
+$(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef &: $(FLOW)/6_final.sum
+	$(call pnr_run,flow/vt_recovery.tcl,$(LOGS)/6_2_vt_recovery.log)
 
 # GDS of the routed DEF with the kit's cell layouts; the SRAMs have none
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -202,7 +218,7 @@ signoff-full: $(FLOW)/6_final.gds
 signoff:
 	scripts/run_checks.sh gds signoff-full $(OWN_CHECKS)
 
-.PHONY: cts route gds check-vt-mix check-utilization check-m7-reservation layout-picture signoff-full signoff
+.PHONY: cts route eco final gds check-vt-mix check-utilization check-m7-reservation layout-picture signoff-full signoff
 
 # scan shift through every chain, and control outputs after reset from an all-X start
 SIMCHECKS := build/simchecks

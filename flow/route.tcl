@@ -46,9 +46,8 @@ detailed_route -output_drc $logs/5_2_route_drc.rpt \
 check_antennas
 
 check_placement -verbose
-write_db $RESULTS_DIR/6_final.odb
-write_def $RESULTS_DIR/6_final.def
-write_verilog $RESULTS_DIR/6_final.v
+write_db $RESULTS_DIR/5_route.odb
+write_def $RESULTS_DIR/5_route.def
 
 # timing on the extracted routes
 extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules -for_timing

@@ -82,5 +82,13 @@ set CTS_WIRE_LAYER M5
 set CTS_MACRO_BUFFER BUFx12_ASAP7_75t_R
 set HOLD_SLACK_MARGIN 10
 
+# Post-route timing aims 3 ps above the block's hold margin of 10 ps at FF,
+# because the flow's extraction read the worst hold path 1.6 ps better than
+# sign-off's on the same layout.
+set ECO_HOLD_MARGIN 13
+
+# Vt recovery keeps this much setup slack at SS on every path it slows
+set VT_RECOVERY_SETUP_MARGIN 10
+
 # routing; a gap takes fill of its neighbours' Vt flavour, so each flavour has its own
 set FILL_CELLS {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

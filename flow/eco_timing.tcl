@@ -1,0 +1,85 @@
+source flow/settings.tcl
+set_thread_count $NUM_CORES
+source flow/corners.tcl
+read_db $RESULTS_DIR/5_route.odb
+set ::clock_tree_built 1
+read_sdc $SDC_FILE
+source $PLATFORM_DIR/setRC.tcl
+set_propagated_clock [all_clocks]
+source flow/extraction.tcl
+set logs $RESULTS_DIR/logs
+set block [ord::get_db_block]
+
+check_timed_masters
+
+# timing of the routed layout, extracted
+extract_for_corners $RESULTS_DIR/6_1_eco_before.spef
+report_stage_timing "routed"
+report_checks -path_delay min -group_path_count 10 -format end -scenes ff
+report_checks -path_delay max -group_path_count 5 -format end -scenes ss
+
+# cells and their places before the repair, to find what it touched
+proc is_fill {master} {
+    regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+    if {[is_fill [$inst getMaster]]} continue
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Hold is repaired on the extracted wires, since the repair at global route
+# left some endpoints a few ps short of the margin once the wires were real.
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -hold_missed_only
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+detailed_placement
+
+# Nets of new, resized or moved cells lose their wires, and the router
+# takes them up again from new guides.
+set touched [dict create]
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+    if {[is_fill [$inst getMaster]]} continue
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] ne $now} {
+        incr changed
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "repair: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $logs/6_1_eco_congestion.rpt
+
+filler_placement $FILL_CELLS
+global_connect
+detailed_route -output_drc $logs/6_1_eco_drc.rpt \
+    -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
+check_antennas
+check_placement -verbose
+
+# timing after the repair, extracted again
+extract_for_corners $RESULTS_DIR/6_1_eco.spef
+report_stage_timing "repaired"
+report_checks -path_delay min -group_path_count 10 -format end -scenes ff
+report_checks -path_delay max -group_path_count 5 -format end -scenes ss
+report_check_types -max_slew -max_capacitance -violators
+report_design_area
+
+write_db $RESULTS_DIR/6_1_eco.odb
