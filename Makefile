@@ -259,3 +259,20 @@ reset-sim:
 	if [ -z "$$failed" ]; then echo "reset-sim: PASS"; else echo "reset-sim: FAIL ($${failed# })"; exit 1; fi
 
 .PHONY: scan-sim reset-sim
+
+# own checks on the databases as they stand, and the faults planted in them
+# Each database named here is taken as it stands, and no stage before it
+# reruns. A copy of the build can carry stage sums or file dates that would
+# otherwise restart the flow and overwrite a damaged database.
+AS_BUILT := $(FLOW)/2_1_floorplan.odb $(FLOW)/3_place.odb $(FLOW)/6_final.odb
+
+as-built-%:
+	@$(MAKE) --no-print-directory $(addprefix -o ,$(AS_BUILT)) $*
+
+# a fault script damages one database in place
+FAULT_DB ?= $(FLOW)/6_final.odb
+
+fault-%: tests/faults/%.tcl
+	@mkdir -p $(LOGS)
+	$(call pnr_check,$<,$(FAULT_DB),$(LOGS)/fault_$*.log)
+	@tail -n 1 $(LOGS)/fault_$*.log

@@ -45,3 +45,60 @@ reason = "every register access completes with OKAY"
 what = "unread_input"
 names = ["s_axil_wdata", "s_axil_wstrb"]
 reason = "no register field lies above bit 15, so the upper data bytes and their strobes are not stored"
+
+# own checks, each on one planted fault
+[[fault]]
+name = "vt_mix_slvt"
+build = "make fault-vt_mix_slvt NUM_CORES=1"
+command = "make as-built-check-vt-mix NUM_CORES=1"
+says = "check_vt_mix: FAIL"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "utilization_density"
+build = "make fault-utilization_density NUM_CORES=1"
+command = "make as-built-check-utilization NUM_CORES=1"
+says = "check_utilization: FAIL"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "m7_grid_via"
+build = "make fault-m7_grid_via NUM_CORES=1"
+command = "make as-built-check-m7-reservation NUM_CORES=1"
+says = "check_m7_reservation: FAIL"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "m7_signal_wire"
+build = "make fault-m7_signal_wire NUM_CORES=1"
+command = "make as-built-check-m7-reservation NUM_CORES=1"
+says = "check_m7_reservation: FAIL"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "floorplan_macro_orient"
+build = "make fault-floorplan_macro_orient FAULT_DB=build/flow/3_place.odb NUM_CORES=1"
+command = "make as-built-check-floorplan NUM_CORES=1"
+says = "check_floorplan: FAIL"
+needs = ["build/flow/2_1_floorplan.odb", "build/flow/3_place.odb"]
+
+[[fault]]
+name = "floorplan_scan_chain"
+build = "make fault-floorplan_scan_chain FAULT_DB=build/flow/3_place.odb NUM_CORES=1"
+command = "make as-built-check-floorplan NUM_CORES=1"
+says = "check_floorplan: FAIL"
+needs = ["build/flow/2_1_floorplan.odb", "build/flow/3_place.odb"]
+
+[[fault]]
+name = "scan_sim_scan_enable"
+build = "python3 tests/faults/scan_sim_scan_enable.py build/flow/6_final.v"
+command = "make scan-sim SIM_NETLIST=build/flow/6_final.v SIM_THREADS=1"
+says = "scan-sim: FAIL"
+needs = ["build/flow/6_final.v"]
+
+[[fault]]
+name = "reset_sim_irq"
+patch = "tests/faults/reset_sim_irq.patch"
+command = "make reset-sim SIM_NETLIST=build/flow/6_final.v SIM_THREADS=1"
+says = "reset-sim: FAIL"
+needs = ["build/flow/6_final.v"]
