@@ -276,3 +276,32 @@ fault-%: tests/faults/%.tcl
 	@mkdir -p $(LOGS)
 	$(call pnr_check,$<,$(FAULT_DB),$(LOGS)/fault_$*.log)
 	@tail -n 1 $(LOGS)/fault_$*.log
+
+# abstract LEF of the final layout, and its check against the final DEF
+VIEWS := build/views
+ABSTRACT_LEF := $(VIEWS)/attn_engine.lef
+CHECK_LEF_LOG := $(LOGS)/check_abstract_lef.log
+
+lef: $(ABSTRACT_LEF)
+
+$(FLOW)/abstract_lef.sum: $(FLOW)/6_final.odb FORCE
+	@$(SUM) $@ $< flow/abstract_lef.tcl flow/settings.tcl
+
+$(ABSTRACT_LEF): $(FLOW)/abstract_lef.sum
+	@mkdir -p $(LOGS)
+	$(call pnr_check,flow/abstract_lef.tcl,$(FLOW)/6_final.odb,$(LOGS)/abstract_lef.log,ABSTRACT_LEF=$@)
+	@tail -n 1 $(LOGS)/abstract_lef.log
+
+# The check has no prerequisites, so it judges the LEF and the DEF as they
+# stand and never rebuilds either of them first.
+check-lef:
+	@mkdir -p $(LOGS)
+	@ABSTRACT_LEF=$(ABSTRACT_LEF) CHECK_DEF=$(FLOW)/6_final.def openroad -no_splash -exit scripts/check_abstract_lef.tcl \
+		> $(CHECK_LEF_LOG) 2>&1; status=$$?; \
+	grep -v '^\[INFO' $(CHECK_LEF_LOG) | tail -n 12; \
+	if [ $$status -eq 0 ] && tail -n 1 $(CHECK_LEF_LOG) | grep -q '^check_abstract_lef: PASS$$'; then exit 0; fi; \
+	tail -n 1 $(CHECK_LEF_LOG) | grep -q '^check_abstract_lef: FAIL' \
+		|| echo "check_abstract_lef: FAIL (no verdict, exit status $$status, see $(CHECK_LEF_LOG))"; \
+	exit 1
+
+.PHONY: lef check-lef

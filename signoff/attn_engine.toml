@@ -102,3 +102,10 @@ patch = "tests/faults/reset_sim_irq.patch"
 command = "make reset-sim SIM_NETLIST=build/flow/6_final.v SIM_THREADS=1"
 says = "reset-sim: FAIL"
 needs = ["build/flow/6_final.v"]
+
+[[fault]]
+name = "lef_stripe_obstructed"
+build = "tclsh tests/faults/lef_stripe_obstructed.tcl build/views/attn_engine.lef"
+command = "make check-lef"
+says = "check_abstract_lef: FAIL (reserved stripe obstructed on M7)"
+needs = ["build/views/attn_engine.lef", "build/flow/6_final.def"]
