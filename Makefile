@@ -305,3 +305,69 @@ check-lef:
 	exit 1
 
 .PHONY: lef check-lef
+
+# timing views: Liberty and SPEF by corner, SDC by mode
+VIEWS ?= build/views
+VIEW_WORK := $(VIEWS)/work
+VIEW_CORNERS := ss tt ff
+FINAL_DB := $(FLOW)/6_final.odb
+LIBERTY_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/attn_engine_$(corner).lib $(VIEWS)/attn_engine_$(corner).spef)
+SDC_VIEWS := $(VIEWS)/attn_engine_func.sdc $(VIEWS)/attn_engine_shift.sdc
+
+# The models are written from the functional constraints without their input
+# drivers. A timer may count the clock port's driver into every arc of a model,
+# and the top then adds its own driver again.
+MODEL_SDC := $(VIEW_WORK)/attn_engine_func_undriven.sdc
+
+$(MODEL_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@! grep -n set_driving_cell $@ || { echo "$@: set_driving_cell left"; rm -f $@; exit 1; }
+
+liberty: $(LIBERTY_VIEWS)
+sdc-views: $(SDC_VIEWS)
+
+$(VIEW_WORK)/liberty_%.sum: $(FINAL_DB) $(MODEL_SDC) FORCE
+	@$(SUM) $@ $(FINAL_DB) $(MODEL_SDC) flow/timing_views.tcl flow/extraction.tcl flow/settings.tcl
+
+$(VIEWS)/attn_engine_%.lib $(VIEWS)/attn_engine_%.spef: $(VIEW_WORK)/liberty_%.sum
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) VIEW_SDC=$(MODEL_SDC) $(call pnr_run,flow/timing_views.tcl,$(LOGS)/timing_views_$*.log)
+	@tail -n 1 $(LOGS)/timing_views_$*.log
+
+# each mode at the slow corner, on its extracted layout
+$(VIEW_WORK)/sdc_%.sum: $(FINAL_DB) $(VIEWS)/attn_engine_ss.spef constraints/attn_engine_%.sdc FORCE
+	@$(SUM) $@ $(FINAL_DB) $(VIEWS)/attn_engine_ss.spef constraints/attn_engine_$*.sdc flow/timing_views.tcl flow/settings.tcl
+
+$(VIEWS)/attn_engine_%.sdc: $(VIEW_WORK)/sdc_%.sum
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=ss VIEW_MODE=$* VIEWS_DIR=$(VIEWS) $(call pnr_run,flow/timing_views.tcl,$(LOGS)/sdc_view_$*.log)
+	@tail -n 1 $(LOGS)/sdc_view_$*.log
+
+# each model in a top of its own against the block with its SPEF, at each
+# corner, with the ports undriven as the model was written and with the drivers
+$(VIEW_WORK)/check_timing_model.sum: $(FINAL_DB) $(LIBERTY_VIEWS) $(MODEL_SDC) FORCE
+	@$(SUM) $@ $(FINAL_DB) $(LIBERTY_VIEWS) $(MODEL_SDC) $(FUNC_SDC) scripts/check_timing_model.tcl flow/settings.tcl
+
+$(VIEW_WORK)/check_timing_model.pass: $(VIEW_WORK)/check_timing_model.sum
+	@mkdir -p $(LOGS)
+	@rm -f $@; failed=""; \
+	for corner in $(VIEW_CORNERS); do \
+		for sdc in $(MODEL_SDC) $(FUNC_SDC); do \
+			log=$(LOGS)/check_timing_model_$${corner}_$$(basename $$sdc .sdc); \
+			( $(call pnr_check,scripts/check_timing_model.tcl,$(FINAL_DB),$$log.block.log,CHECK_SIDE=block CHECK_CORNER=$$corner \
+				CHECK_SDC=$$sdc CHECK_WORK=$(VIEW_WORK) CHECK_SPEF=$(VIEWS)/attn_engine_$$corner.spef) ) \
+			&& ( $(call pnr_check,scripts/check_timing_model.tcl,$(FINAL_DB),$$log.model.log,CHECK_SIDE=model CHECK_CORNER=$$corner \
+				CHECK_SDC=$$sdc CHECK_WORK=$(VIEW_WORK) CHECK_LIB=$(VIEWS)/attn_engine_$$corner.lib) ) \
+			&& sed -n '/worst slack at each port/,$$p' $$log.model.log \
+			|| failed="$$failed $$corner/$$(basename $$sdc .sdc)"; \
+		done; \
+	done; \
+	if [ -z "$$failed" ]; then echo "check_timing_model: PASS" > $@; \
+	else echo "check_timing_model: FAIL (at$$failed, see $(LOGS)/check_timing_model_*)"; exit 1; fi
+
+check-timing-model: $(VIEW_WORK)/check_timing_model.pass
+	@cat $<
+
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/liberty_$(corner).sum) $(VIEW_WORK)/sdc_func.sum $(VIEW_WORK)/sdc_shift.sum
+.PHONY: liberty sdc-views check-timing-model
