@@ -201,7 +201,7 @@ check-m7-reservation: $(FLOW)/6_final.odb
 	$(call pnr_check,scripts/check_m7_reservation.tcl,$<,$(LOGS)/check_m7_reservation.log)
 	@tail -n 1 $(LOGS)/check_m7_reservation.log
 
-OWN_CHECKS := check-vt-mix check-utilization check-m7-reservation check-floorplan scan-sim reset-sim
+OWN_CHECKS := check-vt-mix check-utilization check-m7-reservation check-floorplan scan-sim reset-sim check-lef check-timing-model
 
 # routed layout picture, drawn by OpenROAD from the DEF
 doc/figures/layout.png: $(FLOW)/6_final.def flow/layout_picture.tcl
@@ -216,7 +216,7 @@ signoff-full: $(FLOW)/6_final.gds
 		status=$$?; tail -n 40 $(LOGS)/signoff_full.log; exit $$status
 
 signoff:
-	scripts/run_checks.sh gds signoff-full $(OWN_CHECKS)
+	scripts/run_checks.sh views signoff-full $(OWN_CHECKS)
 
 .PHONY: cts route eco final gds check-vt-mix check-utilization check-m7-reservation layout-picture signoff-full signoff
 
@@ -371,3 +371,43 @@ check-timing-model: $(VIEW_WORK)/check_timing_model.pass
 
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/liberty_$(corner).sum) $(VIEW_WORK)/sdc_func.sum $(VIEW_WORK)/sdc_shift.sum
 .PHONY: liberty sdc-views check-timing-model
+
+# Vt mix and leakage at TT before and after the Vt recovery
+VT_REPORT := $(VIEWS)/attn_engine_vt_leakage.rpt
+
+$(VIEW_WORK)/vt_before.sum: $(FLOW)/6_1_eco.odb FORCE
+	@$(SUM) $@ $< $(FLOW)/6_1_eco.spef flow/vt_leakage.tcl flow/settings.tcl $(FUNC_SDC)
+
+$(VIEW_WORK)/vt_after.sum: $(FLOW)/6_final.odb FORCE
+	@$(SUM) $@ $< $(FLOW)/6_final.spef flow/vt_leakage.tcl flow/settings.tcl $(FUNC_SDC)
+
+$(VIEW_WORK)/vt_before.txt: $(VIEW_WORK)/vt_before.sum
+	$(call pnr_check,flow/vt_leakage.tcl,$(FLOW)/6_1_eco.odb,$(LOGS)/vt_leakage_before.log,CHECK_SPEF=$(FLOW)/6_1_eco.spef REPORT_FILE=$@)
+
+$(VIEW_WORK)/vt_after.txt: $(VIEW_WORK)/vt_after.sum
+	$(call pnr_check,flow/vt_leakage.tcl,$(FLOW)/6_final.odb,$(LOGS)/vt_leakage_after.log,CHECK_SPEF=$(FLOW)/6_final.spef REPORT_FILE=$@)
+
+$(VT_REPORT): $(VIEW_WORK)/vt_before.txt $(VIEW_WORK)/vt_after.txt $(FLOW)/6_final.odb flow/vt_report.tcl
+	tclsh flow/vt_report.tcl $(VIEW_WORK)/vt_before.txt $(VIEW_WORK)/vt_after.txt \
+		$(FLOW)/6_2_vt_recovery.txt $(FLOW)/6_2_vt_recovery.tsv $@
+
+vt-report: $(VT_REPORT)
+	@sed -n '1,/^Candidates/p' $<
+
+.PHONY: vt-report
+
+# every hand-off view of the final layout
+$(VIEWS)/attn_engine.gds: $(FLOW)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/attn_engine.v: $(FLOW)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_VIEWS := $(VIEWS)/attn_engine.gds $(ABSTRACT_LEF) $(LIBERTY_VIEWS) $(VIEWS)/attn_engine.v $(SDC_VIEWS) $(VT_REPORT)
+
+views: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
+
+.PHONY: views
