@@ -14,11 +14,23 @@ set block [ord::get_db_block]
 check_timed_masters
 tee -variable before_line {report_stage_timing "before recovery"}
 set setup_before [worst_slack_at ss max]
-set hold_before [worst_slack_at ff min]
+set hold_before [dict create ss [worst_slack_at ss min] ff [worst_slack_at ff min]]
 
+# nets of the clock trees, which the recovery leaves alone
+set clock_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set clock_nets [$net getName] 1
+    }
+}
+
+# worst setup slack at any data pin of a cell, its register inputs included
 proc worst_setup {inst} {
+    global clock_nets
     set worst 1e30
-    foreach pin [get_pins -of_objects [get_cells $inst] -filter "direction == output"] {
+    foreach pin [get_pins -of_objects [get_cells $inst]] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [dict exists $clock_nets [get_full_name $net]]} continue
         set slack [get_property $pin slack_max]
         if {$slack ne "" && $slack < $worst} {
             set worst $slack
@@ -27,26 +39,26 @@ proc worst_setup {inst} {
     return $worst
 }
 
-# LVT and SLVT cells off the clock network
+# LVT and SLVT cells, registers among them, but no cell that drives a clock
 set candidates {}
-set clock_cells 0
+set clock_drivers 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {_ASAP7_75t_(L|SL)$} $master] || [regexp {^(FILLER|DECAP|TAPCELL)} $master] || [$inst isDoNotTouch]} continue
-    set on_clock 0
+    set drives_clock 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            set on_clock 1
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set drives_clock 1
         }
     }
-    if {$on_clock} {
-        incr clock_cells
+    if {$drives_clock} {
+        incr clock_drivers
         continue
     }
     lappend candidates [list [$inst getName] $master [worst_setup [$inst getName]]]
 }
-puts "[llength $candidates] LVT and SLVT cells off the clock network, $clock_cells on it left as they are"
+puts "[llength $candidates] LVT and SLVT cells, $clock_drivers that drive clocks left as they are"
 
 # A cell takes a slower twin only if the paths through it keep the setup
 # margin at the slow corner; a slower cell can only add to hold slack.
@@ -84,8 +96,9 @@ foreach {pass from to} {1 SL R 2 SL L 3 L R} {
     set barred 0
     foreach candidate [lsort -real -decreasing -index 2 $candidates] {
         set name [lindex $candidate 0]
-        set master [lindex [dict get $outcome $name] 1]
+        lassign [dict get $outcome $name] original master
         if {![regexp "^(.*_ASAP7_75t_)${from}\$" $master -> stem]} continue
+        if {$from ne [regsub {^.*_ASAP7_75t_} $original {}]} continue
         if {"${stem}${to}" in $FF_ARC_MISMATCH_CELLS} {
             if {$to eq "R" && $from eq "L"} {
                 dict set outcome $name [lreplace [dict get $outcome $name] 4 4 "RVT twin barred"]
@@ -138,15 +151,18 @@ while {[worst_slack_at ss max] < $floor} {
     incr reverted $undone
 }
 
-# The same for hold at FF, whose floor is the post-route stage's aim
-set floor [expr {min($ECO_HOLD_MARGIN, $hold_before)}]
-while {[worst_slack_at ff min] < $floor} {
-    set path [lindex [find_timing_paths -path_delay min -scenes ff -group_path_count 1 -sort_by_slack] 0]
-    set undone [revert_on_path $path "held by hold"]
-    if {!$undone} {
-        error "hold at FF below the floor on a path without swapped cells"
+# The same for hold at each corner, whose floor at FF is the post-route
+# stage's aim
+foreach corner {ss ff} {
+    set floor [expr {min($ECO_HOLD_MARGIN, [dict get $hold_before $corner])}]
+    while {[worst_slack_at $corner min] < $floor} {
+        set path [lindex [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+        set undone [revert_on_path $path "held by hold"]
+        if {!$undone} {
+            error "hold at $corner below the floor on a path without swapped cells"
+        }
+        incr reverted $undone
     }
-    incr reverted $undone
 }
 puts "$reverted swaps taken back"
 

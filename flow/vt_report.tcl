@@ -31,7 +31,7 @@ puts $fd "\nCandidates by outcome\n"
 dict for {outcome count} $counts {
     puts $fd [format "%-32s %6d" $outcome $count]
 }
-puts $fd "\nEach LVT and SLVT cell off the clock network, with the setup slack at SS of the paths through it\n"
+puts $fd "\nEach LVT and SLVT cell that drives no clock, with the worst setup slack at SS at its pins\n"
 puts $fd [join $cells \n]
 close $fd
 puts "vt_report: [expr {[llength $cells] - 1}] cells listed in $output"
