@@ -270,7 +270,9 @@ foreach bterm [$block getBTerms] {
 judge pin_sides [expr {![llength $misplaced]}] \
     "input stream west, output stream east, the rest south; misplaced [llength $misplaced] [lrange $misplaced 0 4]"
 
-# scan chains, traced from each scan input through buffers and lockup latches
+# scan chains, traced from each scan input through buffers, inverters and
+# lockup latches; repair may rebuffer a scan input with an inverter behind a
+# functional one
 proc loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -287,7 +289,7 @@ proc scan_next {net} {
     while {[llength $nets]} {
         set nets [lassign $nets net]
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
+            if {[$bterm getIoType] eq "OUTPUT" && [regexp "^$::SCAN_OUT_PORT\\\[" [$bterm getName]]} {
                 lappend found [list port $bterm]
             }
         }
@@ -299,7 +301,7 @@ proc scan_next {net} {
                 lappend found [list flop $inst]
             } elseif {[string match DLL* $cell] && $pin eq "D"} {
                 lappend found [list lockup $inst]
-            } elseif {[regexp {^(BUF|HB)} $cell]} {
+            } elseif {[regexp {^(BUF|HB|INV)} $cell]} {
                 lappend nets [[$inst findITerm Y] getNet]
             } elseif {[string match AND2* $cell] && $pin eq "A" && [string match scan_out_gate_* [$inst getName]]} {
                 lappend nets [[$inst findITerm Y] getNet]
