@@ -210,9 +210,12 @@ doc/figures/layout.png: $(FLOW)/6_final.def flow/layout_picture.tcl
 
 layout-picture: doc/figures/layout.png
 
-# the whole sign-off on the routed layout, then the project's own checks
-signoff-full: $(FLOW)/6_final.gds
-	signoff run signoff/attn_engine.toml --out build/signoff_full -j 4 > $(LOGS)/signoff_full.log 2>&1; \
+# the whole sign-off on the final layout, then the project's own checks;
+# SIGNOFF_ARGS takes --record or --release
+SIGNOFF_ARGS ?=
+
+signoff-full: $(FLOW)/6_final.gds views
+	signoff run signoff/attn_engine.toml $(SIGNOFF_ARGS) --out build/signoff_full -j 4 > $(LOGS)/signoff_full.log 2>&1; \
 		status=$$?; tail -n 40 $(LOGS)/signoff_full.log; exit $$status
 
 signoff:

@@ -185,4 +185,10 @@ close $fd
 write_db $RESULTS_DIR/6_final.odb
 write_def $RESULTS_DIR/6_final.def
 write_verilog $RESULTS_DIR/6_final.v
-file copy -force $RESULTS_DIR/6_1_eco.spef $RESULTS_DIR/6_final.spef
+# the swaps leave the wires as they are, so the parasitics stay; the copy is
+# written anew, since a copy that kept the old date would restart this stage
+set source [open $RESULTS_DIR/6_1_eco.spef]
+set target [open $RESULTS_DIR/6_final.spef w]
+fcopy $source $target
+close $source
+close $target
