@@ -414,3 +414,15 @@ views: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
 .PHONY: views
+
+# tables of the integration notes, read from the final layout
+INTEGRATION_DEF ?= $(FLOW)/6_final.def
+INTEGRATION_NETLIST ?= $(FLOW)/6_final.v
+INTEGRATION_TABLES ?= doc/integration_tables.rst
+
+# No prerequisites, so the tables come from the layout as it stands and the
+# flow never reruns first. The script fails on a missing or unreadable input.
+integration-tables:
+	python3 scripts/integration_tables.py $(INTEGRATION_DEF) $(INTEGRATION_NETLIST) --output $(INTEGRATION_TABLES)
+
+.PHONY: integration-tables

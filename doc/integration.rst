@@ -2,11 +2,294 @@ attn_engine integration notes
 =============================
 
 ``attn_engine`` is delivered as one hard macro, which the chip instantiates 32 times, once for each
-head group. The hand-off holds the GDS, the abstract LEF, the final netlist, the SPEF, the SDC of
-each mode and a Liberty view at SS, TT and FF. The outline is fixed at RTL freeze. The die is
-210.384 um wide and 133.11 um tall, with a core of 206.064 by 128.79 um inside a margin of
-2.16 um, sized from the first synthesis (run 01, *First synthesis and the lane count*). The ports
-and registers are specified in *Interface*.
+head group. The outline is fixed at RTL freeze. The die is 210.384 um wide and 133.11 um tall,
+with a core of 206.064 by 128.79 um inside a margin of 2.16 um, sized from the first synthesis
+(run 01, *First synthesis and the lane count*). The ports and registers are specified in
+*Interface*. Every figure below that rests on the SRAM macros' typical-only views is an estimate,
+and section Estimates lists them.
+
+Hand-off views
+--------------
+
+``make views`` builds every view into ``build/views`` from the final layout, the database after
+the Vt recovery stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - file
+     - holds
+     - made from
+   * - attn_engine.gds
+     - the layout, with the kit's standard-cell layouts and an empty cell for each fakeram macro
+     - the final DEF streamed with the kit's cell GDS (``make gds``)
+   * - attn_engine.lef
+     - the abstract: outline, pins, power pins and obstructions
+     - the final database (``make lef``), compared with the final DEF by ``make check-lef``
+   * - attn_engine_ss.lib, attn_engine_tt.lib, attn_engine_ff.lib
+     - one timing model of cell attn_engine at each corner
+     - ``write_timing_model`` on the final layout and its parasitics (``make liberty``)
+   * - attn_engine.v
+     - the final netlist, one flat module with the scan chains, clock trees, hold buffers and the
+       fill, decap and tap instances, without supply nets
+     - a copy of the final netlist
+   * - attn_engine_ss.spef, attn_engine_tt.spef, attn_engine_ff.spef
+     - the parasitics of every net
+     - the extraction in the session of that corner's Liberty view (``make liberty``)
+   * - attn_engine_func.sdc, attn_engine_shift.sdc
+     - the constraints of the func and shift modes, in ps
+     - ``write_sdc`` after the timer read each mode on the slow-corner layout (``make sdc-views``)
+   * - attn_engine_vt_leakage.rpt
+     - the Vt mix and leakage at TT before and after Vt recovery, the recovery's timing, and each
+       LVT and SLVT cell with its slack and outcome
+     - the post-route and final databases with their parasitics (``make vt-report``)
+
+Layout views
+~~~~~~~~~~~~
+
+The GDS contains the kit's layouts of the standard cells and the routing of the final DEF. The
+fakeram macros have no layout in the kit, so their cells in the GDS are empty, and the chip must
+merge the SRAM layouts into them by cell name (fakeram_256x64 and fakeram_256x128).
+
+The LEF describes MACRO attn_engine of CLASS BLOCK, 210.384 by 133.11 um, with its origin at the
+lower left corner and SYMMETRY X Y. It holds every signal pin with its direction, use, layer and
+shape as in the final layout, and VDD and VSS on the M9 straps. M1 to M6, M8 and V1 to V7 are
+obstructed over the whole block, with a window of 0.072 um around each signal pin on M4 and M5, so
+that a wire from outside reaches the pin along its track. M7 is obstructed everywhere except the
+ten reserved stripes, and M9 carries only the power pins. The block may be mirrored in either
+axis, because each mirror puts every stripe on a stripe. A rotation would turn the stripes across
+the chip's buses.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty file holds one cell, attn_engine, written by ``write_timing_model`` from the final
+layout and its extracted parasitics, in a session that loads only that corner's cell libraries.
+It is written from the functional constraints without their ``set_driving_cell``, so that the
+chip's own driver is not counted twice. The models contain:
+
+- setup and hold arcs at the inputs, which include the block's derates,
+- early and late clock-to-output arcs at the outputs from the clock pins, which take the top's
+  derate,
+- the clock insertion of core_clk and cfg_clk as clock-tree-path arcs,
+- the internal register paths only as a minimum period on each clock pin,
+- no power data.
+
+The models cover the functional mode only. scan_en is held at 0, so scan_en and scan_out have no
+arcs, and scan_in keeps the setup and hold arcs to the scan inputs of its first flip-flops.
+``make check-timing-model`` times each model in a top of its own against the flat block with its
+SPEF at 15 ports and each corner, and passes within 2 ps of optimism or 1% of the period. Hold at
+irq reads 6 to 11 ps worse in the model than in the block, which is pessimistic.
+
+Each SPEF is extracted in the session that writes that corner's model. The platform has a single
+rule set, so the three files hold the same parasitics to within rounding. The SDC views are the
+mode constraints as the timer resolved them on the slow-corner layout. Each port delay therefore
+names a reference register (``-reference_pin``), and the files source nothing.
+
+Pins
+----
+
+The input stream enters on the west edge below the K macros, the output stream leaves on the east
+edge below the V macros, and every other port is on the south edge. The north edge has no pins.
+The table gives the span of pin centres along the edge for each port, with x for the south edge
+and y for the west and east edges, measured from the lower left corner of the block. Ports
+interleave, so the spans of neighbouring ports can overlap, and the LEF gives each pin.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+Every port that switches has its own buffer inside the block.
+
+M7 reservation
+--------------
+
+One third of the M7 tracks over the block are reserved for the chip's cluster buses, in ten
+vertical stripes 7.013 um wide at a pitch of 21.038 um, each centred in its pitch. The stripes
+run over the whole height of the block. The abstract LEF leaves them open and obstructs the rest
+of M7, which holds the engine's own M7 wiring and its power vias between M6 and M8. The chip's
+router may therefore route M7 over the block only inside the stripes.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin stripes
+   :end-before: .. end stripes
+
+Power
+-----
+
+The block's VDD and VSS pins are its M9 straps, 1.6 um wide, with 21.6 um between the straps of
+one net and each VDD strap 10.8 um east of a VSS strap. M8 and M9 carry only power. The straps
+are not symmetric about the centre of the block, so an instance that is mirrored about the
+vertical axis has them at 210.384 um minus the x of the table.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin straps
+   :end-before: .. end straps
+
+The static IR drop inside the block is computed at the workload's power at TT and fed from the
+block's own M9 pins. The limit is 3% of each rail, and the grid is sized for about 2%. The drop
+of the chip's grid down to the M9 pins is not included and comes on top of these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - rail
+     - static IR drop, estimate
+     - source
+   * - VDD
+     - 0.42% (2.95 mV)
+     - sign-off run 06
+   * - VSS
+     - 0.41% (2.84 mV)
+     - sign-off run 06
+
+Sign-off takes the SRAM power that the fakeram Liberty states and adds 2 mW for each 256x64 macro
+and 3.5 mW for each 256x128, 22 mW for the eight. Every part of the power below feeds the IR
+drop. The Liberty part is almost all the internal energy of the SRAM clock pins, which switch at
+every core edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part of the power at TT on the workload
+     - power (mW), estimate
+     - source
+   * - SRAM macros as their Liberty states
+     - 23.94
+     - sign-off run 06
+   * - SRAM macros, power added by sign-off
+     - 22.00
+     - specification
+   * - standard cells, clock trees included
+     - 17.19
+     - sign-off run 06
+   * - total
+     - 63.13
+     - sign-off run 06
+
+Leakage at TT after Vt recovery is 1,056.3 uW, of which 1,031.2 uW is the SRAM macros'
+(128.9 uW each, from their Liberty) and 25.1 uW the standard cells', as the Vt report of the
+views gives it. The SRAM part is an estimate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - port
+     - period
+     - requirement on the chip
+   * - core_clk
+     - 0.943 ns
+     - 1.06 GHz
+   * - cfg_clk
+     - 1.886 ns
+     - core_clk divided by 2 from the same source, every rising edge of cfg_clk aligned with a
+       rising edge of core_clk
+
+The SDC gives cfg_clk a period of 1.886 ns with its rising edge at 0 and its falling edge at
+0.943 ns, the same waveform origin as core_clk. The chip must deliver this phase at the cfg_clk
+port, and not the inverted one.
+
+The engine times every path between its two domains at one core period and has no synchronizer,
+so the two clock ports must stay close in time. The skew between the arrival at the core_clk port
+and at the cfg_clk port must be at most 20 ps in either direction, at every corner and at each of
+the 32 instances. The engine's SDC adds these 20 ps to the uncertainty of the paths between the
+domains. The Liberty view does not contain those paths, so chip timing will not find a violation
+by itself, and the chip must check this limit as a skew bound between the two clock pins of every
+instance.
+
+In scan shift both clocks run at 10 ns in phase, with scan_en at 1. scan_en must be 0 in
+functional mode.
+
+Port budgets
+------------
+
+The port budgets are measured from the mean clock arrival at the block's registers. In sign-off
+run 06 that mean is 225 ps after the core_clk port and 91 ps after the cfg_clk port at SS (160 ps
+and 64 ps at TT). The port registers stand within 6.3 ps of it, and the core_clk tree has
+34.8 ps of skew. The Liberty views carry each clock's insertion from the port to the earliest and
+the latest register as clock-tree-path arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - s_axis, m_axis, core_rst_n
+     - core_clk
+     - 425 ps
+     - 380 ps
+   * - s_axil, irq, cfg_rst_n
+     - cfg_clk
+     - 940 ps
+     - 940 ps
+   * - every port in scan shift
+     - both
+     - 4 ns
+     - 4 ns
+
+Hold margin
+-----------
+
+The post-route timing stage repairs hold to +13 ps at FF on the extracted layout, and the block
+keeps a floor of +10 ps of its own. Flat timing of the chip reads hold on paths inside a block 4
+to 6 ps worse than the block timed alone, so the floor keeps those paths positive in the chip's
+timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - slack
+     - final layout, flow timing
+     - sign-off run 06
+   * - setup at SS
+     - +10.04 ps
+     - +24.7 ps
+   * - hold at SS
+     - +21.74 ps
+     - +23.5 ps
+   * - hold at FF
+     - +13.01 ps
+     - +7.5 ps
+
+The flow's figures are those of the Vt recovery stage on the final layout. Sign-off run 06 timed
+an earlier layout, routed before the post-route timing stage was added.
+
+Resets
+------
+
+core_rst_n and cfg_rst_n are active low and synchronous to core_clk and cfg_clk. Each reset port
+has one register load. The logic behind a port is in reset from the second edge of its clock at
+which the port is sampled low until the second edge at which it is sampled high. Either reset can
+be asserted alone, and the two can be released in either order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - reset
+     - clock
+     - minimum length, asserted low
+   * - core_rst_n
+     - core_clk
+     - 4 core_clk cycles (3.772 ns in functional mode)
+   * - cfg_rst_n
+     - cfg_clk
+     - 4 cfg_clk cycles, which are 8 core_clk cycles (7.544 ns in functional mode)
+
+A core reset aborts a job and clears both tiles. A cfg reset returns the registers to their reset
+values while a running job completes. No port accepts a transfer while the logic behind it is in
+reset. *Interface*, section Resets, gives the full behaviour.
 
 Stream data and ordering
 ------------------------
@@ -36,157 +319,53 @@ job drains. Its query beats are dropped while the tiles are invalid, and a tile 
 reset is dropped at its TLAST. Software clears ERROR after the reset, in which QUERY_DROPPED and
 BAD_TLAST are then expected.
 
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 18 68
-
-   * - port
-     - period
-     - requirement on the chip
-   * - core_clk
-     - 0.943 ns
-     - 1.06 GHz
-   * - cfg_clk
-     - 1.886 ns
-     - core_clk divided by 2 from the same source, rising edges aligned with core_clk
-
-The engine times every path between its two domains at one core period and has no synchronizer,
-so the two clock ports must stay close in time. The skew between the arrival at the core_clk port
-and at the cfg_clk port must be at most 20 ps in either direction, at every corner and at each of
-the 32 instances. The engine's SDC adds these 20 ps to the uncertainty of the paths between the
-domains. The Liberty view does not contain those paths, so chip timing will not find a violation
-by itself, and the chip must check this limit as a skew bound between the two clock pins of every
-instance.
-
-In scan shift both clocks run at 10 ns in phase, with scan_en at 1. scan_en must be 0 in
-functional mode.
-
-The Liberty view is based on these port budgets, measured from the mean clock arrival at the
-block's registers. In sign-off run 06 that mean is 225 ps after the core_clk port and 91 ps after
-the cfg_clk port at SS (160 ps and 64 ps at TT). The port registers stand within 6.3 ps of it, and
-the core_clk tree has 34.8 ps of skew.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - ports
-     - clock
-     - input delay
-     - output delay
-   * - s_axis, m_axis, core_rst_n
-     - core_clk
-     - 425 ps
-     - 380 ps
-   * - s_axil, irq, cfg_rst_n
-     - cfg_clk
-     - 940 ps
-     - 940 ps
-   * - every port in scan shift
-     - both
-     - 4 ns
-     - 4 ns
-
-Resets
-------
-
-core_rst_n and cfg_rst_n are active low and synchronous to core_clk and cfg_clk. Each must be held
-low for at least four cycles of its own clock, and each port has one register load. Either reset
-can be asserted alone, and the two can be released in either order. A core reset aborts a job
-and clears both tiles. A cfg reset returns the registers to their reset values while a running
-job completes. *Interface*, section Resets, gives the full behaviour.
-
-Power
------
-
-The block's VDD and VSS pins are its M9 straps, 1.6 um wide at a pitch of 21.6 um, and M8 and M9
-carry only power.
-
-The static IR drop inside the block is measured from its own M9 pins, at the workload's power at
-TT with 2 mW for each 256x64 macro and 3.5 mW for each 256x128. The limit is 3% of each rail, and
-the grid is sized for about 2%. Sign-off run 06 measured 0.42% on VDD (2.95 mV) and 0.41% on VSS
-(2.84 mV). The drop of the chip's grid down to the M9 pins is not included, and comes on top of
-these figures.
-
-The block draws 63.13 mW at TT in the workload, 45.94 mW of it in the SRAM macros (sign-off
-run 06). The power and IR figures rest on assumed macro powers and the macros' typical-only
-views, and are estimates.
-
-M7 reservation
---------------
-
-One third of the M7 tracks over the block are reserved for the chip's cluster buses, in vertical
-stripes spread evenly across the block, ten stripes 7.013 um wide at a pitch of 21.038 um. The
-abstract LEF leaves these stripes open and obstructs the rest of M7, which holds the engine's own
-M7 wiring and its power vias between M6 and M8. The chip's router may therefore route M7 over
-the block only inside the stripes, whose exact positions are the openings in that obstruction.
-M1 to M6 are obstructed over the whole block.
-
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - edge
-     - ports
-   * - west
-     - s_axis_tdata, s_axis_tuser, s_axis_tlast, s_axis_tvalid, s_axis_tready, below the K macros
-   * - east
-     - m_axis_tdata, m_axis_tlast, m_axis_tvalid, m_axis_tready, below the V macros
-   * - south
-     - s_axil, irq, scan_en, scan_in, scan_out, core_clk, cfg_clk, core_rst_n, cfg_rst_n
-   * - north
-     - none
-
-Pin layers and positions are given by the abstract LEF. Every port that switches has its own
-buffer inside the block.
-
 Scan
 ----
 
-The block has eight full-scan chains from scan_in[7:0] to scan_out[7:0], enabled by scan_en. They
-hold 7,942 flip-flops, 992 or 993 in each chain (sign-off run 06). A chain that passes from the
-core_clk tree to the cfg_clk tree does so through a lockup latch inside the block, so the chip can
-shift all chains with both clocks in phase. There are 2 such latches. Each chain ends on an AND
+The block has eight full-scan chains from scan_in[7:0] to scan_out[7:0], enabled by scan_en. A
+chain that passes from the core_clk tree to the cfg_clk tree does so through a lockup latch inside
+the block, so the chip can shift all chains with both clocks in phase. Each chain ends on an AND
 with scan_en, so scan_out reads 0 in functional mode.
 
-The chains are paired with the scan pins in west-to-east order, so scan_in[i] does not always lead
-to scan_out[i]. The pattern generator must use the pairs of the table, which the stitch of the
-layout of sign-off run 06 gave.
+The chains take the flip-flops in slices from west to east, and the stitch pairs them with the
+scan pins, so scan_in[i] need not lead to scan_out[i]. The pattern generator must use the pairs of
+the table, traced through the final netlist. A chain with an odd number of flip-flops returns the
+shifted data inverted at its scan output, because each scan flip-flop feeds the next from its
+inverted output.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
+
+Estimates
+---------
+
+The fakeram macros have one typical view, which every corner uses. The figures that rest on it are
+estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 34 30 36
 
-   * - scan input
-     - scan output
-     - flip-flops
-   * - scan_in[0]
-     - scan_out[5]
-     - 993
-   * - scan_in[1]
-     - scan_out[0]
-     - 992
-   * - scan_in[2]
-     - scan_out[1]
-     - 993
-   * - scan_in[3]
-     - scan_out[2]
-     - 993
-   * - scan_in[4]
-     - scan_out[3]
-     - 993
-   * - scan_in[5]
-     - scan_out[4]
-     - 992
-   * - scan_in[6]
-     - scan_out[6]
-     - 993
-   * - scan_in[7]
-     - scan_out[7]
-     - 993
+   * - figure
+     - value
+     - basis
+   * - power at TT on the workload
+     - 63.13 mW, 45.94 mW of it the SRAMs' (sign-off run 06)
+     - the Liberty's SRAM power and 22 mW added
+   * - static IR drop
+     - 0.42% on VDD, 0.41% on VSS (sign-off run 06)
+     - the power above
+   * - SRAM clock-to-output at SS and FF
+     - 218 ps typical, 240 ps late and 196 ps early
+     - the typical view with a 10% derate
+   * - SRAM setup and hold at SS and FF
+     - 50 ps typical, 55 ps derated
+     - the typical view with a 10% derate on the checks
+   * - SRAM leakage at TT
+     - 1,031.2 uW of the block's 1,056.3 uW
+     - 128.9 uW per macro from the typical view
+   * - slack of paths to and from the SRAMs, and the Liberty views' minimum period where such a
+       path sets it
+     - as in section Hold margin and the Liberty views
+     - the derated typical view at SS and FF
