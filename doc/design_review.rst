@@ -91,8 +91,9 @@ second review of the fixed plan found four more cases, R2-1 to R2-4. *Specificat
      - serious
      - Inside the block the stripes are routing obstructions. The abstract LEF obstructs M7
        everywhere outside them, power vias included, and leaves the stripes open.
-     - not yet covered: the abstract LEF is not built yet; its check must fail if a stripe is
-       obstructed or any other part of M7 is open
+     - ``make check-lef``, which compares the abstract LEF with the final DEF and fails if a
+       stripe is obstructed, any other part of M7 is open, or a pin or the outline differs, and its
+       planted fault, which obstructs one stripe
    * - R2-2
      - A core reset after row 10 of a 64-row job left row 11 waiting in the input register for a
        START, which was refused for want of tiles, while the new tiles sat behind row 11. Another

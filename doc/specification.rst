@@ -414,14 +414,22 @@ give without an exception. No crossing needs a synchronizer. The specification's
 cfg_clk period is 1.887 ns, the requirement's 1,887 ps rounded. The SDC uses 1.886 ns, twice the
 core period, which is the shorter and therefore stricter of the two.
 
-Uncertainty is 28 ps for setup and 8 ps for hold in both modes, and hold is repaired to a margin
-of 10 ps. The two clocks enter on separate ports, and the divider and both branches of the chip's
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes. Hold is repaired to a margin of
+10 ps after the clock tree and on the global routes, and then to 13 ps at both corners on the
+extracted layout by a post-route stage, which routes only the nets it touched again. The block
+keeps at least 10 ps at FF, because flat timing of a chip reads hold inside a block a few ps worse
+than the block alone, and the 3 ps above that cover the difference between the router's extraction
+and sign-off's (run 07, *Hold margin at FF and the fast view's XOR arcs*). The two clocks enter on separate ports, and the divider and both branches of the chip's
 tree are outside the block, so the chip must keep the skew between the core_clk and cfg_clk ports
 within 20 ps in either direction. Paths between the domains carry that skew on top of the
 uncertainty, so the SDC gives them 48 ps for setup and 28 ps for hold. Setup closes at SS
 (0.63 V, 100 C), and hold at SS and FF (0.77 V, 0 C), with 5% on-chip variation on cells and nets
-and 10% on the SRAM macros, whose timing view is typical only. Sign-off run 06 closes setup at SS
-with 24.7 ps of slack and hold at FF with 7.5 ps.
+and 10% on the SRAM macros, whose timing view is typical only. Sign-off run 09 closes setup at SS
+with 12.7 ps of slack and hold at FF with 12.3 ps.
+
+The kit's FF view of the RVT XOR2, XNOR2 and HAxp5 cells has arcs that their SS view lacks, and a
+timing session that loads both corners drops them at FF. These cells are kept out of synthesis
+and every repair, so that the flow's FF timing equals the one-corner timing of sign-off.
 
 Each SRAM clock pin sits behind its own BUFx12 on the register tree, fed from the parent net of
 the nearest ungated leaf. The K macros and the banks are clocked within 30 ps of the register mean
@@ -488,12 +496,13 @@ Modes and scan
 
 Scan is full, over eight chains from scan_in[7:0] to scan_out[7:0], with chain lengths within 5%
 of each other. Flip-flops are swapped to scan flip-flops after the floorplan and stitched by
-location after the first global placement, so the RTL ties scan_out to 0. The layout of sign-off
-run 06 has 7,942 scan flip-flops in eight chains of 992 or 993. A chain that passes from one clock
+location after the first global placement, so the RTL ties scan_out to 0. The final layout has
+7,942 scan flip-flops in eight chains of 992 or 993. A chain that passes from one clock
 tree to the other does so through a lockup latch (DLLx1), and there are 2 of them. Each chain ends
 on an AND with scan_en, so scan_out reads 0 in functional mode. The chains take equal slices of
 the flops from west to east and are paired with the scan pins in the same order, so scan_in[i]
-does not always lead to scan_out[i]. *Integration notes*, section Scan, give the pairs.
+need not lead to scan_out[i]. *Integration notes*, section Scan, give the pairs of the final
+layout. Repair may rebuffer a scan input with an inverter, so a chain can pass through inverters.
 
 Each unit that idles has one clock gate, the kit's integrated clock gate behind
 ``attn_clock_gate``, with its test enable on scan_en, and its enable forced during reset and at
@@ -516,8 +525,8 @@ of the core. The macros cover 4 * 16.72 * 84 + 4 * 16.72 * 42 = 8,427 um2, and t
 synthesis gave 42,297 cells of 5,919 um2 (run 01, *First synthesis and the lane count*). The
 core must therefore hold (8,427 + 5,919) / 0.54 = 26,567 um2. 477 rows of 3,816 sites give a core
 of 206.064 by 128.79 um, which is 54.06% full at the floorplan. With a margin of 2.16 um on each
-side the die is 210.384 by 133.11 um. The routed layout of sign-off run 06 holds 47,134 cells of
-6,979 um2, which fill 58.50% of the core.
+side the die is 210.384 by 133.11 um. The final layout of sign-off run 09 holds 48,012 cells of
+6,987 um2, which fill 58.54% of the core with the taps and macros.
 
 Macros
 ~~~~~~
@@ -642,20 +651,50 @@ Static IR drop must be at most 3% on each rail, at the workload's power at TT (0
 with 2 mW for each 256x64 macro and 3.5 mW for each 256x128 added, 22 mW in all. It is measured
 from the block's own M9 pins, because the engine is the only level of this project and the chip's
 grid above it has a budget of its own. The straps are sized for about 2% (14 mV), so that a third
-of the limit remains as margin. Sign-off run 06 measured 0.42% on VDD (2.95 mV) and 0.41% on VSS
-(2.84 mV), and *Integration notes* carry both. They are estimates, because the macro powers are
+of the limit remains as margin. Sign-off takes the SRAM power that the fakeram Liberty states and
+adds the assumed 22 mW to it, and every part of the power feeds the drop. In sign-off run 09 the
+workload draws 63.10 mW at TT, of which 23.94 mW is the SRAMs' own Liberty power, 22.00 mW the
+assumed power and 17.17 mW the standard cells', and the drop is 0.42% on the worse rail (2.95 mV).
+*Integration notes* carry both rails. The figures are estimates, because the macro powers are
 assumed and the SRAM views are typical only.
 
 Vt mix and leakage
 ------------------
 
-Timing closes first with LVT, RVT and SLVT cells. A stage after routing then swaps cells to RVT
-until at least 30% of the cells are RVT and at most 35% are SLVT, with no setup or hold miss at SS
-or FF. Leakage at TT is reported before and after that stage. The project's own script measures
-the mix from the final netlist. On the layout of sign-off run 06 it finds SLVT 2.81% and RVT
-89.11% of 47,134 cells, so the recovery stage swaps nothing and leakage at TT is 1.06 mW both
-before and after it (sign-off run 06). The figure rests on the SRAM macros' typical-only view and
-is an estimate.
+Timing closes first with LVT, RVT and SLVT cells. A Vt recovery stage after the post-route
+timing stage then swaps cells to their RVT twins of the same footprint, on the routed and
+extracted layout, so no wire changes. SLVT cells go first, since each leaks about ten times an
+LVT one, then the SLVT cells that stayed try their LVT twins, then the LVT cells, and within each
+pass the cells with the most setup slack go first. A cell keeps its twin only if every path
+through its pins keeps 10 ps of setup at SS. Swapped cells on a path that then misses that margin,
+or the post-route hold aim of 13 ps at FF, go back, with the swapped loads of the path's nets.
+Cells that drive clocks stay as they are, and so do the LVT cells whose RVT twins are barred (the
+XOR cells above). The mix must end with at least 30% of the cells RVT and at most 35% SLVT, and
+with no setup or hold miss at SS or FF in either mode.
+
+Leakage at TT is reported before and after the stage, in the Vt report of the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - at TT (run 09)
+     - before recovery
+     - after recovery
+   * - RVT cells
+     - 79.10%
+     - 85.48%
+   * - SLVT cells
+     - 4.04%
+     - 2.15%
+   * - standard-cell leakage
+     - 33.73 uW
+     - 23.14 uW
+   * - SRAM leakage
+     - 1,031.2 uW
+     - 1,031.2 uW
+
+The SRAM figure rests on the macros' typical-only view and is an estimate.
 
 Verification
 ------------
@@ -701,8 +740,12 @@ vectors in ``tests/cases``. Its runs are listed below.
 The project's own scripts add a scan shift simulation through all eight chains, a four-state
 reset simulation in which no control output is unknown after reset, and the floorplan check,
 which holds the placed design to the utilization, halos, pin sides, macro orientations, scan
-chains, routing layers and M7 reservation given here. The abstract LEF is not built yet. Its check,
-still to be written, must fail if a reserved stripe is obstructed or any other part of M7 is open.
+chains, routing layers and M7 reservation given here. The M7 check reads the grid's special
+wires and vias too. The check of the abstract LEF fails if a reserved stripe is obstructed, any
+other part of M7 is open, or a pin, a power strap or the outline differs from the final DEF, and
+the check of the Liberty views compares each model with the flat block at ports of every
+interface. Each own check has a planted fault in the sign-off configuration, which must make it
+fail with its own message.
 
 Risks
 -----
