@@ -81,7 +81,7 @@ second review of the fixed plan found four more cases, R2-1 to R2-4. *Specificat
      - One reading gave the block only 1% of IR drop, because drops add across levels.
      - minor
      - None to the limit. The engine is the only level of this project and the requirement gives
-       it 3%, measured from its M9 pins. The grid is sized for about 2%, and sign-off run 06
+       it 3%, measured from its M9 pins. The grid is sized for about 2%, and release run 09
        measured 0.42%, which *Integration notes*, section Power, give for the chip's budget.
      - sign-off ir check
    * - R2-1

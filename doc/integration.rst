@@ -140,10 +140,10 @@ of the chip's grid down to the M9 pins is not included and comes on top of these
      - source
    * - VDD
      - 0.42% (2.95 mV)
-     - sign-off run 06
+     - release run 09
    * - VSS
-     - 0.41% (2.84 mV)
-     - sign-off run 06
+     - 0.41% (2.86 mV)
+     - release run 09
 
 Sign-off takes the SRAM power that the fakeram Liberty states and adds 2 mW for each 256x64 macro
 and 3.5 mW for each 256x128, 22 mW for the eight. Every part of the power below feeds the IR
@@ -159,19 +159,19 @@ every core edge.
      - source
    * - SRAM macros as their Liberty states
      - 23.94
-     - sign-off run 06
+     - release run 09
    * - SRAM macros, power added by sign-off
      - 22.00
      - specification
    * - standard cells, clock trees included
-     - 17.19
-     - sign-off run 06
+     - 17.17
+     - release run 09
    * - total
-     - 63.13
-     - sign-off run 06
+     - 63.10
+     - release run 09
 
-Leakage at TT after Vt recovery is 1,056.3 uW, of which 1,031.2 uW is the SRAM macros'
-(128.9 uW each, from their Liberty) and 25.1 uW the standard cells', as the Vt report of the
+Leakage at TT after Vt recovery is 1,054.3 uW, of which 1,031.2 uW is the SRAM macros'
+(128.9 uW each, from their Liberty) and 23.1 uW the standard cells', as the Vt report of the
 views gives it. The SRAM part is an estimate.
 
 Clocks
@@ -210,10 +210,10 @@ functional mode.
 Port budgets
 ------------
 
-The port budgets are measured from the mean clock arrival at the block's registers. In sign-off
-run 06 that mean is 225 ps after the core_clk port and 91 ps after the cfg_clk port at SS (160 ps
-and 64 ps at TT). The port registers stand within 6.3 ps of it, and the core_clk tree has
-34.8 ps of skew. The Liberty views carry each clock's insertion from the port to the earliest and
+The port budgets are measured from the mean clock arrival at the block's registers. In release
+run 09 that mean is 234 ps after the core_clk port and 124 ps after the cfg_clk port at SS (166 ps
+and 89 ps at TT). The port registers stand within 13.1 ps of it, and the clock trees have
+39.6 ps of skew. The Liberty views carry each clock's insertion from the port to the earliest and
 the latest register as clock-tree-path arcs.
 
 .. list-table::
@@ -251,19 +251,18 @@ timing.
 
    * - slack
      - final layout, flow timing
-     - sign-off run 06
+     - release run 09
    * - setup at SS
      - +10.04 ps
-     - +24.7 ps
+     - +12.7 ps
    * - hold at SS
-     - +21.74 ps
-     - +23.5 ps
+     - +21.80 ps
+     - +20.2 ps
    * - hold at FF
      - +13.01 ps
-     - +7.5 ps
+     - +12.3 ps
 
-The flow's figures are those of the Vt recovery stage on the final layout. Sign-off run 06 timed
-an earlier layout, routed before the post-route timing stage was added.
+The flow's figures are those of the Vt recovery stage on the final layout.
 
 Resets
 ------
@@ -351,10 +350,10 @@ estimates.
      - value
      - basis
    * - power at TT on the workload
-     - 63.13 mW, 45.94 mW of it the SRAMs' (sign-off run 06)
+     - 63.10 mW, 45.94 mW of it the SRAMs' (release run 09)
      - the Liberty's SRAM power and 22 mW added
    * - static IR drop
-     - 0.42% on VDD, 0.41% on VSS (sign-off run 06)
+     - 0.42% on VDD, 0.41% on VSS (release run 09)
      - the power above
    * - SRAM clock-to-output at SS and FF
      - 218 ps typical, 240 ps late and 196 ps early
@@ -363,7 +362,7 @@ estimates.
      - 50 ps typical, 55 ps derated
      - the typical view with a 10% derate on the checks
    * - SRAM leakage at TT
-     - 1,031.2 uW of the block's 1,056.3 uW
+     - 1,031.2 uW of the block's 1,054.3 uW
      - 128.9 uW per macro from the typical view
    * - slack of paths to and from the SRAMs, and the Liberty views' minimum period where such a
        path sets it

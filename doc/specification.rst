@@ -424,7 +424,7 @@ tree are outside the block, so the chip must keep the skew between the core_clk 
 within 20 ps in either direction. Paths between the domains carry that skew on top of the
 uncertainty, so the SDC gives them 48 ps for setup and 28 ps for hold. Setup closes at SS
 (0.63 V, 100 C), and hold at SS and FF (0.77 V, 0 C), with 5% on-chip variation on cells and nets
-and 10% on the SRAM macros, whose timing view is typical only. Sign-off run 09 closes setup at SS
+and 10% on the SRAM macros, whose timing view is typical only. Release run 09 closes setup at SS
 with 12.7 ps of slack and hold at FF with 12.3 ps.
 
 The kit's FF view of the RVT XOR2, XNOR2 and HAxp5 cells has arcs that their SS view lacks, and a
@@ -525,7 +525,7 @@ of the core. The macros cover 4 * 16.72 * 84 + 4 * 16.72 * 42 = 8,427 um2, and t
 synthesis gave 42,297 cells of 5,919 um2 (run 01, *First synthesis and the lane count*). The
 core must therefore hold (8,427 + 5,919) / 0.54 = 26,567 um2. 477 rows of 3,816 sites give a core
 of 206.064 by 128.79 um, which is 54.06% full at the floorplan. With a margin of 2.16 um on each
-side the die is 210.384 by 133.11 um. The final layout of sign-off run 09 holds 48,012 cells of
+side the die is 210.384 by 133.11 um. The final layout of release run 09 holds 48,012 cells of
 6,987 um2, which fill 58.54% of the core with the taps and macros.
 
 Macros
@@ -652,7 +652,7 @@ with 2 mW for each 256x64 macro and 3.5 mW for each 256x128 added, 22 mW in all.
 from the block's own M9 pins, because the engine is the only level of this project and the chip's
 grid above it has a budget of its own. The straps are sized for about 2% (14 mV), so that a third
 of the limit remains as margin. Sign-off takes the SRAM power that the fakeram Liberty states and
-adds the assumed 22 mW to it, and every part of the power feeds the drop. In sign-off run 09 the
+adds the assumed 22 mW to it, and every part of the power feeds the drop. In release run 09 the
 workload draws 63.10 mW at TT, of which 23.94 mW is the SRAMs' own Liberty power, 22.00 mW the
 assumed power and 17.17 mW the standard cells', and the drop is 0.42% on the worse rail (2.95 mV).
 *Integration notes* carry both rails. The figures are estimates, because the macro powers are

@@ -80,3 +80,43 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 0
      - 6,979
+   * - 07
+     - timing studies on the layout of run 06
+     -
+     -
+     - +7.5
+     -
+     -
+     -
+   * - 08, post-route stage
+     - hold repair on the extracted layout
+     - +21.1
+     - 0
+     - +13.0
+     - 0
+     - 0
+     -
+   * - 08, Vt recovery
+     - recovery, flow timing
+     - +10.0
+     - 0
+     - +13.0
+     - 0
+     - 0
+     -
+   * - 08
+     - whole sign-off, FAIL (faults)
+     - +12.7
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 6,987
+   * - 09
+     - clean-checkout make signoff and release run, PASS
+     - +12.7
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 6,987

@@ -8,56 +8,68 @@ It is hardened flat on ASAP7 at 1.06 GHz as one hard macro, which the chip place
 
 ![routed layout](doc/figures/layout.png)
 
-The picture is the routed layout of sign-off run 06: the K tile RAMs at the
-west, the four score banks in the centre and the V tile RAMs at the east along the north edge, the
-logic band below them, and the stripes of M7 kept free for the chip's buses.
+The picture is the final layout of release run 09: the K tile RAMs at the west, the four score
+banks in the centre and the V tile RAMs at the east along the north edge, the logic band below
+them, and the stripes of M7 kept free for the chip's buses.
 
-## Targets and results
+## Release 1.0
 
-All figures come from sign-off run 06 (`runs/06_signoff.rst`) on the layout of commit 6964b3c,
-unless the row names another run.
+This is release 1.0 of the block. All figures come from release run 09 (`runs/09_release.rst`),
+a `make signoff` from a clean checkout of commit 870d227, and the release run of sign-off on the
+same build, unless the row names another run.
 
 | target | specification | measured |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, with the release bars |
 | clock | core_clk 0.943 ns, cfg_clk 1.887 ns | 0.943 ns and 1.886 ns in the SDC |
-| setup slack, SS (0.63 V, 100 C) | 0 or more, 28 ps uncertainty, 5% OCV | +24.7 ps |
-| hold slack, SS and FF | 0 or more, 8 ps uncertainty | +23.5 ps at SS, +7.5 ps at FF |
+| setup slack, SS (0.63 V, 100 C) | 0 or more, 28 ps uncertainty, 5% OCV | +12.7 ps |
+| hold slack, SS and FF | 0 or more, 8 ps uncertainty; the block keeps 10 ps at FF | +20.2 ps at SS, +12.3 ps at FF |
 | sustained throughput, 64 rows | row_cycles x lanes at most 8,929.28 (558 cycles at 16 lanes) | 523 cycles a row at 16 lanes, 8,368 |
 | lanes | 8 to 16, planned 16 | 16 |
-| cells | about 50,000 planned, at most 100,000 | 42,391 synthesized, 47,134 placed |
-| outline and utilization | 1.6:1, 54% at the first synthesis | die 210.384 x 133.11 um, 54.06% at the floorplan, 58.5% routed |
-| Vt mix | SLVT at most 35%, RVT at least 30% of cells | SLVT 2.81%, RVT 89.11% |
-| leakage at TT | reported before and after recovery | 1.06 mW, the same after recovery, which swaps no cell |
-| static IR drop | at most 3% per rail | 0.42% (estimate: SRAM power as assumed) |
-| power on the workload, TT | reported | 63.13 mW, 45.9 mW of it the SRAMs' assumed power |
+| cells | about 50,000 planned, at most 100,000 | 43,029 synthesized, 48,012 placed |
+| outline | fixed at RTL freeze, 210.384 x 133.11 um | 210.384 x 133.11 um, 28,004.2 um2 |
+| utilization | 54% at the first synthesis | 54.06% at the floorplan, 58.54% final |
+| Vt mix | SLVT at most 35%, RVT at least 30% of cells | SLVT 2.15%, RVT 85.48% |
+| leakage at TT, standard cells | reported before and after recovery | 33.73 uW before, 23.14 uW after |
+| leakage at TT, with the SRAMs | reported | 1,064.9 uW before, 1,054.3 uW after (estimate) |
+| static IR drop | at most 3% per rail | 0.42% (estimate) |
+| power on the workload, TT | reported | 63.10 mW: SRAM Liberty 23.94, assumed SRAM 22.00, cells 17.17 (estimate) |
 | DRC, LVS, routing | clean | clean, 0 markers |
 | coverage | 90% of lines and branches | 98.6% and 98.2% |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% and 85% |
+| own checks, faults | each own check fails on its planted fault | 8 of 8 pass, 9 of 9 faults caught |
 | signal layers | M1 to M7, a third of M7 left to the chip | M2 to M7 routed, 10 free M7 stripes (33.3%) |
+
+The leakage rows come from the Vt report of the views, and the SRAM leakage, power and IR drop
+rest on the fakeram macros' typical-only views and assumed powers.
 
 ## Status
 
-The design is signed off: sign-off run 06 gives SIGNOFF PASS at both corners in both modes,
-and the project's own checks pass on the same layout (Vt mix, utilization, M7 reservation,
-floorplan and scan targets, the scan shift through all eight chains, and the four-state reset
-simulation). The RTL is frozen with the outline above. The pending list (`signoff/pending`) is
-empty. The stages of `make signoff`, run from a clean clone of commit 5c82768,
-rebuilt the synthesized netlist and the routed DEF identical, byte for byte, to those of run 06. That
-run's whole sign-off also gave SIGNOFF PASS, and its own checks passed (8 of 8). Its lock check
-had no lock folder beside the clone to compare with; run 06 compared it and passed.
+Closed: the design is signed off. The whole sign-off gives SIGNOFF PASS at both corners in both
+modes, the release run of sign-off passes with nothing open, and the project's own checks pass
+on the same layout (Vt mix, utilization, M7 reservation, floorplan and scan targets, the scan
+shift through all eight chains, the four-state reset simulation, the abstract LEF against the
+final DEF, and the Liberty models against the flat block). The pending list (`signoff/pending`)
+is empty. The RTL is frozen with the outline above. Hold at FF keeps the block's margin of 10 ps
+after a post-route repair on the extracted layout, the flow's FF timing covers every instance
+(run 07), and a Vt recovery stage swaps cells to RVT on the routed layout (run 08).
 
-Open:
+Open, none of it failing a check:
 
-- The abstract LEF, the Liberty views of the block and the hand-off targets of the Makefile are
-  not built yet. The specification gives the rule for the LEF's M7 obstructions (the reserved
-  stripes open, the rest of M7 obstructed).
 - Six mutants survive the testbench, within the bars. `runs/03_flattened_rtl.rst` says why each
   was not caught.
-- The FF Liberty of the kit's SIMPLE RVT cells skips its XOR2 and XNOR2 arcs, so hold through
-  those cells at FF is not checked.
-- Power, IR drop and every SRAM timing figure rest on the fakeram macros' typical-only views and
-  are estimates.
+- Power, IR drop, SRAM leakage and every SRAM timing figure rest on the fakeram macros'
+  typical-only views and are estimates.
+- The 3 ps that the post-route stage keeps above the 10 ps hold margin rest on one endpoint of one
+  layout (run 07). No flat timing of a chip was run, since this project has no chip level.
+- The RVT twins of XOR2, XNOR2 and HAxp5 are barred, because the kit's FF view of them differs
+  from the SS view, so 4,207 LVT cells stay LVT after recovery.
+- The Liberty models cover the functional mode only. Their clock-to-output arcs carry no derate
+  of the block, and hold at irq reads 6 to 11 ps worse than the block (pessimistic).
+- The abstract LEF was read by OpenROAD and KLayout only, not tried in a chip-level router, and
+  carries no antenna figures (the kit has no antenna rules).
+- The locked limit gives cfg_clk 1.887 ns, while the design runs it at exactly twice 0.943 ns;
+  the SDC uses the stricter 1.886 ns.
 
 ## Building and testing
 
@@ -71,9 +83,16 @@ through placement with its own checks: constraints in both modes, equivalence of
 netlist with the RTL, sign-off's early checks on the placed DEF, and the floorplan and scan
 targets. It ends with a line `N passed, N failed`.
 
-Other targets: `make synth`, `make place`, `make route`, `make gds`, `make scan-sim`,
-`make reset-sim`, and `make signoff`, which rebuilds everything to GDS from a clean checkout and
-runs the whole sign-off and the project's own checks. Build output goes to `build/`.
+Other targets: `make synth`, `make place`, `make route` (detailed routing), `make eco` (the
+post-route timing stage), `make final` (the Vt recovery and the final database), `make gds`,
+`make scan-sim`, `make reset-sim`, and `make signoff`, which rebuilds everything from a clean
+checkout, the views included, and runs the whole sign-off and the project's own checks
+(`make signoff SIGNOFF_ARGS=--release` uses the release bars). Build output goes to `build/`.
+
+`make views` builds the hand-off views into `build/views`: the GDS, the abstract LEF, the
+Liberty model and SPEF at SS, TT and FF, the final netlist, the SDC of each mode as the timer
+resolves it, and the Vt mix and leakage report. `doc/integration.rst` says what each holds and how
+it is made, and `make check-lef` and `make check-timing-model` check the LEF and the models.
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS counts as signed off),
 OpenROAD, Yosys, Verilator, KLayout and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts
@@ -87,11 +106,11 @@ are listed in `tools/README.rst`, which also says which tool runs each step.
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking testbench and the project's SRAM models |
 | `model/` | the bit-exact reference model |
-| `tests/` | test vectors written by the model, and the scan and reset simulations |
+| `tests/` | test vectors written by the model, the scan and reset simulations, and the faults planted in the own checks |
 | `constraints/` | the SDC of the func and shift modes |
 | `flow/` | the layout stages, run in OpenROAD's Tcl |
 | `tools/` | the make include, synthesis script and hooks of the team's tools |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the generator of the integration tables |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
