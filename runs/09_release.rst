@@ -9,12 +9,14 @@ clean build took 51 minutes on 8 threads, 46 of them in sign-off with 4 jobs. Ve
     SIGNOFF PASS attn_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     10 passed, 0 failed
 
-    RELEASE_VERDICT
+    signoff run signoff/attn_engine.toml --release:
+    SIGNOFF PASS attn_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The synthesized netlist, the routed and final DEF and the final netlist are byte for byte those of
 run 08, built incrementally. The two GDS files differ only in their time stamps: KLayout's layout
 comparison finds them equal. The record step wrote the main figures to runs/signoff.csv, which is
-committed from this run.
+committed from this run. The release run, with the release bars, compared the figures with that
+file and passed the record check too. Nothing is pending.
 
 .. list-table::
    :header-rows: 1
@@ -74,5 +76,7 @@ same build: Vt mix, utilization, M7 reservation, floorplan and scan targets, the
 eight chains, the four-state reset simulation on the RTL and the final netlist, the abstract LEF
 against the final DEF and the Liberty models against the flat block at SS, TT and FF.
 
-Not checked: the LEF in a chip-level router, the Liberty models in a chip's timing, and flat
+Sign-off's comparison of the final netlist with the RTL notes that 684 of its 24,793 compare
+points rest on 20,000 random cycles rather than a proof. Not checked: the LEF in a chip-level
+router, the Liberty models in a chip's timing, and flat
 timing of a chip with 32 copies, since this project has no chip level.

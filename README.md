@@ -68,6 +68,9 @@ Open, none of it failing a check:
   of the block, and hold at irq reads 6 to 11 ps worse than the block (pessimistic).
 - The abstract LEF was read by OpenROAD and KLayout only, not tried in a chip-level router, and
   carries no antenna figures (the kit has no antenna rules).
+- Sign-off's comparison of the final netlist with the RTL passes, but 684 of its 24,793 compare
+  points rest on 20,000 random cycles rather than a proof (equivalence of the placed netlist is
+  proved separately).
 - The locked limit gives cfg_clk 1.887 ns, while the design runs it at exactly twice 0.943 ns;
   the SDC uses the stricter 1.886 ns.
 
