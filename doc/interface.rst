@@ -4,7 +4,7 @@ attn_engine interface
 The engine takes query rows and K and V tiles on one 128-bit AXI4-Stream input, and returns one
 output row of 64 INT8 values for each query row on a 64-bit AXI4-Stream output. Both streams run
 on core_clk. Software controls the engine through a 32-bit AXI4-Lite slave on cfg_clk, and a level
-interrupt signals the end of a job. The streams follow the AMBA 4 AXI4-Stream Protocol
+interrupt signals the end of a job and, from revision 2, an error. The streams follow the AMBA 4 AXI4-Stream Protocol
 Specification, and the register slave follows the AXI4-Lite part of the AMBA AXI and ACE Protocol
 Specification. This document gives what is seen at the ports and registers. The arithmetic is in
 *Specification*, section Arithmetic.
@@ -150,7 +150,7 @@ Ports
      - out
      - 1
      - cfg_clk
-     - done interrupt, level, active high
+     - interrupt, level, active high, for the done event and, from revision 2, for errors
    * - scan_en
      - in
      - 1
@@ -309,8 +309,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x41544E01
-     - engine identifier
+     - 0x41544E01 (revision 1), 0x41544E02 (revision 2)
+     - [7:0] revision, [31:8] engine identifier 0x41544E
    * - 0x004
      - CAPABILITY
      - RO
@@ -341,7 +341,7 @@ Register map
      - IRQ_ENABLE
      - RW
      - 0
-     - [0] DONE
+     - [0] DONE, [1] ERROR (revision 2, reserved in revision 1)
    * - 0x01C
      - IRQ_STATUS
      - RW1C
@@ -363,6 +363,36 @@ Register map
      - RO
      - 0
      - [15:0] K_TILES, [31:16] V_TILES, completed tiles since the last core reset
+
+Revisions
+~~~~~~~~~
+
+ID[7:0] gives the revision, so software tells the two apart by one read. Release 1.0 is revision
+1 and release 1.1 is revision 2. Revision 2 differs from revision 1 only in three places: ID[7:0],
+the ERROR bit of IRQ_ENABLE, and the irq rule of section Running and ending a job. Everything else
+in this document applies to both.
+
+A driver identifies the engine by ID[31:8] and reads the revision from ID[7:0], so a driver that
+compares all 32 bits with 0x41544E01 does not bind to revision 2. Software must write 0 to
+reserved bits. A revision 1 driver that writes 1 to IRQ_ENABLE[1] enables the error interrupt in
+revision 2, and its handler, which reads only IRQ_STATUS, then finds no cause while irq stays high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - revision 1
+     - revision 2
+   * - ID
+     - 0x41544E01
+     - 0x41544E02
+   * - IRQ_ENABLE
+     - [0] DONE, bit 1 reads 0 and ignores writes
+     - [0] DONE, [1] ERROR, both RW with reset 0
+   * - irq
+     - IRQ_STATUS.DONE AND IRQ_ENABLE.DONE
+     - (IRQ_STATUS.DONE AND IRQ_ENABLE.DONE) OR (any ERROR bit set AND IRQ_ENABLE.ERROR)
 
 BUSY, K_VALID, V_VALID, CYCLES and TILE_COUNT are core state. A core reset clears them and a cfg
 reset leaves them. CORE_RESET reads 1 from the first core edge at which core_rst_n is sampled low
@@ -407,8 +437,20 @@ Running and ending a job
 A job accepts exactly ROW_COUNT complete query rows. Query beats that waited for the START belong
 to the job. The job ends at the core edge at which its last output beat is accepted. At that edge
 BUSY clears and CYCLES is written with the number of core cycles from the START edge to that edge,
-and the done event sets IRQ_STATUS.DONE. irq is IRQ_STATUS.DONE AND IRQ_ENABLE.DONE, and stays high
-until software clears either bit.
+and the done event sets IRQ_STATUS.DONE.
+
+In revision 1, irq is IRQ_STATUS.DONE AND IRQ_ENABLE.DONE, and stays high until software clears
+either bit. In revision 2, irq is (IRQ_STATUS.DONE AND IRQ_ENABLE.DONE) OR (any ERROR bit set AND
+IRQ_ENABLE.ERROR), and stays high until software clears the bits or the enables concerned. irq is
+a function of cfg registers only. It is low while the cfg logic is in reset, and otherwise changes
+only after a cfg edge at which one of its bits changes, one clock-to-output delay later. It can
+glitch when one term falls and another rises at the same edge, so the chip samples it on cfg_clk
+or synchronizes it. "irq is high from an edge" means that it is high when sampled at the next cfg
+edge. A driver that sleeps on irq after writing START sets both enables, and reads IRQ_STATUS and
+ERROR on waking to find the cause.
+
+A job aborted by a core reset raises no event, in either revision, so whatever asserts core_rst_n
+must also wake a driver that waits on irq.
 
 Errors
 ~~~~~~
@@ -448,7 +490,10 @@ Errors
 
 Each error and the done event is raised in the core and reaches its sticky bit within two cfg
 cycles. A bit once set stays set until software writes 1 to it. A read accepted two cfg cycles or
-more after the event returns the bit set.
+more after the event returns the bit set. START_BUSY from a START written while CORE_RESET reads 1
+is set at the edge at which the write takes effect. In revision 2, irq rises at the edge at which
+an ERROR bit sets while IRQ_ENABLE.ERROR is 1, for every cause alike. Dropped query beats and cut
+units while the stream drains after a core reset therefore raise irq when the enable is set.
 
 Requests that meet
 ------------------
@@ -479,9 +524,49 @@ Requests that meet
      - START_NO_TILE
    * - a START taken by the core just before a core reset acts
      - the reset aborts whatever it started, and no done is raised
+   * - a START whose write takes effect at the core edge at which core_rst_n is first sampled low
+     - CORE_RESET still reads 0 at that edge, so the request is passed on. The core is in reset
+       at the next core edge, so the request is lost, with no error and no done.
    * - score writer, softmax and value array on one score bank
      - a fixed priority decides the order, which changes only the timing, and the output is
        the same bit for bit
+
+The following rows apply to revision 2. Each names cfg edges, at which the sticky bits and
+IRQ_ENABLE change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - requests
+     - outcome
+   * - an error and the done event setting their bits at one edge
+     - both bits are set, and irq is high from that edge if either enable applies
+   * - a write 1 to clear of an ERROR bit at the edge at which a new error of the same bit sets it
+     - the bit stays set, and irq stays high while IRQ_ENABLE.ERROR is 1
+   * - a write 1 to clear of the last set ERROR bit, with IRQ_STATUS.DONE clear or its enable 0
+     - irq falls at the edge at which the write takes effect
+   * - IRQ_ENABLE written at the edge at which an error sets its bit
+     - both take effect at that edge, and irq follows the new enables and the set bit from that
+       edge
+   * - IRQ_ENABLE.ERROR written 0 with ERROR bits set
+     - irq falls at that edge unless IRQ_STATUS.DONE and IRQ_ENABLE.DONE are both 1. The bits
+       stay set, and irq rises again when the enable is written 1.
+   * - a cfg reset alone with an ERROR bit set
+     - irq is low from the edge at which the cfg logic enters reset. ERROR and IRQ_ENABLE read
+       0 after the reset, unless an event within one cfg cycle of the reset's end sets its bit
+       (section Resets), and irq stays low until a set bit meets its enable.
+   * - a core reset alone with an ERROR bit set
+     - the bit and IRQ_ENABLE are unchanged. During the reset the sticky bits change only
+       through events raised before it and through START_BUSY from a START written during it,
+       and irq follows them. A done event raised before the reset can thus raise irq during it.
+   * - the first access after a cfg reset ends
+     - is accepted. ID reads 0x41544E02 and IRQ_ENABLE and ERROR read 0, and a write of
+       IRQ_ENABLE takes effect as at any other time.
+   * - the first access after a core reset ends
+     - is accepted as during the reset. ERROR and IRQ_STATUS read their values from before the
+       reset together with any bits set during it as the row above says, and IRQ_ENABLE and ID
+       read as before.
 
 Resets
 ------
@@ -513,7 +598,8 @@ reset, and every port accepts again from the first cycle after its reset ends.
      - every ready and valid output low. A transfer in progress is abandoned, and the cfg
        registers return to their reset values.
    * - irq
-     - unchanged
+     - follows the sticky bits, which change only through events raised before the reset and,
+       in revision 2, START_BUSY from a START written during it
      - low
    * - core events
      - an event raised before the reset still sets its bit, and none is raised during it
@@ -521,10 +607,15 @@ reset, and every port accepts again from the first cycle after its reset ends.
        end, can be lost
 
 When both resets are asserted, each domain behaves as in its own column. After both have ended,
-every register holds its reset value. The two resets may be released in either order, and the
+every register holds its reset value, unless a write took effect or an event set a bit after the
+cfg reset ended. The two resets may be released in either order, and the
 domain still in reset behaves as its column says until it is released.
 
 After a core reset the stream may still carry the rest of an aborted job. While both tiles are
 invalid its query beats are dropped with QUERY_DROPPED, and a unit cut by the reset is dropped
 with BAD_TLAST, so the stream drains until the next tiles arrive. Software then clears ERROR,
 reloads both tiles, and waits for both counts in TILE_COUNT to advance before the next START.
+In revision 2 these drops raise irq while IRQ_ENABLE.ERROR is 1. Software that sleeps on irq
+therefore writes IRQ_ENABLE.ERROR to 0, reloads both tiles and waits for both counts to advance,
+by which time the stream has drained because it is in order, then clears ERROR and IRQ_STATUS,
+sets the enables and writes START.

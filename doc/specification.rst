@@ -514,6 +514,74 @@ RTL freeze
 The RTL is frozen, together with the outline of section Floorplan. A later change to the RTL
 needs a reason from a report, a review or a failing test, and must fit the frozen outline.
 
+A change to a signed-off release is made as an engineering change order (ECO). The released RTL
+and the flow scripts stay as they are, so that make rebuilds the released database exactly. The
+RTL and testbench changes are patches in ``eco/NAME``, which make applies to a copy. The layout
+change is a script that starts from the released final database, after the Vt recovery, and
+leaves every unchanged cell where it is. Each ECO has its own sign-off configuration with the
+same limits, a frozen table of what must not change, and its own targets, derived below before
+its stage runs.
+
+Release 1.1 error interrupt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 raises irq only for the done event, so a driver that sleeps on irq after a refused
+START waits for ever. Release 1.1 is revision 2 of *Interface*, section Revisions. IRQ_ENABLE
+gains the ERROR bit, irq also rises while any ERROR bit is set and that enable is 1, and ID[7:0]
+reads 2 in place of 1. ID[7:0] is the revision, 1 for release 1.0 and 2 for release 1.1. The
+error causes and their timing are unchanged. The ECO is ``eco/irq_error``.
+
+The patch touches ``attn_pkg`` (the ID constant) and ``attn_regs``. Its logic is one new cfg
+register, the error enable, whose next state is write data bit 1 under the IRQ_ENABLE write decode
+and s_axil_wstrb[0], with a synchronous reset, the irq output, and bits 0 and 1 of the read data register, which see the
+new ID and the new enable. No other register's next state changes, and no core logic is touched.
+irq stays a function of cfg registers (IRQ_STATUS.DONE, both enables, the six ERROR bits and the
+slave's accept register, which holds it low in a cfg reset), so its output budget of 940 ps against 1,886 ps gains an OR of six
+bits and an AND-OR, about 40 ps at SS.
+
+The ECO takes the fan-in cones of the changed registers and of irq from the synthesis of the
+patched RTL, down to registers and ports, into the final database, and removes the cells that
+are left without a load. The synthesis of the patch gives cones of 86 cells, which read 54
+register outputs and ports, and the new register. Each cone is taken whole, so the address and
+write decode that release 1.0 shares with other bits is copied rather than reused. In release
+1.0's final layout 14 cells drive only the cut inputs of read data bits 0 and 1 and irq's port
+buffer, and are removed. Every net with a pin on an added or removed cell is routed again: the 86
+cone outputs and the new register's output, the 54 leaf nets, the three cut register inputs and
+the port buffer's input, the 52 nets of the removed cells, of which most are also leaf nets, and
+the new register's clock, scan enable and scan nets. Hold repair can add buffers on the new nets,
+each with two nets. Repair changes no cell of release 1.0, so none is resized or moved. These give
+the targets below, which the ECO's sign-off holds as goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - target
+     - basis
+   * - cells added
+     - at most 120
+     - 87 new cells and up to 33 repair buffers
+   * - cells removed
+     - at most 20
+     - the 14 cells left without a load
+   * - cells moved
+     - 0
+     - every cell of release 1.0 is locked
+   * - cells resized
+     - 0
+     - repair touches only added cells
+   * - nets rerouted
+     - at most 250
+     - about 150 nets of the patch and two for each repair buffer
+
+The new register is a scan flip-flop. The cfg_clk flip-flops lie in a few chains only, so it goes
+into the shortest chain that has two cfg_clk flip-flops in a row, between the pair nearest to it,
+and no lockup latch is added. That chain grows from 993 to 994, and the spread of the eight chains
+becomes two flip-flops, 0.2% of the longest. Its clock comes from the nearest leaf buffer of the
+ungated cfg_clk tree, which also clocks the register file. The new cells are RVT wherever the
+setup margin of the Vt recovery holds.
+
 Floorplan
 ---------
 
