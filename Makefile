@@ -14,7 +14,7 @@ SUM := scripts/content_sum
 
 # the test command of CI
 test:
-	scripts/run_checks.sh model-selftest lint signoff-ci ci-flow
+	scripts/run_checks.sh model-selftest lint signoff-ci eco-signoff-ci ci-flow
 
 model-selftest:
 	python3 model/attn_model.py selftest
@@ -113,9 +113,12 @@ $(FLOW)/equivalence.pass: $(FLOW)/equivalence.sum
 equivalence: $(FLOW)/equivalence.pass
 
 # floorplan and scan targets on the placed design
-check-floorplan: $(FLOW)/2_1_floorplan.odb $(FLOW)/3_place.odb
-	$(call pnr_check,scripts/check_floorplan.tcl,$(FLOW)/2_1_floorplan.odb,$(LOGS)/check_floorplan.log,CHECK_STAGE=floorplan)
-	$(call pnr_check,scripts/check_floorplan.tcl,$(FLOW)/3_place.odb,$(LOGS)/check_place.log,CHECK_STAGE=place)
+FLOORPLAN_DB ?= $(FLOW)/2_1_floorplan.odb
+PLACE_DB ?= $(FLOW)/3_place.odb
+
+check-floorplan: $(FLOORPLAN_DB) $(PLACE_DB)
+	$(call pnr_check,scripts/check_floorplan.tcl,$(FLOORPLAN_DB),$(LOGS)/check_floorplan.log,CHECK_STAGE=floorplan)
+	$(call pnr_check,scripts/check_floorplan.tcl,$(PLACE_DB),$(LOGS)/check_place.log,CHECK_STAGE=place)
 	@tail -qn 1 $(LOGS)/check_floorplan.log $(LOGS)/check_place.log
 
 # sign-off's early checks of constraints and taps on the placed design
@@ -218,13 +221,17 @@ signoff-full: $(FLOW)/6_final.gds views
 	signoff run signoff/attn_engine.toml $(SIGNOFF_ARGS) --out build/signoff_full -j 4 > $(LOGS)/signoff_full.log 2>&1; \
 		status=$$?; tail -n 40 $(LOGS)/signoff_full.log; exit $$status
 
-signoff:
-	scripts/run_checks.sh views signoff-full $(OWN_CHECKS)
+# Release 1.0 and the ECO are judged side by side, four threads each.
+signoff-runs:
+	$(MAKE) --no-print-directory -j 2 signoff-full eco-signoff-full
 
-.PHONY: cts route eco final gds check-vt-mix check-utilization check-m7-reservation layout-picture signoff-full signoff
+signoff:
+	scripts/run_checks.sh views eco-views signoff-runs $(OWN_CHECKS) $(ECO_OWN_CHECKS)
+
+.PHONY: cts route eco final gds check-vt-mix check-utilization check-m7-reservation layout-picture signoff-full signoff-runs signoff
 
 # scan shift through every chain, and control outputs after reset from an all-X start
-SIMCHECKS := build/simchecks
+SIMCHECKS ?= build/simchecks
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
 MEMORY_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
@@ -426,3 +433,4 @@ integration-tables:
 	python3 scripts/integration_tables.py $(INTEGRATION_DEF) $(INTEGRATION_NETLIST) --output $(INTEGRATION_TABLES)
 
 .PHONY: integration-tables
+include eco/irq_error/eco.mk
