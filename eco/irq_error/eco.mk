@@ -105,6 +105,8 @@ eco-views: $(ECO_FLOW)/6_final.gds $(ECO_VT_REPORT)
 	@cmp -s $(ABSTRACT_LEF) $(ECO_VIEWS)/attn_engine.lef \
 		&& echo "abstract LEF: the ECO's equals release 1.0's" \
 		|| { echo "abstract LEF: the ECO's differs from release 1.0's"; diff $(ABSTRACT_LEF) $(ECO_VIEWS)/attn_engine.lef | head -20; }
+	@for corner in $(VIEW_CORNERS); do echo "Liberty at $$corner, release 1.0 against the ECO"; \
+		python3 scripts/liberty_changes.py $(VIEWS)/attn_engine_$$corner.lib $(ECO_VIEWS)/attn_engine_$$corner.lib || exit 1; done
 
 ECO_OWN_CHECKS := $(addprefix eco-,$(OWN_CHECKS))
 
