@@ -3,8 +3,10 @@ attn_engine design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan,
 and who reported only faults they could show with a failing case. The plan was then fixed. A
-second review of the fixed plan found four more cases, R2-1 to R2-4. *Specification* and
-*Interface* hold the resulting rules.
+second review of the fixed plan found four more cases, R2-1 to R2-4. The error interrupt of
+release 1.1 was reviewed in the same way before its patch was written, by a reader who had only
+its specification and *Interface*, and found R3-1 to R3-13. *Specification* and *Interface* hold
+the resulting rules.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +123,106 @@ second review of the fixed plan found four more cases, R2-1 to R2-4. *Specificat
        the setup and hold uncertainty of the paths between the domains (48 ps and 28 ps), and
        *Integration notes* give the limit for chip timing to check.
      - sign-off setup and hold at SS and FF with the functional SDC
+   * - R3-1
+     - A revision 1 driver that writes 0xFFFFFFFF to IRQ_ENABLE enables the error interrupt in
+       revision 2. A dropped beat then raises irq, the handler reads IRQ_STATUS at 0, clears
+       nothing, and is entered again while irq stays high. A driver that reads the register back
+       and expects 0x1 fails its probe.
+     - serious
+     - None to the register, since release 1.1 defines the enable as IRQ_ENABLE[1]. *Interface*,
+       section Revisions, requires 0 in reserved bits and states this case.
+     - registers run, which writes 0xFFFFFFFF and reads 0x3, and the irq check at every cfg edge
+   * - R3-2
+     - A driver that compares all of ID with 0x41544E01 does not bind to revision 2.
+     - moderate
+     - None to ID, whose low byte is defined as the revision. *Interface* tells drivers to match
+       ID[31:8] and to read the revision from ID[7:0].
+     - registers and error interrupt runs, which read 0x41544E02
+   * - R3-3
+     - A done event raised just before a core reset sets IRQ_STATUS.DONE during the reset and
+       raises irq, and a START during the reset sets START_BUSY, while the rows for a core reset
+       said irq and ERROR were unchanged.
+     - moderate
+     - The rows now say that during a core reset the sticky bits change only through events
+       raised before it and through START_BUSY, and irq follows them.
+     - error interrupt run, with a core reset and a START during it, and the resets run, with a
+       core reset in each cycle of a done transfer
+   * - R3-4
+     - After a core reset in mid-job the stream drains with QUERY_DROPPED. Software that clears
+       ERROR first and then reloads the tiles sees irq rise again before its START, and reports
+       the new job as failed.
+     - moderate
+     - *Interface*, section Resets, gives the order: error enable off, tiles reloaded and both
+       counts advanced, ERROR and IRQ_STATUS cleared, enables set, then START.
+     - error interrupt run, with the drain after a core reset and irq low until the new job's
+       done
+   * - R3-5
+     - A START whose write takes effect at the core edge at which core_rst_n is first sampled
+       low is passed on and then lost in the reset, with no error and no done, so a driver
+       sleeping on irq waits indefinitely.
+     - moderate
+     - None to the design, which behaves as release 1.0. *Interface* states the outcome, and that
+       whatever asserts core_rst_n must wake a waiting driver.
+     - resets run, with a core reset in each cycle of a START transfer
+   * - R3-6
+     - The ECO's net target of 600 was below three nets for each of the cells it allowed, and the
+       repair allowance and resizes had no basis.
+     - moderate
+     - The targets are derived from the synthesized patch (86 cone cells reading 54 leaf nets)
+       and release 1.0's layout (14 cells left without a load). Repair changes no cell of release
+       1.0, so none is resized or moved.
+     - sign-off frozen and goals checks of the ECO's configuration
+   * - R3-7
+     - The nearest clock leaf could be a gated branch, which would drop the write or the reset of
+       the new register, and a leaf other than its neighbours' adds skew on the scan paths.
+     - moderate
+     - The clock comes from the nearest leaf of the ungated cfg_clk tree, the tree of the
+       register file, and the scan neighbours are cfg_clk flip-flops.
+     - sign-off slack in both modes, the scan shift simulation and the four-state reset
+       simulation of the ECO's netlist
+   * - R3-8
+     - A chain of 993 that takes the new flip-flop grows to 994, and the documented lengths are
+       then wrong.
+     - minor
+     - *Specification* gives the new lengths. Only chains with two cfg_clk flip-flops in a row
+       can take it without a lockup latch, and the spread of two stays within the 5% target.
+     - floorplan and scan check of the ECO's layout, and the scan shift simulation
+   * - R3-9
+     - An event within one cfg cycle of a cfg reset's end can still set its bit, and a write after
+       the cfg reset ends can change IRQ_ENABLE while the core is still in reset, against rows
+       that said every register held its reset value.
+     - minor
+     - The rows name both exceptions.
+     - resets and minimum resets runs
+   * - R3-10
+     - The specification gave the new register's next state without the byte strobe.
+     - minor
+     - The next state names s_axil_wstrb[0].
+     - registers run, with the strobe on both enable bits
+   * - R3-11
+     - The text did not say when irq is valid after an edge, and the combinational OR can glitch
+       when one term falls as another rises.
+     - minor
+     - *Interface* says that irq follows the edge by a clock-to-output delay and that the chip
+       samples it on cfg_clk or synchronizes it.
+     - every irq check of the testbench, made at cfg edges
+   * - R3-12
+     - The specification listed the slave's accept register among irq's inputs and the interface
+       did not.
+     - minor
+     - The specification says that the register only holds irq low during a cfg reset.
+     - resets run, which checks irq low in each cycle of a cfg reset
+   * - R3-13
+     - The timing of START_BUSY for a START during a core reset was new text and could differ
+       from release 1.0's.
+     - minor
+     - None. The text states release 1.0's behaviour, and the error timing is unchanged.
+     - errors and resets runs, on both releases
+
 
 The reads also worked through the word layouts and addressing, the arithmetic widths, the bank
 use in steady state, the throughput at 16 and 8 lanes, the outline and macro row, the pin counts of
 each edge, the arbiter and SRAM read budgets, and the cross-domain timing at one core period, and
-found them sound.
+found them sound. The third review also worked the requests at one edge, the output budget of
+irq (918 ps left after the 940 ps output delay and the uncertainty, of which the new logic takes
+about 40 ps at SS) and scan in functional mode, and found them sound.

@@ -43,7 +43,37 @@ same build, unless the row names another run.
 The leakage rows come from the Vt report of the views, and the SRAM leakage, power and IR drop
 rest on the fakeram macros' typical-only views and assumed powers.
 
-## Status
+## Release 1.1, in progress
+
+Release 1.1 adds an error interrupt (revision 2 of *Interface*: IRQ_ENABLE.ERROR, ID 0x41544E02)
+as an ECO on the release 1.0 layout, which make still builds unchanged. The RTL and testbench
+changes are patches in `eco/irq_error/`, which make applies to a copy under `build/`. The ECO
+stage (`eco/irq_error/eco_stage.tcl`) takes the fan-in cones of the changed registers and of
+irq from the synthesis of the patched RTL into release 1.0's final database. It removes the
+cells left without a load, places the new cells with every old cell locked, stitches the new
+register into a scan chain, reroutes only the touched nets and repairs hold on the extracted
+wires. Its sign-off configuration is `signoff/attn_engine_irq_error.toml`, with a frozen table
+and the targets that *Specification*, section Release 1.1 error interrupt, derives.
+
+A whole sign-off of the ECO's configuration on the working build of commit b6e4103's stage
+gave every check a pass except two. The frozen placement item listed the 14 removed cells,
+which the configuration now names as exceptions, and the record had no row yet for the new
+configuration. Figures of that run: cells added 94, removed 14, resized 0, moved 0, nets
+rerouted 189. Setup was +12.7 ps at SS and hold +12.6 ps at FF, with 523 cycles a row. The
+equivalence of the ECO's netlist with the resynthesized patch passed, as did DRC and LVS. The
+project's own checks pass on the ECO's layout, and its abstract LEF equals release 1.0's.
+
+Open for release 1.1:
+
+- `make signoff` from a clean checkout of both configurations, with the faults of the ECO's
+  configuration judged, and the release run of sign-off on the ECO's configuration have not
+  finished, so release 1.1 is not signed off or released.
+- runs/ has no record of the ECO or of its release run yet, and runs/signoff.csv no row for the
+  ECO's configuration.
+- The mutant draw on the patched RTL put no mutant in the changed logic (27 of 30 and 17 of 20
+  caught, as in release 1.0), so only the error interrupt run's own checks cover it.
+
+## Status of release 1.0
 
 Closed: the design is signed off. The whole sign-off gives SIGNOFF PASS at both corners in both
 modes, the release run of sign-off passes with nothing open, and the project's own checks pass
