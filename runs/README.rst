@@ -120,3 +120,11 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 0
      - 6,987
+   * - 10
+     - ECO of the error interrupt on release 1.0's layout, sign-off FAIL on frozen placement and record
+     - +12.7
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 6,993

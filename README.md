@@ -55,8 +55,8 @@ register into a scan chain, reroutes only the touched nets and repairs hold on t
 wires. Its sign-off configuration is `signoff/attn_engine_irq_error.toml`, with a frozen table
 and the targets that *Specification*, section Release 1.1 error interrupt, derives.
 
-A whole sign-off of the ECO's configuration on the working build of commit b6e4103's stage
-gave every check a pass except two. The frozen placement item listed the 14 removed cells,
+Run 10 (`runs/10_eco_irq_error.rst`), a whole sign-off of the ECO's configuration on the
+working build with the stage of commit ef094fc, gave every check a pass except two. The frozen placement item listed the 14 removed cells,
 which the configuration now names as exceptions, and the record had no row yet for the new
 configuration. Figures of that run: cells added 94, removed 14, resized 0, moved 0, nets
 rerouted 189. Setup was +12.7 ps at SS and hold +12.6 ps at FF, with 523 cycles a row. The
