@@ -111,7 +111,8 @@ The test command, which CI runs, is
     make test
 
 It runs the reference model's selftest, lint at 16 and 8 lanes and a refused elaboration at 12,
-the sign-off command's function checks on the RTL (lock, design, testbench, mutants) and the flow
+the sign-off command's function checks (lock, design, testbench, coverage, mutants) on the RTL of
+release 1.0 and on the patched RTL of the release 1.1 ECO, and the flow
 through placement with its own checks: constraints in both modes, equivalence of the placed
 netlist with the RTL, sign-off's early checks on the placed DEF, and the floorplan and scan
 targets. It ends with a line `N passed, N failed`.
@@ -120,7 +121,9 @@ Other targets: `make synth`, `make place`, `make route` (detailed routing), `mak
 post-route timing stage), `make final` (the Vt recovery and the final database), `make gds`,
 `make scan-sim`, `make reset-sim`, and `make signoff`, which rebuilds everything from a clean
 checkout, the views included, and runs the whole sign-off and the project's own checks
-(`make signoff SIGNOFF_ARGS=--release` uses the release bars). Build output goes to `build/`.
+(`make signoff SIGNOFF_ARGS=--release` uses the release bars). `make signoff` also builds the
+ECO (`make eco-layout`, `make eco-gds`, `make eco-views`) and runs its sign-off and own checks
+beside release 1.0's. Build output goes to `build/`, the ECO's to `build/eco/irq_error/`.
 
 `make views` builds the hand-off views into `build/views`: the GDS, the abstract LEF, the
 Liberty model and SPEF at SS, TT and FF, the final netlist, the SDC of each mode as the timer
