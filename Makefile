@@ -217,7 +217,7 @@ layout-picture: doc/figures/layout.png
 # SIGNOFF_ARGS takes --record or --release
 SIGNOFF_ARGS ?=
 
-signoff-full: $(FLOW)/6_final.gds views
+signoff-full: $(FLOW)/6_final.gds $(HANDOFF_VIEWS)
 	signoff run signoff/attn_engine.toml $(SIGNOFF_ARGS) --out build/signoff_full -j 4 > $(LOGS)/signoff_full.log 2>&1; \
 		status=$$?; tail -n 40 $(LOGS)/signoff_full.log; exit $$status
 
@@ -226,7 +226,7 @@ signoff-runs:
 	$(MAKE) --no-print-directory -j 2 signoff-full eco-signoff-full
 
 signoff:
-	scripts/run_checks.sh views eco-views signoff-runs $(OWN_CHECKS) $(ECO_OWN_CHECKS)
+	scripts/run_checks.sh views signoff-runs $(OWN_CHECKS) $(ECO_OWN_CHECKS)
 
 .PHONY: cts route eco final gds check-vt-mix check-utilization check-m7-reservation layout-picture signoff-full signoff-runs signoff
 
@@ -417,7 +417,9 @@ $(VIEWS)/attn_engine.v: $(FLOW)/6_final.v
 
 HANDOFF_VIEWS := $(VIEWS)/attn_engine.gds $(ABSTRACT_LEF) $(LIBERTY_VIEWS) $(VIEWS)/attn_engine.v $(SDC_VIEWS) $(VT_REPORT)
 
-views: $(HANDOFF_VIEWS)
+# release 1.0's views, then the ECO's (eco-views), except inside the ECO's own
+# make, which builds the ECO's views in release 1.0's targets
+views: $(HANDOFF_VIEWS) $(if $(ECO_NESTED),,eco-views)
 	@ls -l $(HANDOFF_VIEWS)
 
 .PHONY: views

@@ -81,7 +81,7 @@ eco-signoff-ci: $(ECO)/patched
 # stage of release 1.0's flow runs there.
 ECO_VT_REPORT := $(ECO_VIEWS)/attn_engine_vt_leakage.rpt
 ECO_BUILT := $(addprefix $(ECO_FLOW)/6_final.,odb def v spef gds) $(FLOW)/2_1_floorplan.odb $(ECO_VT_REPORT)
-ECO_MAKE := $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) VIEWS=$(ECO_VIEWS) VT_REPORT=$(ECO_VT_REPORT) \
+ECO_MAKE := $(MAKE) --no-print-directory ECO_NESTED=1 FLOW=$(ECO_FLOW) VIEWS=$(ECO_VIEWS) VT_REPORT=$(ECO_VT_REPORT) \
 	SIMCHECKS=$(ECO)/simchecks SIM_NETLIST=$(ECO_FLOW)/6_final.v RESET_RTL="$(ECO_RTL)" \
 	FLOORPLAN_DB=$(FLOW)/2_1_floorplan.odb PLACE_DB=$(ECO_FLOW)/6_final.odb $(addprefix -o ,$(ECO_BUILT))
 
@@ -100,7 +100,7 @@ $(ECO_VT_REPORT): $(VIEW_WORK)/vt_after.txt $(ECO_VIEWS)/work/vt_eco.txt $(ECO_F
 	  sed -n '/^ECO summary/,/^removed cells/p' $(ECO_FLOW)/6_eco_report.txt; } > $@
 	@echo "vt report: $@"
 
-eco-views: $(ECO_FLOW)/6_final.gds $(ECO_VT_REPORT)
+eco-views: $(ECO_FLOW)/6_final.gds $(ECO_VT_REPORT) $(HANDOFF_VIEWS)
 	$(ECO_MAKE) views
 	@cmp -s $(ABSTRACT_LEF) $(ECO_VIEWS)/attn_engine.lef \
 		&& echo "abstract LEF: the ECO's equals release 1.0's" \
