@@ -127,8 +127,11 @@ beside release 1.0's. Build output goes to `build/`, the ECO's to `build/eco/irq
 
 `make views` builds the hand-off views into `build/views`: the GDS, the abstract LEF, the
 Liberty model and SPEF at SS, TT and FF, the final netlist, the SDC of each mode as the timer
-resolves it, and the Vt mix and leakage report. `doc/integration.rst` says what each holds and how
-it is made, and `make check-lef` and `make check-timing-model` check the LEF and the models.
+resolves it, and the Vt mix and leakage report. It then builds the same views of the release 1.1
+ECO into `build/eco/irq_error/views` (`make eco-views`), compares the ECO's abstract LEF with
+release 1.0's and lists the Liberty arcs that changed. `doc/integration.rst` says what each view
+holds and how it is made, and `make check-lef` and `make check-timing-model` check the LEF and
+the models.
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS counts as signed off),
 OpenROAD, Yosys, Verilator, KLayout and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts
