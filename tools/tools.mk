@@ -27,3 +27,6 @@ SIM_TIME_LIMIT := 150
 sim_run = timeout --verbose $(SIM_TIME_LIMIT) $(SIM) sim --top $(1) --timescale 1ns/1ps -nospecify \
 	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(addprefix +incdir+,$(2)) $(3) \
 	$(addprefix -v ,$(4)) > $(5) 2>&1
+
+# the testbench on RTL sources; the caller adds top, sources, cell models and plusargs
+BENCH_SIM := $(SIM) sim --timescale 1ns/1ps -nospecify --threads 2 --build-threads 2
