@@ -14,7 +14,7 @@ SUM := scripts/content_sum
 
 # the test command of CI
 test:
-	scripts/run_checks.sh model-selftest lint signoff-ci eco-signoff-ci ci-flow
+	scripts/run_checks.sh model-selftest lint signoff-ci eco-signoff-ci eco-mutants eco-mutants-fault ci-flow
 
 model-selftest:
 	python3 model/attn_model.py selftest
@@ -226,7 +226,7 @@ signoff-runs:
 	$(MAKE) --no-print-directory -j 2 signoff-full eco-signoff-full
 
 signoff:
-	scripts/run_checks.sh views signoff-runs $(OWN_CHECKS) $(ECO_OWN_CHECKS)
+	scripts/run_checks.sh views signoff-runs $(OWN_CHECKS) $(ECO_OWN_CHECKS) eco-mutants eco-mutants-fault
 
 .PHONY: cts route eco final gds check-vt-mix check-utilization check-m7-reservation layout-picture signoff-full signoff-runs signoff
 

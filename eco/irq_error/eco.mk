@@ -118,3 +118,24 @@ eco-signoff-full: eco-views
 		> $(ECO_LOGS)/signoff_full.log 2>&1; status=$$?; tail -n 40 $(ECO_LOGS)/signoff_full.log; exit $$status
 
 .PHONY: eco-signoff-full $(ECO_OWN_CHECKS)
+
+# hand-written mutants of the change, each of which the testbench must fail,
+# and the check's planted fault, a mutant that changes only a comment
+ECO_MUTANT_CHECK = python3 scripts/eco_mutants.py --design $(ECO_SOURCE)/design.json --copy $(ECO) \
+	--simulator "$(BENCH_SIM)" --memory-models $(MEMORY_MODELS) --cell-models $(CELL_MODELS) \
+	--first +test=irq_error --first +test=registers
+
+eco-mutants: $(ECO)/patched
+	@mkdir -p $(ECO_LOGS)
+	@$(ECO_MUTANT_CHECK) --mutants tests/cases/irq_error_mutants.ini --work $(ECO)/mutants \
+		> $(ECO_LOGS)/eco_mutants.log 2>&1; status=$$?; cat $(ECO_LOGS)/eco_mutants.log; exit $$status
+
+eco-mutants-fault: $(ECO)/patched
+	@mkdir -p $(ECO_LOGS)
+	@$(ECO_MUTANT_CHECK) --mutants tests/faults/irq_error_mutants_null.ini --work $(ECO)/mutants_fault \
+		> $(ECO_LOGS)/eco_mutants_fault.log 2>&1; status=$$?; tail -n 3 $(ECO_LOGS)/eco_mutants_fault.log; \
+		if [ $$status -ne 0 ] && grep -q '^comment_only: SURVIVED' $(ECO_LOGS)/eco_mutants_fault.log; \
+		then echo "eco-mutants-fault: the planted fault was caught"; \
+		else echo "eco-mutants-fault: the check passed its planted fault"; exit 1; fi
+
+.PHONY: eco-mutants eco-mutants-fault
