@@ -139,3 +139,23 @@ eco-mutants-fault: $(ECO)/patched
 		else echo "eco-mutants-fault: the check passed its planted fault"; exit 1; fi
 
 .PHONY: eco-mutants eco-mutants-fault
+
+# tables of the integration notes for release 1.1, read from the ECO's final layout
+eco-integration-tables:
+	$(MAKE) --no-print-directory integration-tables INTEGRATION_DEF=$(ECO_FLOW)/6_final.def \
+		INTEGRATION_NETLIST=$(ECO_FLOW)/6_final.v INTEGRATION_TABLES=doc/integration_tables_irq_error.rst
+	sed -i 's/make integration-tables rewrites it/make eco-integration-tables rewrites it/' doc/integration_tables_irq_error.rst
+
+.PHONY: eco-integration-tables
+
+# picture of the ECO's layout around the added cells, which are drawn highlighted
+doc/figures/eco_irq_error.png: $(ECO_FLOW)/6_final.def $(FLOW)/6_final.def flow/eco_picture.tcl
+	@mkdir -p doc/figures $(ECO_LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ RESULTS_DIR=$(ECO_FLOW) BASE_DEF=$(FLOW)/6_final.def \
+		openroad -gui -no_splash flow/eco_picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/eco_picture.log; exit 1; }
+	@grep '^eco_picture:' $(ECO_LOGS)/eco_picture.log
+
+eco-picture: doc/figures/eco_irq_error.png
+
+.PHONY: eco-picture
