@@ -14,3 +14,18 @@ attn_engine,setup_slack_ns,0.012653
 attn_engine,synth_cells,43029
 attn_engine,timed_endpoints,33684
 attn_engine,wire_length_um,277940
+attn_engine_irq_error,bench_lanes,16
+attn_engine_irq_error,bench_row_cycles,523
+attn_engine_irq_error,cell_area_um2,6992.85
+attn_engine_irq_error,core_area_um2,26539
+attn_engine_irq_error,die_area_um2,28004.2
+attn_engine_irq_error,excepted_endpoints,0
+attn_engine_irq_error,exceptions,2
+attn_engine_irq_error,hold_slack_ns,0.012621
+attn_engine_irq_error,period_ns,0.943
+attn_engine_irq_error,power_mw,63.1056
+attn_engine_irq_error,row_cycles_x_lanes,8368
+attn_engine_irq_error,setup_slack_ns,0.012653
+attn_engine_irq_error,synth_cells,42836
+attn_engine_irq_error,timed_endpoints,33688
+attn_engine_irq_error,wire_length_um,278278
