@@ -336,6 +336,62 @@ inverted output.
    :start-after: .. begin scan
    :end-before: .. end scan
 
+Release 1.1
+-----------
+
+Release 1.1 is revision 2 of *Interface*: IRQ_ENABLE[1] enables an interrupt on any ERROR bit,
+and ID reads 0x41544E02, whose low byte is the revision. It is release 1.0's final layout changed
+by an ECO, and ``make views`` builds its views into ``build/eco/irq_error/views`` under the same
+file names. Everything above holds for release 1.1 except what this section lists. Driver
+changes are in *Interface*, sections Revisions and Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - release 1.1 against release 1.0
+   * - abstract LEF
+     - Byte for byte the same: outline, pins, power pins, obstructions and the M7 stripes. A chip
+       floorplan made with release 1.0 takes release 1.1 unchanged, and so do the pin, stripe and
+       strap tables.
+   * - Liberty models
+     - Changed at irq, cfg_clk and every AXI4-Lite port, by up to 1.5 ps at scan_in, and by no
+       more than 0.5 ps at the stream ports and core_rst_n. irq's arcs now start at the error bits and the error enable as well. At
+       SS the largest change is 83 ps, in the tables of s_axil_araddr, since the read decode was
+       taken whole into the ECO's cones. irq's later arc from cfg_clk reads 390 ps rising and 457 ps
+       falling at the first index of its tables, against 350 ps and 335 ps in release 1.0. Chip
+       timing must use release 1.1's models for the cfg_clk paths and irq.
+   * - netlist, SPEF, GDS
+     - The ECO's layout: 94 cells added (86 of the read decode and irq, the error enable flip-flop
+       and 7 hold buffers) and 14 removed, with no cell of release 1.0 moved or resized, and 189
+       nets routed again. The figure below shows the added cells.
+   * - SDC views
+     - The same constraints, resolved on the ECO's layout.
+   * - timing
+     - Sign-off gives setup +12.7 ps at SS, and hold +20.2 ps at SS and +12.6 ps at FF (release
+       run 11). The ECO stage's own timing is +10.04, +21.80 and +13.06 ps, so the block keeps
+       its hold floor of 10 ps at FF. The mean cfg_clk arrival at the registers is 124.7 ps at SS,
+       0.6 ps later than in release 1.0, and the core_clk arrival is unchanged.
+   * - Vt mix and leakage report
+     - Gives both layouts and the ECO's summary. Standard-cell leakage at TT is 23.143 uW, against
+       23.139 uW.
+   * - scan
+     - The error enable flip-flop is in the chain from scan_in[2], between two register-file
+       flip-flops on cfg_clk. That chain has 994 flip-flops, and its scan_out is no longer
+       inverted. The table below replaces release 1.0's scan table.
+
+.. figure:: figures/eco_irq_error.png
+   :width: 60%
+
+   The ECO's final layout around the added cells, which are drawn highlighted, at the south
+   edge next to the AXI4-Lite pins. Drawn by ``make eco-picture`` from the layout of release run
+   11.
+
+.. include:: integration_tables_irq_error.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
+
 Estimates
 ---------
 
