@@ -128,3 +128,11 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 0
      - 6,993
+   * - 11
+     - clean-checkout make signoff of release 1.0 and the ECO, and the ECO's release run, PASS
+     - +12.7
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 6,993

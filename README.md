@@ -43,35 +43,82 @@ same build, unless the row names another run.
 The leakage rows come from the Vt report of the views, and the SRAM leakage, power and IR drop
 rest on the fakeram macros' typical-only views and assumed powers.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 adds an error interrupt (revision 2 of *Interface*: IRQ_ENABLE.ERROR, ID 0x41544E02)
-as an ECO on the release 1.0 layout, which make still builds unchanged. The RTL and testbench
-changes are patches in `eco/irq_error/`, which make applies to a copy under `build/`. The ECO
-stage (`eco/irq_error/eco_stage.tcl`) takes the fan-in cones of the changed registers and of
-irq from the synthesis of the patched RTL into release 1.0's final database. It removes the
-cells left without a load, places the new cells with every old cell locked, stitches the new
-register into a scan chain, reroutes only the touched nets and repairs hold on the extracted
-wires. Its sign-off configuration is `signoff/attn_engine_irq_error.toml`, with a frozen table
-and the targets that *Specification*, section Release 1.1 error interrupt, derives.
+Release 1.1 adds an error interrupt as an ECO on release 1.0's layout: IRQ_ENABLE[1] enables an
+interrupt on any ERROR bit, and ID reads 0x41544E02 (revision 2 of *Interface*). Its figures come
+from release run 11 (`runs/11_release.rst`), a `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit c97591f that built and signed off both releases, and the release run of
+sign-off on the ECO's configuration on the same build, unless the row names another run.
 
-Run 10 (`runs/10_eco_irq_error.rst`), a whole sign-off of the ECO's configuration on the
-working build with the stage of commit ef094fc, gave every check a pass except two. The frozen placement item listed the 14 removed cells,
-which the configuration now names as exceptions, and the record had no row yet for the new
-configuration. Figures of that run: cells added 94, removed 14, resized 0, moved 0, nets
-rerouted 189. Setup was +12.7 ps at SS and hold +12.6 ps at FF, with 523 cycles a row. The
-equivalence of the ECO's netlist with the resynthesized patch passed, as did DRC and LVS. The
-project's own checks pass on the ECO's layout, and its abstract LEF equals release 1.0's.
+| target | specification | release 1.0 | release 1.1 |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks with the frozen check; release run SIGNOFF PASS, 31 checks |
+| setup slack, SS | 0 or more | +12.7 ps | +12.7 ps |
+| hold slack, SS and FF | 0 or more; the block keeps 10 ps at FF | +20.2 ps, +12.3 ps | +20.2 ps, +12.6 ps |
+| cycles a row, 16 lanes | at most 558 | 523 | 523 |
+| cells | about 50,000 | 43,029 synthesized, 48,012 placed | 42,836 synthesized, 48,092 placed |
+| cells added, removed, moved, resized | at most 120, 20, 0, 0 (ECO) | | 94, 14, 0, 0 |
+| nets rerouted | at most 250 (ECO) | | 210 |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for named exceptions | | 0 changes; 14 removed cells and the new flip-flop excepted |
+| utilization | reported | 58.54% | 58.56% |
+| Vt mix | SLVT at most 35%, RVT at least 30% | SLVT 2.15%, RVT 85.48% | SLVT 2.14%, RVT 85.50% |
+| leakage at TT, standard cells, after recovery | reported | 23.139 uW | 23.143 uW |
+| power on the workload, TT | reported | 63.104 mW (estimate) | 63.106 mW (estimate) |
+| static IR drop | at most 3% per rail | 0.42% (estimate) | 0.42% (estimate) |
+| DRC, LVS, routing | clean | clean | clean |
+| coverage | 90% of lines and branches | 98.6%, 98.2% | 98.6%, 98.2% |
+| mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | 90%, 85% |
+| mutants of the change | each caught | | 15 of 15 (`make eco-mutants`, at commit ddfe32e) |
+| own checks, faults | each own check fails on its planted fault | 8 of 8 pass, 9 of 9 faults | 8 of 8 pass, 9 of 9 faults |
+| scan chains | eight, lengths within 5% | 992 to 993 | 992 to 994 |
+| abstract LEF | | | byte for byte release 1.0's |
 
-Open for release 1.1:
+![ECO cells](doc/figures/eco_irq_error.png)
 
-- `make signoff` from a clean checkout of both configurations, with the faults of the ECO's
-  configuration judged, and the release run of sign-off on the ECO's configuration have not
-  finished, so release 1.1 is not signed off or released.
-- runs/ has no record of the ECO or of its release run yet, and runs/signoff.csv no row for the
-  ECO's configuration.
-- The mutant draw on the patched RTL put no mutant in the changed logic (27 of 30 and 17 of 20
-  caught, as in release 1.0), so only the error interrupt run's own checks cover it.
+The picture shows the ECO's final layout around its 94 added cells, drawn highlighted at the south
+edge next to the AXI4-Lite pins (`make eco-picture`, from the layout of release run 11).
+
+What changed: the RTL and testbench changes are patches in `eco/irq_error/`, which make applies to
+a copy under `build/`, so `rtl/` is still release 1.0's and the lock check compares it. The ECO
+stage (`eco/irq_error/eco_stage.tcl`) takes the fan-in cones of the error enable, read data bits 0
+and 1 and irq from the synthesis of the patched RTL into release 1.0's final database, removes the
+14 cells left without a load, places the new cells with every old cell locked, stitches the new
+flip-flop into the chain from scan_in[2] (994 flip-flops, its scan_out no longer inverted), clocks
+it from the nearest leaf of the cfg_clk tree, reroutes the touched nets and repairs hold on the
+extracted wires (7 hold buffers). Its sign-off configuration is
+`signoff/attn_engine_irq_error.toml`, with a frozen table and the targets that *Specification*,
+section Release 1.1 error interrupt, derives. The Liberty models change at irq, cfg_clk and every
+AXI4-Lite port (up to 83 ps at SS on s_axil_araddr), by up to 1.5 ps at scan_in, and by no more
+than 0.5 ps at the stream ports and core_rst_n; *Integration notes*, section Release 1.1, lists
+what the chip must take over.
+
+Closed: release 1.1 is signed off. `make signoff` from a clean checkout passes on both
+configurations with the faults judged, the frozen check passes on the ECO, the own checks pass on
+both layouts, and the release run of sign-off on the ECO's configuration passes with the release
+bars, the record compared and nothing pending. The design review of the change (R3-1 to R3-13 in
+`doc/design_review.rst`) has a fix or a stated outcome and a test for each case.
+
+Open for release 1.1, none of it failing a check:
+
+- Sign-off's mutant draw on the patched RTL put no mutant in the changed logic. The project's own
+  mutant check of the change stands beside it (15 of 15 caught), but it is a list of fifteen
+  mutants, not a draw.
+- The testbench does not run both resets together with the error enable set, and does not compare
+  the TILE_COUNT reads that poll in the drain case with the reference model, whose count leads the
+  RTL by one edge. A probe outside the project ran 85 both-reset cases on the patched RTL, which
+  agreed with *Interface* in each (run 11). It also found that the bench's model takes ZERO_ROWS
+  as clear for a START just after a core reset even when a cfg reset in the same overlap has
+  cleared ROW_COUNT, so it would flag correct RTL in a sequence that no run makes.
+- The reference model has no register model, so the change has no model of its own; the testbench
+  checks irq and the registers against its own expectations.
+- The copied cones repeat the address and write decode that release 1.0's cells already hold,
+  and the AXI4-Lite ports' arcs changed with them.
+- With the patch, the testbench's eleven old runs take about 1.5 times as long in sign-off's
+  simulator; the twelve runs took 35.8 s in run 11, within the bench's 40 seconds.
+- The RVT twins of XOR2, XNOR2 and HAxp5 stay barred for this release (4,207 LVT cells), as under
+  release 1.0.
+- Every open item of release 1.0 below holds for release 1.1 as well.
 
 ## Status of release 1.0
 
@@ -112,7 +159,8 @@ The test command, which CI runs, is
 
 It runs the reference model's selftest, lint at 16 and 8 lanes and a refused elaboration at 12,
 the sign-off command's function checks (lock, design, testbench, coverage, mutants) on the RTL of
-release 1.0 and on the patched RTL of the release 1.1 ECO, and the flow
+release 1.0 and on the patched RTL of the release 1.1 ECO, the mutant check of the ECO's change
+and that check's planted fault (`make eco-mutants`, `make eco-mutants-fault`), and the flow
 through placement with its own checks: constraints in both modes, equivalence of the placed
 netlist with the RTL, sign-off's early checks on the placed DEF, and the floorplan and scan
 targets. It ends with a line `N passed, N failed`.
@@ -122,8 +170,10 @@ post-route timing stage), `make final` (the Vt recovery and the final database),
 `make scan-sim`, `make reset-sim`, and `make signoff`, which rebuilds everything from a clean
 checkout, the views included, and runs the whole sign-off and the project's own checks
 (`make signoff SIGNOFF_ARGS=--release` uses the release bars). `make signoff` also builds the
-ECO (`make eco-layout`, `make eco-gds`, `make eco-views`) and runs its sign-off and own checks
-beside release 1.0's. Build output goes to `build/`, the ECO's to `build/eco/irq_error/`.
+ECO (`make eco-layout`, `make eco-gds`, `make eco-views`) and runs its sign-off, its own checks
+and the mutant check of the change beside release 1.0's. `make eco-picture` and
+`make eco-integration-tables` rewrite the ECO's picture and integration tables in `doc/`. Build
+output goes to `build/`, the ECO's to `build/eco/irq_error/`.
 
 `make views` builds the hand-off views into `build/views`: the GDS, the abstract LEF, the
 Liberty model and SPEF at SS, TT and FF, the final netlist, the SDC of each mode as the timer
