@@ -180,5 +180,13 @@ cfg logic's reset on, ID 0x41544E02 and IRQ_ENABLE, ERROR and IRQ_STATUS 0 at th
 and a new error raising irq only after IRQ_ENABLE was written. The bench's own model disagreed in
 two of the START cases, with correct RTL. After a core reset it takes ZERO_ROWS as clear for a
 START, while a cfg reset in the same overlap has cleared ROW_COUNT, so ERROR reads 0x14
-(START_NO_TILE and ZERO_ROWS). No run of the testbench makes that sequence. The probe is not part
-of the project, so make test does not repeat it.
+(START_NO_TILE and ZERO_ROWS). No run of the testbench makes that sequence. The probe ran in the
+project's simulator only.
+
+Eleven of these cases (eight timings, each first read twice, and three START cases), with the
+model's fix, were then tried as part of the error interrupt run in sign-off's bench check. They
+failed there at the last cfg edge of each case, where the check read the current edge's irq
+sample before the bench had recorded it; with the check stopped one edge short they passed in
+both simulators. They took the twelve runs from 37.4 s to 51.9 s in sign-off's simulator on an
+idle machine, over the bench's 40 s, so neither the cases nor the model's fix were landed, and
+make test does not repeat them.

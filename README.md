@@ -109,7 +109,9 @@ Open for release 1.1, none of it failing a check:
   RTL by one edge. A probe outside the project ran 85 both-reset cases on the patched RTL, which
   agreed with *Interface* in each (run 11). It also found that the bench's model takes ZERO_ROWS
   as clear for a START just after a core reset even when a cfg reset in the same overlap has
-  cleared ROW_COUNT, so it would flag correct RTL in a sequence that no run makes.
+  cleared ROW_COUNT, so it would flag correct RTL in a sequence that no run makes; release 1.0's
+  bench has the same model. Eleven of the cases with the model's fix took the twelve runs from
+  37.4 s to 51.9 s, over the bench's 40 s, and were not landed.
 - The reference model has no register model, so the change has no model of its own; the testbench
   checks irq and the registers against its own expectations.
 - The copied cones repeat the address and write decode that release 1.0's cells already hold,
