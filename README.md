@@ -14,7 +14,8 @@ them, and the stripes of M7 kept free for the chip's buses.
 
 ## Release 1.0
 
-This is release 1.0 of the block. All figures come from release run 09 (`runs/09_release.rst`),
+Release 1.0 is the block as first signed off, and release 1.1 below changes its layout by an ECO.
+All figures of release 1.0 come from release run 09 (`runs/09_release.rst`),
 a `make signoff` from a clean checkout of commit 870d227, and the release run of sign-off on the
 same build, unless the row names another run.
 
