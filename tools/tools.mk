@@ -16,6 +16,9 @@ pnr_run = RESULTS_DIR=$(FLOW) $(PNR) -threads $(NUM_CORES) -no_splash -exit $(1)
 # a layout check on a database: script, database, log, further variables
 pnr_check = $(4) CHECK_DB=$(2) $(PNR) -threads $(NUM_CORES) -no_splash -exit $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 
+# the command that runs one layout script, for stages that run several in turn
+pnr_script = $(PNR) -threads $(NUM_CORES) -no_splash -exit
+
 # equivalence of the placed netlist with the RTL
 EQUIV_SCRIPT := tools/eqcheck.sh
 equiv_run = $(EQUIV_SCRIPT) $(1) $(2) $(3) $(4) > $(5) 2>&1 || { tail -30 $(5); exit 1; }
