@@ -221,12 +221,12 @@ signoff-full: $(FLOW)/6_final.gds $(HANDOFF_VIEWS)
 	signoff run signoff/attn_engine.toml $(SIGNOFF_ARGS) --out build/signoff_full -j 4 > $(LOGS)/signoff_full.log 2>&1; \
 		status=$$?; tail -n 40 $(LOGS)/signoff_full.log; exit $$status
 
-# Release 1.0 and the ECO are judged side by side, four threads each.
+# The three releases are judged side by side, four threads each.
 signoff-runs:
-	$(MAKE) --no-print-directory -j 2 signoff-full eco-signoff-full
+	$(MAKE) --no-print-directory -j 3 signoff-full eco-signoff-full leakage-signoff-full
 
 signoff:
-	scripts/run_checks.sh views signoff-runs $(OWN_CHECKS) $(ECO_OWN_CHECKS) eco-mutants eco-mutants-fault
+	scripts/run_checks.sh views signoff-runs $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(LEAK_OWN_CHECKS) eco-mutants eco-mutants-fault
 
 .PHONY: cts route eco final gds check-vt-mix check-utilization check-m7-reservation layout-picture signoff-full signoff-runs signoff
 
@@ -417,9 +417,10 @@ $(VIEWS)/attn_engine.v: $(FLOW)/6_final.v
 
 HANDOFF_VIEWS := $(VIEWS)/attn_engine.gds $(ABSTRACT_LEF) $(LIBERTY_VIEWS) $(VIEWS)/attn_engine.v $(SDC_VIEWS) $(VT_REPORT)
 
-# release 1.0's views, then the ECO's (eco-views), except inside the ECO's own
-# make, which builds the ECO's views in release 1.0's targets
-views: $(HANDOFF_VIEWS) $(if $(ECO_NESTED),,eco-views)
+# release 1.0's views, then those of releases 1.1 (eco-views) and 1.2
+# (leakage-views), except inside their own make, which builds their views in
+# release 1.0's targets
+views: $(HANDOFF_VIEWS) $(if $(ECO_NESTED),,eco-views leakage-views)
 	@ls -l $(HANDOFF_VIEWS)
 
 .PHONY: views
@@ -436,3 +437,4 @@ integration-tables:
 
 .PHONY: integration-tables
 include eco/irq_error/eco.mk
+include eco/leakage/eco.mk
