@@ -582,6 +582,57 @@ becomes two flip-flops, 0.2% of the longest. Its clock comes from the nearest le
 ungated cfg_clk tree, which also clocks the register file. The new cells are RVT wherever the
 setup margin of the Vt recovery holds.
 
+Release 1.2 leakage recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 lowers the standard-cell leakage of release 1.1 by Vt swaps alone, on release 1.1's
+signed-off layout. A cell may change only to a higher-Vt twin of the same footprint and pins
+(SLVT to RVT, SLVT to LVT where RVT does not fit, LVT to RVT), so no cell is added, removed or
+moved, no wire or via changes, and the scan chains stay as they are. Cells that drive a clock
+net keep their masters. Registers are candidates. The RTL is release 1.1's, and the stage is
+``eco/leakage``.
+
+The stage times each corner in a session that loads that corner's views alone, so its FF sessions
+time the A to Y arc that the FF views of the RVT XOR2 and XNOR2 cells have and their SS views
+lack. The bar on those masters (section Vt mix and leakage) therefore does not apply in this stage.
+Release 1.0's flow keeps the bar, so that releases 1.0 and 1.1 rebuild exactly.
+
+Each candidate is first tried with each twin, which gives the leakage it saves at TT and the
+setup slack it spends at SS on the worst path through its pins. The swaps then go in order of
+leakage saved for each ps spent, and a swap stays only if every path through the cell keeps 10
+ps of setup at SS. Sessions at SS and FF, in the functional and the shift mode, then take back
+every swap near an endpoint that falls below its floor, together with the swapped loads of the
+path's nets and the swapped sinks on the clock nets of its registers. The floors are 10 ps of
+setup at SS and 13 ps of hold at SS and FF, or release 1.1's slack at an endpoint that had less
+in the stage's timing. The rounds repeat until one round takes nothing back.
+
+The first trial of the stage swapped 3,156 cells and brought the standard-cell leakage at TT from
+23.14 to 19.69 uW. The targets below, which the configuration of release 1.2 holds as goals,
+follow from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - target
+     - basis
+   * - standard-cell leakage at TT
+     - at most 21.0 uW
+     - release 1.1 has 23.14 uW
+   * - cells resized
+     - at most 3,500
+     - the first trial's 3,156 swaps and about 10% for later changes to the order or floors
+   * - cells added, removed, moved
+     - 0
+     - swaps only
+   * - nets rerouted
+     - 0
+     - a twin has the same pins, so every wire stays
+   * - hold at FF at sign-off
+     - at least 10 ps
+     - the block's margin for flat timing at the top
+
 Floorplan
 ---------
 

@@ -102,3 +102,16 @@ leakage-signoff-full: leakage-views
 		> $(LEAK_LOGS)/signoff_full.log 2>&1; status=$$?; tail -n 40 $(LEAK_LOGS)/signoff_full.log; exit $$status
 
 .PHONY: $(LEAK_OWN_CHECKS)
+
+# release 1.2's final layout with its cells coloured by Vt
+doc/figures/vt_leakage.png: $(LEAK_FLOW)/6_final.def flow/vt_picture.tcl
+	@mkdir -p doc/figures $(LEAK_LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) RESULTS_DIR=$(LEAK_FLOW) \
+		openroad -gui -no_splash flow/vt_picture.tcl > $(LEAK_LOGS)/vt_picture.log 2>&1 \
+		|| { tail -20 $(LEAK_LOGS)/vt_picture.log; exit 1; }
+	@grep '^vt_picture:' $(LEAK_LOGS)/vt_picture.log
+	@test -s $@ || { echo "vt_picture: no image written"; exit 1; }
+
+leakage-picture: doc/figures/vt_leakage.png
+
+.PHONY: leakage-picture
