@@ -29,3 +29,18 @@ attn_engine_irq_error,setup_slack_ns,0.012653
 attn_engine_irq_error,synth_cells,42836
 attn_engine_irq_error,timed_endpoints,33688
 attn_engine_irq_error,wire_length_um,278278
+attn_engine_leakage,bench_lanes,16
+attn_engine_leakage,bench_row_cycles,523
+attn_engine_leakage,cell_area_um2,6992.85
+attn_engine_leakage,core_area_um2,26539
+attn_engine_leakage,die_area_um2,28004.2
+attn_engine_leakage,excepted_endpoints,0
+attn_engine_leakage,exceptions,2
+attn_engine_leakage,hold_slack_ns,0.012621
+attn_engine_leakage,period_ns,0.943
+attn_engine_leakage,power_mw,63.0431
+attn_engine_leakage,row_cycles_x_lanes,8368
+attn_engine_leakage,setup_slack_ns,0.014981
+attn_engine_leakage,synth_cells,42836
+attn_engine_leakage,timed_endpoints,33688
+attn_engine_leakage,wire_length_um,278278
