@@ -392,6 +392,50 @@ changes are in *Interface*, sections Revisions and Resets.
    :start-after: .. begin scan
    :end-before: .. end scan
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's final layout with cells swapped to higher-Vt twins of the same
+footprint and pins, to lower leakage. Its function, registers and ID are release 1.1's, and ``make
+views`` builds its views into ``build/eco/leakage/views`` under the same file names. Everything
+above, with the Release 1.1 section, holds for release 1.2 except what this section lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - release 1.2 against release 1.1
+   * - abstract LEF
+     - Byte for byte the same.
+   * - Liberty models
+     - Changed only at core_clk, by up to 1.3 ps at TT and 1.5 ps at FF, and not at SS beyond
+       0.5 ps. The block's views carry no leakage figure, so leakage comes from the Vt report.
+   * - netlist, SPEF, GDS
+     - 3,156 cells change master (3,132 LVT to RVT, 23 SLVT to LVT, 1 SLVT to RVT). No cell is
+       added, removed or moved and no wire changes, so the SPEF differs only in the cell names of
+       its pin entries. The GDS differs in the cells' implant layers.
+   * - SDC views
+     - The same.
+   * - timing
+     - Sign-off gives setup +15.0 ps at SS, and hold +20.2 ps at SS and +12.6 ps at FF (release
+       run 13), against +12.7, +20.2 and +12.6 ps for release 1.1. The stage's own timing, one
+       corner's views a session, is +10.02, +21.80 and +11.09 ps, the last being release 1.1's
+       own worst endpoint at FF, which the swaps left as it was.
+   * - Vt mix and leakage report
+     - Gives both layouts and the stage's summary. Standard-cell leakage at TT is 19.688 uW,
+       against 23.143 uW, with SLVT 2.09% and RVT 92.02% of the cells.
+   * - scan
+     - The chains are release 1.1's.
+
+.. figure:: figures/vt_leakage.png
+   :width: 80%
+
+   Release 1.2's final layout with SLVT cells in cyan, LVT cells in yellow and RVT cells in the
+   plain colour. The SLVT and LVT cells that stay hold the product stages of both MAC arrays,
+   the softmax sums and the output stage's rounding. Drawn by ``make leakage-picture`` from the
+   layout of run 12, which the release run rebuilt byte for byte.
+
 Estimates
 ---------
 
