@@ -136,3 +136,19 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 0
      - 6,993
+   * - 12
+     - leakage recovery by Vt swaps on release 1.1's layout, 19.69 uW at TT; stage timing with one corner's views a session
+     - +10.0
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 6,993
+   * - 13
+     - clean-checkout make signoff of releases 1.0, 1.1 and 1.2, and release 1.2's release run, PASS
+     - +15.0
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 6,993

@@ -14,7 +14,8 @@ them, and the stripes of M7 kept free for the chip's buses.
 
 ## Release 1.0
 
-Release 1.0 is the block as first signed off, and release 1.1 below changes its layout by an ECO.
+Release 1.0 is the block as first signed off. Release 1.1 below changes its layout by an ECO, and
+release 1.2 swaps Vt on release 1.1's layout.
 All figures of release 1.0 come from release run 09 (`runs/09_release.rst`),
 a `make signoff` from a clean checkout of commit 870d227, and the release run of sign-off on the
 same build, unless the row names another run.
@@ -120,8 +121,88 @@ Open for release 1.1, none of it failing a check:
 - With the patch, the testbench's eleven old runs take about 1.5 times as long in sign-off's
   simulator; the twelve runs took 35.8 s in run 11, within the bench's 40 seconds.
 - The RVT twins of XOR2, XNOR2 and HAxp5 stay barred for this release (4,207 LVT cells), as under
-  release 1.0.
+  release 1.0. Release 1.2 lifts the bar in its own stage and swaps 3,087 of them to RVT.
 - Every open item of release 1.0 below holds for release 1.1 as well.
+
+## Release 1.2
+
+Release 1.2 lowers release 1.1's leakage by Vt swaps alone, on release 1.1's signed-off layout:
+cells change to a higher-Vt twin of the same footprint and pins, and nothing else changes. Its
+RTL, testbench and function are release 1.1's. Its figures come from release run 13
+(`runs/13_release.rst`), a `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+23d4190 that built and signed off all three releases, and the release run of sign-off on release
+1.2's configuration on the same build at commit 7167dfa; the stage's own figures come from run 12
+(`runs/12_leakage_recovery.rst`), whose layout run 13 rebuilt byte for byte.
+
+| target | specification | release 1.1 | release 1.2 |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks with the frozen check; release run SIGNOFF PASS, 31 checks, record compared |
+| standard-cell leakage at TT, Vt report | at most 21.0 uW | 23.143 uW | 19.688 uW |
+| Vt mix | SLVT at most 35%, RVT at least 30% | SLVT 2.14%, RVT 85.50% | SLVT 2.09%, RVT 92.02% |
+| setup slack, SS | 0 or more | +12.7 ps | +15.0 ps |
+| hold slack, SS and FF, both modes | 0 or more; at least 10 ps at FF | +20.2 ps, +12.6 ps | +20.2 ps, +12.6 ps |
+| cells added, removed, moved; nets rerouted | 0 each | | 0, 0, 0; 0 |
+| cells resized | at most 3,500 (from the first trial) | | 3,156 |
+| frozen ports, pins, pin order, outline, placement, clock tree, logic, M1 to M9 wires and vias | unchanged | | 0 changes, no exception |
+| abstract LEF | equal to release 1.1's | | byte for byte release 1.1's |
+| power on the workload, TT | reported | 63.106 mW (estimate) | 63.043 mW (estimate) |
+| static IR drop | at most 3% per rail | 0.42% (estimate) | 0.42% (estimate) |
+| DRC, LVS, routing | clean | clean | clean |
+| own checks, faults | each own check fails on its planted fault | 8 of 8 pass, 9 of 9 faults | 8 of 8 pass, 9 of 9 faults |
+| scan chains | unchanged | 992 to 994 | release 1.1's |
+
+![Vt of release 1.2](doc/figures/vt_leakage.png)
+
+The picture shows release 1.2's final layout with SLVT cells in cyan, LVT cells in yellow and RVT
+cells in the plain colour (`make leakage-picture`, from the layout of run 12).
+
+What changed: the stage `eco/leakage/` starts from release 1.1's final database and times each
+corner and mode in a session that loads only that corner's views. Its FF sessions therefore time
+the arcs that only the FF views of the RVT XOR2 and XNOR2 cells have, and the bar on those masters
+does not apply in this stage. Release 1.0's flow keeps the bar, so releases 1.0 and 1.1 rebuild
+byte for byte. Each LVT and SLVT cell off the clock network is tried with each higher-Vt twin, the
+swaps go in order of leakage saved at TT for each ps of setup spent at SS, and swaps go back with
+their neighbours wherever an endpoint falls below 10 ps of setup at SS or 13 ps of hold at SS and
+FF (or release 1.1's slack where that was lower). 3,156 cells changed: 3,132 LVT to RVT, of them
+3,087 of the formerly barred XOR2 and XNOR2 masters and 3 registers, 23 SLVT to LVT and 1 SLVT to
+RVT. The 1,006 SLVT cells that stay (11.30 uW, 57% of the total) and the 2,833 LVT cells are held
+by setup at SS, two by hold at FF and three clock gates by the clock network; they lie in the
+product stages of both MAC arrays, the softmax sums and the output stage. Its configuration is
+`signoff/attn_engine_leakage.toml`, with the frozen table and the targets that *Specification*,
+section Release 1.2 leakage recovery, derives. `make views` builds its views in
+`build/eco/leakage/views`; the Liberty models change only at core_clk, by up to 1.5 ps, and
+*Integration notes*, section Release 1.2, lists the rest.
+
+On the FF timing: on the five worst FF hold endpoints and twenty paths through RVT XOR2x2 cells,
+a new session with the FF views alone equals the stage's FF timing exactly (run 12). The flow's
+two-corner session put the data 0.68 ps later on one XOR path and read the input-port endpoints
+9 ps optimistic, since the SDC's reference register for input delays is chosen at SS there. On
+run 06's layout, rebuilt from its commit, the two-corner session put the data on the sampled path
+through `_44734_` 1.83 ps later, where run 07 measured 2.58 ps with sign-off's extraction.
+
+Closed: release 1.2 is signed off. `make signoff` from a clean checkout passes on the three
+configurations with the faults judged, the frozen check passes with nothing excepted, the own
+checks pass on the three layouts, and the leakage target is met at the first attempt. The
+release run of sign-off on release 1.2's configuration passes with the release bars, the record
+compared and nothing pending. CI passed at commit 7167dfa (7 passed, 0 failed, 17.7 minutes
+beside the release run); the later commits change only documents.
+
+Open for release 1.2, none of it failing a check:
+
+- The five worst FF hold endpoints of release 1.1 read +11.09 ps in a session with the FF views
+  alone, below the 13 ps floor; release 1.0's and 1.1's flows recorded +13.01 and +13.06 ps in
+  their two-corner sessions. Sign-off reads +12.6 ps. The stage kept those endpoints at their own
+  release 1.1 figure and repaired nothing.
+- The static timer reads the stage's hold paths at FF up to 2.8 ps later than the router's timer,
+  which lowers the minimum delay of gates whose inputs switch together (tools/README.rst). The
+  stage takes the router's shorter figure.
+- Run 07's exact sampled path was not found again on the rebuilt run 06 layout, and no sign-off
+  ran on that layout.
+- Only one order of swaps was tried, since it met the target; the SLVT cells that stay hold most
+  of the remaining leakage and are held by setup at SS.
+- The testbench gaps that release 1.1 lists stand, and every open item of releases 1.0 and 1.1
+  below holds for release 1.2 as well, except the barred masters of release 1.1, whose bar now
+  holds only in release 1.0's flow.
 
 ## Status of release 1.0
 
@@ -143,7 +224,12 @@ Open, none of it failing a check:
 - The 3 ps that the post-route stage keeps above the 10 ps hold margin rest on one endpoint of one
   layout (run 07). No flat timing of a chip was run, since this project has no chip level.
 - The RVT twins of XOR2, XNOR2 and HAxp5 are barred, because the kit's FF view of them differs
-  from the SS view, so 4,207 LVT cells stay LVT after recovery.
+  from the SS view, so 4,207 LVT cells stay LVT after recovery. Release 1.2's stage times each
+  corner alone and swaps 3,087 of them; release 1.0's flow keeps the bar.
+- The flow's timing sessions load both corners, and in them the SDC's reference register for
+  input delays is chosen by its SS arrival, so hold at FF on paths from input ports reads about 9
+  ps optimistic. A session with the FF views alone reads release 1.1's worst FF hold as +11.09 ps
+  where the flow recorded +13.06 ps (run 12); sign-off reads +12.6 ps.
 - The Liberty models cover the functional mode only. Their clock-to-output arcs carry no derate
   of the block, and hold at irq reads 6 to 11 ps worse than the block (pessimistic).
 - The abstract LEF was read by OpenROAD and KLayout only, not tried in a chip-level router, and
@@ -176,13 +262,18 @@ checkout, the views included, and runs the whole sign-off and the project's own 
 ECO (`make eco-layout`, `make eco-gds`, `make eco-views`) and runs its sign-off, its own checks
 and the mutant check of the change beside release 1.0's. `make eco-picture` and
 `make eco-integration-tables` rewrite the ECO's picture and integration tables in `doc/`. Build
-output goes to `build/`, the ECO's to `build/eco/irq_error/`.
+output goes to `build/`, the ECO's to `build/eco/irq_error/`. `make signoff` builds release 1.2
+as well (`make leakage-layout`, `make leakage-gds`, `make leakage-views`), and runs its sign-off
+and own checks beside the other two; `make leakage-ff-compare` times the stage's sampled FF hold
+paths in other sessions, and `make leakage-picture` redraws its Vt picture. Release 1.2's output
+goes to `build/eco/leakage/`.
 
 `make views` builds the hand-off views into `build/views`: the GDS, the abstract LEF, the
 Liberty model and SPEF at SS, TT and FF, the final netlist, the SDC of each mode as the timer
 resolves it, and the Vt mix and leakage report. It then builds the same views of the release 1.1
 ECO into `build/eco/irq_error/views` (`make eco-views`), compares the ECO's abstract LEF with
-release 1.0's and lists the Liberty arcs that changed. `doc/integration.rst` says what each view
+release 1.0's and lists the Liberty arcs that changed, and does the same for release 1.2 into
+`build/eco/leakage/views` against release 1.1 (`make leakage-views`). `doc/integration.rst` says what each view
 holds and how it is made, and `make check-lef` and `make check-timing-model` check the LEF and
 the models.
 
@@ -201,8 +292,9 @@ are listed in `tools/README.rst`, which also says which tool runs each step.
 | `tests/` | test vectors written by the model, the scan and reset simulations, and the faults planted in the own checks |
 | `constraints/` | the SDC of the func and shift modes |
 | `flow/` | the layout stages, run in OpenROAD's Tcl |
+| `eco/` | the changes after release 1.0: the error interrupt ECO of release 1.1 (`irq_error/`) and the leakage recovery of release 1.2 (`leakage/`), each with its make include |
 | `tools/` | the make include, synthesis script and hooks of the team's tools |
 | `scripts/` | the project's own checks and the generator of the integration tables |
-| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | the sign-off configuration of each release, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
