@@ -235,6 +235,12 @@ Results
    * - stage timing, hold at SS / FF, func and shift (ps)
      - +21.80 / +11.09
      - +21.80 / +11.09
+   * - sign-off, setup at SS / hold at SS / hold at FF (ps), run 13
+     - +12.7 / +20.2 / +12.6
+     - +15.0 / +20.2 / +12.6
+   * - sign-off, power on the workload at TT, run 13
+     - 63.106 mW
+     - 63.043 mW
 
 The worst setup endpoint moved from 10.04 to 10.02 ps, within the 10 ps margin. The worst hold
 endpoint at FF is release 1.1's, at its own floor, and no other endpoint fell below 13 ps. The
