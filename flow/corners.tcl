@@ -1,7 +1,8 @@
 # slow corner for setup and hold, fast corner for hold; the macros have one view for both
-define_corners ss ff
+define_corners {*}$TIMING_CORNERS
 set library_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-foreach {corner tag} {ss SS ff FF} {
+foreach corner $TIMING_CORNERS {
+    set tag [dict get {ss SS ff FF} $corner]
     foreach vt $ASAP7_USE_VT {
         dict for {group date} $library_dates {
             read_liberty -corner $corner [glob $LIB_DIR/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib*]
@@ -15,7 +16,8 @@ set_dont_use $LAYOUT_DONT_USE_CELLS
 
 # worst setup and hold slack at each corner
 proc report_corner_slacks {} {
-    foreach corner {ss ff} {
+    global TIMING_CORNERS
+    foreach corner $TIMING_CORNERS {
         foreach {side check} {max setup min hold} {
             set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1]
             set worst [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
@@ -31,6 +33,15 @@ proc worst_slack_at {corner side} {
 }
 
 proc report_stage_timing {label} {
+    global TIMING_CORNERS
+    if {$TIMING_CORNERS ne {ss ff}} {
+        foreach corner $TIMING_CORNERS {
+            puts [format "%s: worst setup %.2f, worst hold %.2f (%s views alone), setup TNS %.2f, hold TNS %.2f" $label \
+                [worst_slack_at $corner max] [worst_slack_at $corner min] $corner \
+                [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+        }
+        return
+    }
     puts [format "%s: worst setup %.2f TNS %.2f (ss), worst hold %.2f (ss) %.2f (ff), hold TNS %.2f" $label \
         [worst_slack_at ss max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
         [worst_slack_at ss min] [worst_slack_at ff min] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]

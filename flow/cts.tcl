@@ -115,7 +115,7 @@ set port_cells [concat \
     [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
 set port_cells [lsort -unique [lmap cell $port_cells { get_full_name $cell }]]
 foreach clock {core_clk cfg_clk} {
-    foreach corner {ss ff} {
+    foreach corner $TIMING_CORNERS {
         set mean [mean_clock_arrival $clock $corner]
         set spread 0.0
         set count 0
@@ -157,10 +157,15 @@ while {[llength $nets]} {
 puts "scan_en: $buffers buffers and inverters in $levels levels"
 
 report_clock_skew
-report_checks -path_delay max -group_path_count 5 -format end -scenes ss
-report_checks -path_delay min -group_path_count 5 -format end -scenes ss
-report_checks -path_delay min -group_path_count 5 -format end -scenes ff
-report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -scenes ss
+foreach corner $TIMING_CORNERS {
+    if {$corner eq "ss"} {
+        report_checks -path_delay max -group_path_count 5 -format end -scenes ss
+    }
+    report_checks -path_delay min -group_path_count 5 -format end -scenes $corner
+}
+if {"ss" in $TIMING_CORNERS} {
+    report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -scenes ss
+}
 report_corner_slacks
 report_tns -max
 report_tns -min

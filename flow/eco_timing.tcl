@@ -1,7 +1,9 @@
 source flow/settings.tcl
 set_thread_count $NUM_CORES
 source flow/corners.tcl
-read_db $RESULTS_DIR/5_route.odb
+set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "5_route"}]
+set stage_out [expr {[info exists ::env(STAGE_OUT)] ? $::env(STAGE_OUT) : "6_1_eco"}]
+read_db $RESULTS_DIR/$stage_in.odb
 set ::clock_tree_built 1
 read_sdc $SDC_FILE
 source $PLATFORM_DIR/setRC.tcl
@@ -12,11 +14,23 @@ set block [ord::get_db_block]
 
 check_timed_masters
 
+# worst hold paths at the fast corner and setup paths at the slow one, of the corners loaded
+proc report_eco_paths {} {
+    global TIMING_CORNERS
+    if {"ff" in $TIMING_CORNERS} {
+        report_checks -path_delay min -group_path_count 10 -format end -scenes ff
+    } else {
+        report_checks -path_delay min -group_path_count 10 -format end -scenes ss
+    }
+    if {"ss" in $TIMING_CORNERS} {
+        report_checks -path_delay max -group_path_count 5 -format end -scenes ss
+    }
+}
+
 # timing of the routed layout, extracted
-extract_for_corners $RESULTS_DIR/6_1_eco_before.spef
+extract_for_corners $RESULTS_DIR/${stage_out}_before.spef
 report_stage_timing "routed"
-report_checks -path_delay min -group_path_count 10 -format end -scenes ff
-report_checks -path_delay max -group_path_count 5 -format end -scenes ss
+report_eco_paths
 
 # cells and their places before the repair, to find what it touched
 proc is_fill {master} {
@@ -32,8 +46,8 @@ foreach inst [$block getInsts] {
 # left some endpoints a few ps short of the margin once the wires were real.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -hold_missed_only
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+repair_timing -hold -hold_margin $ECO_REPAIR_HOLD_MARGIN -hold_missed_only
+repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
 detailed_placement
 
 # Nets of new, resized or moved cells lose their wires, and the router
@@ -65,21 +79,20 @@ dict for {name net} $touched {
     }
 }
 puts "repair: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $logs/6_1_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $logs/${stage_out}_congestion.rpt
 
 filler_placement $FILL_CELLS
 global_connect
-detailed_route -output_drc $logs/6_1_eco_drc.rpt \
+detailed_route -output_drc $logs/${stage_out}_drc.rpt \
     -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
 check_antennas
 check_placement -verbose
 
 # timing after the repair, extracted again
-extract_for_corners $RESULTS_DIR/6_1_eco.spef
+extract_for_corners $RESULTS_DIR/$stage_out.spef
 report_stage_timing "repaired"
-report_checks -path_delay min -group_path_count 10 -format end -scenes ff
-report_checks -path_delay max -group_path_count 5 -format end -scenes ss
+report_eco_paths
 report_check_types -max_slew -max_capacitance -violators
 report_design_area
 
-write_db $RESULTS_DIR/6_1_eco.odb
+write_db $RESULTS_DIR/$stage_out.odb

@@ -36,6 +36,32 @@ set_io_pin_constraint -pin_names [port_names s_axil_* irq] \
 set_io_pin_constraint -pin_names [port_names scan_*] \
     -region bottom:$centre_right-[expr {$centre_right + $PIN_GROUP_WIDTH}]
 
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+if {$PIN_PLACEMENT_FILE eq ""} {
+    place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+} else {
+    # each pin where a released layout has it: name, layer, centre, size (um)
+    set placed 0
+    set handle [open $PIN_PLACEMENT_FILE]
+    foreach line [split [read $handle] "\n"] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        if {[llength $line] != 6} {
+            error "pins: unparsed line in $PIN_PLACEMENT_FILE: $line"
+        }
+        lassign $line name layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+        incr placed
+    }
+    close $handle
+    set signal_ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signal_ports
+        }
+    }
+    if {$placed != $signal_ports} {
+        error "pins: $placed pins placed from $PIN_PLACEMENT_FILE, the design has $signal_ports ports"
+    }
+    puts "pins: $placed pins placed from $PIN_PLACEMENT_FILE"
+}
 
 write_db $RESULTS_DIR/2_4_pins.odb

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set_thread_count $NUM_CORES
 source flow/corners.tcl
-read_db $RESULTS_DIR/4_cts.odb
+read_db $RESULTS_DIR/[expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "4_cts"}].odb
 set ::clock_tree_built 1
 read_sdc $SDC_FILE
 source $PLATFORM_DIR/setRC.tcl
@@ -54,8 +54,14 @@ extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules -for_timing
 report_corner_slacks
 report_tns -max
 report_tns -min
-report_checks -path_delay max -group_path_count 5 -format end -scenes ss
-report_checks -path_delay min -group_path_count 5 -format end -scenes ff
-report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -scenes ss
+foreach corner $TIMING_CORNERS {
+    if {$corner eq "ss"} {
+        report_checks -path_delay max -group_path_count 5 -format end -scenes ss
+    }
+    report_checks -path_delay min -group_path_count 5 -format end -scenes $corner
+}
+if {"ss" in $TIMING_CORNERS} {
+    report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -scenes ss
+}
 report_check_types -max_slew -max_capacitance -violators
 report_design_area

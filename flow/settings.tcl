@@ -62,6 +62,8 @@ set IO_PLACER_H M4
 set IO_PLACER_V M5
 set PIN_CENTRE_WIDTH 12.0
 set PIN_GROUP_WIDTH 60.0
+# a pin list that fixes every signal pin in place of the pin placer, or empty
+set PIN_PLACEMENT_FILE ""
 
 # scan
 set SCAN_CHAINS 8
@@ -86,9 +88,20 @@ set HOLD_SLACK_MARGIN 10
 # because the flow's extraction read the worst hold path 1.6 ps better than
 # sign-off's on the same layout.
 set ECO_HOLD_MARGIN 13
+set ECO_REPAIR_HOLD_MARGIN $ECO_HOLD_MARGIN
+# setup slack that post-route repair at SS aims for
+set ECO_SETUP_MARGIN $SETUP_SLACK_MARGIN
 
 # Vt recovery keeps this much setup slack at SS on every path it slows
 set VT_RECOVERY_SETUP_MARGIN 10
 
+# corners that each timing session of the clock tree, routing and repair stages loads
+set TIMING_CORNERS {ss ff}
+
 # routing; a gap takes fill of its neighbours' Vt flavour, so each flavour has its own
 set FILL_CELLS {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# A grade's own settings are read over these, from the file that make names.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

@@ -40,7 +40,7 @@ proc cell_unit {name} {
 proc is_register {master} {
     regexp {^(DFF|SDF|DHL|DLL|ICG)} $master
 }
-set barred_stems {XOR2x1 XOR2x2 XOR2xp5 XNOR2x1 XNOR2x2 XNOR2xp5 HAxp5}
+set barred_stems [lmap cell $FF_ARC_MISMATCH_CELLS { lindex [split $cell _] 0 }]
 set classes [dict create]
 set units [dict create]
 set held_outcomes {}

@@ -25,7 +25,7 @@ foreach macro $MACRO_CELLS {
 }
 read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
-read_sdc [dict get {func constraints/attn_engine_func.sdc shift constraints/attn_engine_shift.sdc} $stage_mode]
+read_sdc [dict get $MODE_SDC $stage_mode]
 source $PLATFORM_DIR/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(STAGE_SPEF)

@@ -1,9 +1,12 @@
 #!/bin/bash
 # Leakage recovery on release 1.1's final database by Vt swaps alone.
 # RUN_SESSION runs one layout script; START_DB, START_SPEF, RESULTS_DIR and
-# LIB_DIR come from make.
+# LIB_DIR come from make. A grade runs the stage on its own routed database,
+# and names the layouts before and after it in START_LABEL and FINAL_LABEL.
 set -u
 : "${RUN_SESSION:?}" "${START_DB:?}" "${START_SPEF:?}" "${RESULTS_DIR:?}" "${LIB_DIR:?}"
+start_label=${START_LABEL:-release 1.1}
+final_label=${FINAL_LABEL:-release 1.2}
 source=eco/leakage
 work=$RESULTS_DIR/work
 logs=$RESULTS_DIR/logs
@@ -23,7 +26,8 @@ python3 $source/tt_leakage.py --lib-dir "$LIB_DIR" --output "$work/tt_leakage.ts
 
 # release 1.1 in the stage's own timing
 for view in $views; do
-    session baseline.tcl $view "$logs/6_leakage_baseline_$view.log" STAGE_DB="$START_DB" STAGE_OUT="$work/baseline_$view.tsv"
+    session baseline.tcl $view "$logs/6_leakage_baseline_$view.log" STAGE_DB="$START_DB" STAGE_OUT="$work/baseline_$view.tsv" \
+        STAGE_LABEL="$start_label"
 done
 
 # swaps at SS, then each corner and mode until a round takes nothing back
@@ -53,7 +57,7 @@ done
 session final.tcl ss_func "$logs/6_leakage_final.log" STAGE_DB="$work/swapped.odb" STAGE_TABLE="$work/candidates.tsv"
 for view in $views; do
     session baseline.tcl $view "$logs/6_leakage_after_$view.log" STAGE_DB="$RESULTS_DIR/6_final.odb" \
-        STAGE_OUT="$work/after_$view.tsv" STAGE_LABEL="release 1.2"
+        STAGE_OUT="$work/after_$view.tsv" STAGE_LABEL="$final_label"
 done
 cp "$work/candidates.tsv" "$RESULTS_DIR/6_leakage_candidates.tsv"
 cp "$work/swapped.odb.rows" "$work/ff_rows_stage.tsv"
@@ -63,7 +67,7 @@ echo "leakage stage: converged in round $converged"
 {
     echo "Leakage recovery summary"
     echo
-    echo "release 1.1 and release 1.2 in the stage's own timing, one corner's views a session (ps)"
+    echo "$start_label and $final_label in the stage's own timing, one corner's views a session (ps)"
     for view in $views; do
         cat "$work/baseline_$view.tsv.line" "$work/after_$view.tsv.line"
     done
