@@ -6,15 +6,25 @@ export NUM_CORES
 FLOW := build/flow
 LOGS := $(FLOW)/logs
 FUNC_SDC := constraints/attn_engine_func.sdc
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-LAYOUT_COMMON := flow/settings.tcl flow/liberty.tcl
+DESIGN_JSON := design.json
+RTL := $(shell python3 -c 'import json, os, sys; path = sys.argv[1]; print(" ".join(os.path.normpath(os.path.join(os.path.dirname(path), name)) for name in json.load(open(path))["files"]))' $(DESIGN_JSON))
+SIGNOFF_CONFIG := signoff/attn_engine.toml
+
+# A grade's settings file, read by every stage over flow/settings.tcl, counts
+# among the inputs of every stage.
+export FLOW_SETTINGS ?=
+LAYOUT_COMMON := flow/settings.tcl flow/liberty.tcl $(FLOW_SETTINGS)
 SUM := scripts/content_sum
 
 .PHONY: test model-selftest lint signoff-ci synth floorplan place equivalence check-constraints check-floorplan early ci-flow picture clean-flow FORCE
 
 # the test command of CI
+# the test command of CI; the patched copies are made first, since the checks
+# run two at a time and several of them read the same copies
 test:
-	scripts/run_checks.sh model-selftest lint signoff-ci eco-signoff-ci eco-mutants eco-mutants-fault ci-flow
+	$(MAKE) --no-print-directory eco-patch grade-patch
+	scripts/run_checks.sh -j 2 model-selftest lint signoff-ci eco-signoff-ci eco-mutants eco-mutants-fault ci-flow \
+		grade-ci-flow
 
 model-selftest:
 	python3 model/attn_model.py selftest
@@ -37,13 +47,13 @@ place: $(FLOW)/3_place.odb
 # so a stage restarts when an input changed and not when a date moved.
 
 # synthesis
-$(FLOW)/1_synth.sum: design.json $(RTL) $(SYNTH_SCRIPT) flow/settings.tcl $(FUNC_SDC) FORCE
-	@$(SUM) $@ design.json $(RTL) $(SYNTH_SCRIPT) flow/settings.tcl $(FUNC_SDC)
+$(FLOW)/1_synth.sum: $(DESIGN_JSON) $(RTL) $(SYNTH_SCRIPT) flow/settings.tcl $(FLOW_SETTINGS) $(FUNC_SDC) FORCE
+	@$(SUM) $@ $(DESIGN_JSON) $(RTL) $(SYNTH_SCRIPT) flow/settings.tcl $(FLOW_SETTINGS) $(FUNC_SDC)
 
 $(FLOW)/1_synth.v: $(FLOW)/1_synth.sum
 	@mkdir -p $(LOGS)
 	rm -rf $(FLOW)/1_synth.stages
-	$(call synth_run,design.json,$(FUNC_SDC),$@,$(FLOW)/1_synth.stages,$(LOGS)/1_synth.log)
+	$(call synth_run,$(DESIGN_JSON),$(FUNC_SDC),$@,$(FLOW)/1_synth.stages,$(LOGS)/1_synth.log)
 
 # floorplan: outline, macros, power grid, pins, scan flops
 $(FLOW)/2_1_floorplan.sum: $(FLOW)/1_synth.v FORCE
@@ -64,8 +74,11 @@ $(FLOW)/2_3_pdn.sum: $(FLOW)/2_2_macros.odb FORCE
 $(FLOW)/2_3_pdn.odb: $(FLOW)/2_3_pdn.sum
 	$(call pnr_run,flow/pdn.tcl,$(LOGS)/2_3_pdn.log)
 
+# a grade's settings may name a pin list (PIN_PLACEMENT_FILE), which make
+# then counts among the stage's inputs as PIN_LIST
+PIN_LIST ?=
 $(FLOW)/2_4_pins.sum: $(FLOW)/2_3_pdn.odb FORCE
-	@$(SUM) $@ $< flow/pins.tcl $(LAYOUT_COMMON) $(FUNC_SDC)
+	@$(SUM) $@ $< flow/pins.tcl $(LAYOUT_COMMON) $(FUNC_SDC) $(PIN_LIST)
 
 $(FLOW)/2_4_pins.odb: $(FLOW)/2_4_pins.sum
 	$(call pnr_run,flow/pins.tcl,$(LOGS)/2_4_pins.log)
@@ -103,11 +116,11 @@ check-constraints: $(FLOW)/3_place.odb
 
 # equivalence of the placed netlist, scan chains included, with the RTL
 $(FLOW)/equivalence.sum: $(FLOW)/3_place.v FORCE
-	@$(SUM) $@ $< design.json $(RTL) $(EQUIV_SCRIPT)
+	@$(SUM) $@ $< $(DESIGN_JSON) $(RTL) $(EQUIV_SCRIPT)
 
 $(FLOW)/equivalence.pass: $(FLOW)/equivalence.sum
 	rm -f $@
-	$(call equiv_run,design.json,$(FLOW)/3_place.v,$(FLOW)/1_synth.stages,$(FLOW)/equivalence,$(LOGS)/equivalence.log)
+	$(call equiv_run,$(DESIGN_JSON),$(FLOW)/3_place.v,$(FLOW)/1_synth.stages,$(FLOW)/equivalence,$(LOGS)/equivalence.log)
 	tail -n 1 $(LOGS)/equivalence.log | tee $@
 
 equivalence: $(FLOW)/equivalence.pass
@@ -122,8 +135,10 @@ check-floorplan: $(FLOORPLAN_DB) $(PLACE_DB)
 	@tail -qn 1 $(LOGS)/check_floorplan.log $(LOGS)/check_place.log
 
 # sign-off's early checks of constraints and taps on the placed design
+EARLY_OUT := build/signoff_early
+
 early: $(FLOW)/3_place.def
-	signoff run signoff/attn_engine.toml --early $< --out build/signoff_early -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(EARLY_OUT) -j $(NUM_CORES)
 
 ci-flow: place check-constraints equivalence early check-floorplan
 
@@ -221,14 +236,20 @@ signoff-full: $(FLOW)/6_final.gds $(HANDOFF_VIEWS)
 	signoff run signoff/attn_engine.toml $(SIGNOFF_ARGS) --out build/signoff_full -j 4 > $(LOGS)/signoff_full.log 2>&1; \
 		status=$$?; tail -n 40 $(LOGS)/signoff_full.log; exit $$status
 
-# The three releases are judged side by side, four threads each.
+# The four releases are judged three at a time, four threads each, since a
+# fourth beside them would pass the machine's memory.
 signoff-runs:
-	$(MAKE) --no-print-directory -j 3 signoff-full eco-signoff-full leakage-signoff-full
+	$(MAKE) --no-print-directory -j 3 grade-signoff-full signoff-full eco-signoff-full leakage-signoff-full
 
 signoff:
-	scripts/run_checks.sh views signoff-runs $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(LEAK_OWN_CHECKS) eco-mutants eco-mutants-fault
+	scripts/run_checks.sh views signoff-runs $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(LEAK_OWN_CHECKS) $(GRADE_OWN_CHECKS) \
+		grade-compare-lef check-release-sums eco-mutants eco-mutants-fault
 
-.PHONY: cts route eco final gds check-vt-mix check-utilization check-m7-reservation layout-picture signoff-full signoff-runs signoff
+# releases 1.0, 1.1 and 1.2 as built from the commit of release 1.2
+check-release-sums:
+	python3 scripts/release_sums.py --check runs/release_sums.txt build
+
+.PHONY: check-release-sums cts route eco final gds check-vt-mix check-utilization check-m7-reservation layout-picture signoff-full signoff-runs signoff
 
 # scan shift through every chain, and control outputs after reset from an all-X start
 SIMCHECKS ?= build/simchecks
@@ -417,10 +438,10 @@ $(VIEWS)/attn_engine.v: $(FLOW)/6_final.v
 
 HANDOFF_VIEWS := $(VIEWS)/attn_engine.gds $(ABSTRACT_LEF) $(LIBERTY_VIEWS) $(VIEWS)/attn_engine.v $(SDC_VIEWS) $(VT_REPORT)
 
-# release 1.0's views, then those of releases 1.1 (eco-views) and 1.2
-# (leakage-views), except inside their own make, which builds their views in
-# release 1.0's targets
-views: $(HANDOFF_VIEWS) $(if $(ECO_NESTED),,eco-views leakage-views)
+# release 1.0's views, then those of releases 1.1 (eco-views), 1.2
+# (leakage-views) and 1.3 (grade-views), except inside their own make, which
+# builds their views in release 1.0's targets
+views: $(HANDOFF_VIEWS) $(if $(ECO_NESTED),,eco-views leakage-views grade-views)
 	@ls -l $(HANDOFF_VIEWS)
 
 .PHONY: views
@@ -438,3 +459,4 @@ integration-tables:
 .PHONY: integration-tables
 include eco/irq_error/eco.mk
 include eco/leakage/eco.mk
+include grade/1200mhz/grade.mk
