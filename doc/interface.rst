@@ -25,7 +25,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 0.943 ns
+     - core clock, 0.943 ns, or 0.833 ns in the 1.2 GHz grade (release 1.3)
    * - cfg_clk
      - in
      - 1
@@ -393,6 +393,14 @@ revision 2, and its handler, which reads only IRQ_STATUS, then finds no cause wh
    * - irq
      - IRQ_STATUS.DONE AND IRQ_ENABLE.DONE
      - (IRQ_STATUS.DONE AND IRQ_ENABLE.DONE) OR (any ERROR bit set AND IRQ_ENABLE.ERROR)
+
+Release 1.3, the 1.2 GHz grade, is revision 2 as well, with ID 0x41544E02: its RTL is release
+1.1's, so the register map, every port's transfers in order and value, and every latency in
+cycles are release 1.1's, and CYCLES reads the same count for the same traffic. Only the clocks
+differ: core_clk 0.833 ns and cfg_clk 1.666 ns, against 0.943 and 1.886 ns. A job's time in
+nanoseconds is CYCLES times the core period, so software that converts CYCLES to time must know
+the grade, which the engine does not report; the chip's configuration gives it. A row of the
+workload takes 523 cycles in both grades, 435.7 ns at 1.2 GHz and 493.2 ns at 1.06 GHz.
 
 BUSY, K_VALID, V_VALID, CYCLES and TILE_COUNT are core state. A core reset clears them and a cfg
 reset leaves them. CORE_RESET reads 1 from the first core edge at which core_rst_n is sampled low

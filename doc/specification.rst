@@ -633,6 +633,143 @@ follow from it.
      - at least 10 ps
      - the block's margin for flat timing at the top
 
+Release 1.3 speed grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's faster bin runs every engine at 1.2 GHz. Release 1.3 is a second grade of the same
+hard macro at core_clk 0.833 ns (1.2005 GHz) and cfg_clk 1.666 ns, built anew from RTL, with
+release 1.2's outline, pins, power pins and M7 reservation, so that the chip places either grade
+without change. Its level is ``attn_engine_1200mhz`` and its build is ``grade/1200mhz``.
+Releases 1.0, 1.1 and 1.2 keep their scripts, settings and outputs.
+
+Function and latency. The grade's RTL is release 1.1's (``rtl/`` with the error interrupt's
+patch), and it is revision 2 of *Interface*: register map, ID, the order and values of every
+port's transfers, every result and every latency in cycles are release 1.1's. A row takes 523
+cycles on the workload at 16 lanes, as in release 1.1, against the goal of 558, which is 435.7 ns
+a row at 0.833 ns, 2.295 rows per microsecond, against 493.2 ns and 2.028 rows per microsecond for
+release 1.2 at 0.943 ns. CYCLES reads the same count for the same traffic, and it is still
+written at the core edge that takes the job's last output beat.
+
+Budgets. The port delays are wire delays across the cluster, so they keep their picoseconds and
+the room inside the block shrinks by the whole change of period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - clock or budget
+     - release 1.2
+     - release 1.3
+   * - core_clk, cfg_clk
+     - 0.943 ns, 1.886 ns
+     - 0.833 ns, 1.666 ns
+   * - scan shift, both clocks
+     - 10 ns
+     - 10 ns
+   * - uncertainty, setup and hold; between the domains
+     - 28 and 8 ps; 48 and 28 ps
+     - the same
+   * - stream input: delay outside, room inside (period - delay - 28)
+     - 425 ps, 490 ps
+     - 425 ps, 380 ps
+   * - stream output: delay outside, room from the launching register
+     - 380 ps, 535 ps
+     - 380 ps, 425 ps
+   * - AXI4-Lite: delay outside each way, room inside (cfg period - 940 - 28)
+     - 940 ps, 918 ps
+     - 940 ps, 698 ps
+   * - assumed macro power, 256x64 and 256x128 (scaled by 1.2 / 1.06)
+     - 2.0 and 3.5 mW
+     - 2.27 and 3.97 mW
+
+The grade's functional SDC differs from release 1.0's only in the two clock definitions; every
+delay, uncertainty and exception is in picoseconds and stays. The shift mode's SDC is release
+1.0's.
+
+The end-of-job path. m_axis_tready arrives 425 ps into the cycle at the east pins, pops the
+output FIFO, ends the job in the job control, and busy_next then sets the next value of
+s_axis_tready, whose register sits at the west pins. The grade keeps this path in one cycle and
+takes no RTL change of its own: the placed path report at SS shows it meeting with margin. On the
+placed design with ideal clocks it has +43.0 ps (an input buffer and ten gates, 737 ps of
+arrival), and on the final routed layout with the clock tree +47.8 ps, where every one of the 124
+endpoints that m_axis_tready reaches has at least +36.0 ps (run 14, run 15). Every unit met
+0.833 ns on the placed design with at least 21 ps to spare, so no path was held by logic depth,
+and a pipeline register, which this section would otherwise describe, was not added. The path
+depends on the SLVT and LVT cells that the recovery leaves on it, and each flow run reports it
+again (``make grade-unit-slack``).
+
+Timing closure. Synthesis runs at 0.833 ns with LVT, RVT and SLVT cells. Every stage after the
+clock tree that repairs or judges timing loads one corner's views alone in each session: the tree
+and its repair at SS, hold repair at FF, setup and hold repair at SS, routing with repair on the
+global routes at SS, then post-route repair on the extracted layout at FF, at SS, at FF and at SS
+again, and the Vt recovery of release 1.2, one corner and mode a session. The FF sessions
+therefore time the arcs that the FF views of the RVT XOR2, XNOR2 and HAxp5 cells have and their
+SS views lack, and these cells are allowed from synthesis on. Input-port hold at FF is timed
+against the FF clock arrivals, as sign-off times it. The aims are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - aim
+     - basis
+   * - hold of 10 ps after the tree and on the global routes
+     - release 1.0's, the block's margin at FF
+   * - hold of 15 ps at FF and SS after routing
+     - 13 ps, release 1.0's post-route aim, and 2 ps because the register that the constraints
+       pick at the mean clock arrival, from which port paths count, moves by about 1 ps under
+       the recovery's swaps (run 16, trial A)
+   * - setup of 15 ps at SS after routing
+     - the recovery's 10 ps and 5 ps for the paths it slows. The FF session's hold buffers took
+       about 30 ps of setup from the softmax row sum, which an FF session cannot see (run 15)
+   * - recovery: setup at least 10 ps at SS, hold at least 13 ps at SS and FF, in the stage's
+       own timing
+     - release 1.0's margins, so that sign-off keeps 10 ps of hold at FF
+
+A second pair of post-route sessions is needed because the SS session's sizing took hold at FF
+at one SRAM input down to 7.2 ps, which only an FF session sees (run 15, trial 3).
+
+Vt mix. The recovery swaps cells to their higher-Vt twins in order of leakage saved at TT for
+each ps of setup spent at SS, and must end with at most 35% SLVT and at least 30% RVT cells. In
+run 16 the grade went from 5.06% SLVT and 80.83% RVT after timing closure to 1.94% SLVT and
+89.16% RVT, and its standard-cell leakage at TT from 36.19 to 18.88 uW, against release 1.2's
+19.69 uW. An SLVT cell leaks about 2.4 nW at TT as a NAND2 and 11.3 nW as a flip-flop, against
+about 0.11 nW for an RVT cell.
+
+Floorplan. The outline, the macro placement, the logic band, the pins, the power grid with its
+M8 and M9 pins and the M7 stripes are all release 1.2's. Every signal pin is placed from a list
+written from release 1.2's final DEF, since the pin placer put the grade's pins elsewhere, and the
+grade's abstract LEF is byte for byte release 1.2's. Placement met the period at every unit and
+global routing ended without overflow on release 1.2's floorplan, so neither the macros nor the
+grid below M7 changed. Utilization is 54% at the floorplan and 58.41% at the end. The eight scan
+chains hold 992 and 993 flip-flops, a spread of 0.10% against the 5% allowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - target
+     - basis
+   * - sign-off setup at SS, hold at SS and FF
+     - not negative; hold at FF at least 10 ps
+     - the block's margins, as for every release
+   * - Vt mix
+     - SLVT at most 35%, RVT at least 30%
+     - the specification's limits
+   * - standard-cell leakage at TT
+     - reported beside release 1.2's
+     - Vt report of the grade's views
+   * - cycles a row at 16 lanes
+     - at most 558
+     - the throughput goal; 523 measured
+   * - abstract LEF: outline, pins, power pins, M7
+     - release 1.2's
+     - ``make grade-compare-lef``
+   * - static IR drop at TT on the workload
+     - at most 3%
+     - the specification's limit, with the assumed macro power of 1.2 GHz
+
 Floorplan
 ---------
 

@@ -1,0 +1,463 @@
+attn_engine release notes
+=========================
+
+``attn_engine`` is the materialized-score attention engine of the Balabac-ATTN transformer
+inference chip, hardened flat on ASAP7 at 1.06 GHz as one hard macro, which the chip places 32
+times. Three releases of it are signed off. Release 1.1 changes release 1.0's layout by an ECO
+that adds an error interrupt, and release 1.2 swaps Vt on release 1.1's layout to lower leakage.
+Each release keeps its own scripts and settings, and ``make signoff`` rebuilds and signs off all
+three from a clean checkout (release run 13). Figures that rest on the fakeram macros'
+typical-only views and assumed powers are estimates, and the tables mark them.
+
+Release 1.0
+-----------
+
+Release 1.0 is the block as first signed off. All its figures come from release run 09, a
+``make signoff`` from a clean checkout of commit 870d227, and from the release run of sign-off on
+the same build, unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - target
+     - specification
+     - measured
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, with the release bars
+   * - clock
+     - core_clk 0.943 ns, cfg_clk 1.887 ns
+     - 0.943 ns and 1.886 ns in the SDC
+   * - setup slack, SS (0.63 V, 100 C)
+     - 0 or more, 28 ps uncertainty, 5% OCV
+     - +12.7 ps
+   * - hold slack, SS and FF
+     - 0 or more, 8 ps uncertainty, and the block keeps 10 ps at FF
+     - +20.2 ps at SS, +12.3 ps at FF
+   * - sustained throughput, 64 rows
+     - row_cycles x lanes at most 8,929.28 (558 cycles at 16 lanes)
+     - 523 cycles a row at 16 lanes, 8,368
+   * - lanes
+     - 8 to 16, planned 16
+     - 16
+   * - cells
+     - about 50,000 planned, at most 100,000
+     - 43,029 synthesized, 48,012 placed
+   * - outline
+     - fixed at RTL freeze, 210.384 x 133.11 um
+     - 210.384 x 133.11 um, 28,004.2 um2
+   * - utilization
+     - 54% at the first synthesis
+     - 54.06% at the floorplan, 58.54% final
+   * - Vt mix
+     - SLVT at most 35%, RVT at least 30% of cells
+     - SLVT 2.15%, RVT 85.48%
+   * - leakage at TT, standard cells
+     - reported before and after recovery
+     - 33.73 uW before, 23.14 uW after
+   * - leakage at TT, with the SRAMs
+     - reported
+     - 1,064.9 uW before, 1,054.3 uW after (estimate)
+   * - static IR drop
+     - at most 3% per rail
+     - 0.42% (estimate)
+   * - power on the workload, TT
+     - reported
+     - 63.10 mW, of it 23.94 mW from the SRAM Liberty, 22.00 mW assumed for the SRAMs and
+       17.17 mW of cells (estimate)
+   * - DRC, LVS, routing
+     - clean
+     - clean, 0 markers
+   * - coverage
+     - 90% of lines and branches
+     - 98.6% and 98.2%
+   * - mutants caught
+     - 85% of 30, 70% of 20 in control
+     - 90% and 85%
+   * - own checks, faults
+     - each own check fails on its planted fault
+     - 8 of 8 pass, 9 of 9 faults caught
+   * - signal layers
+     - M1 to M7, a third of M7 left to the chip
+     - M2 to M7 routed, 10 free M7 stripes (33.3%)
+
+The leakage rows come from the Vt report of the views. The SRAM leakage, the power and the IR
+drop rest on the fakeram macros' typical-only views and assumed powers.
+
+.. figure:: figures/layout.png
+   :width: 80%
+
+   The final layout of release run 09. The K tile RAMs are at the west, the four score banks in
+   the centre and the V tile RAMs at the east, along the north edge. The logic band lies below
+   them, and the stripes of M7 are kept free for the chip's buses.
+
+Closed
+~~~~~~
+
+Release 1.0 is signed off. The whole sign-off gives SIGNOFF PASS at both corners in both modes,
+the release run of sign-off passes with nothing open, and the project's own checks pass on the
+same layout. These are the Vt mix, utilization, M7 reservation, floorplan and scan targets, the
+scan shift through all eight chains, the four-state reset simulation, the abstract LEF against
+the final DEF, and the Liberty models against the flat block. The pending list
+(``signoff/pending``) was empty. The RTL is frozen with the outline above. Hold at FF keeps the
+block's margin of 10 ps after a post-route repair on the extracted layout, the flow's FF timing
+covers every instance (run 07, *Hold margin at FF and the fast view's XOR arcs*), and a Vt
+recovery stage swaps cells to RVT on the routed layout (run 08, *Post-route timing, Vt recovery
+and sign-off run 08*).
+
+Open
+~~~~
+
+None of these items fails a check.
+
+- Six mutants survive the testbench, within the bars. Run 03, *Mutants on the flattened RTL*,
+  says why each was not caught.
+- Power, IR drop, SRAM leakage and every SRAM timing figure rest on the fakeram macros'
+  typical-only views and are estimates.
+- The 3 ps that the post-route stage keeps above the 10 ps hold margin rest on one endpoint of
+  one layout (run 07). No flat timing of a chip was run, since this project has no chip level.
+- The RVT twins of XOR2, XNOR2 and HAxp5 are barred, because the kit's FF view of them differs
+  from the SS view, so 4,207 LVT cells stay LVT after recovery. Release 1.2's stage times each
+  corner alone and swaps 3,087 of them, and release 1.0's flow keeps the bar.
+- The flow's timing sessions load both corners, and in them the SDC's reference register for
+  input delays is chosen by its SS arrival, so hold at FF on paths from input ports reads about
+  9 ps optimistic. A session with the FF views alone reads release 1.1's worst FF hold as
+  +11.09 ps where the flow recorded +13.06 ps (run 12, *Run 12: leakage recovery by Vt swaps*).
+  Sign-off reads +12.6 ps.
+- The Liberty models cover the functional mode only. Their clock-to-output arcs carry no derate
+  of the block, and hold at irq reads 6 to 11 ps worse than the block, which is pessimistic.
+- The abstract LEF was read by OpenROAD and KLayout only, not tried in a chip-level router, and
+  carries no antenna figures, since the kit has no antenna rules.
+- Sign-off's comparison of the final netlist with the RTL passes, but 684 of its 24,793 compare
+  points rest on 20,000 random cycles rather than a proof. Equivalence of the placed netlist is
+  proved separately.
+- The locked limit gives cfg_clk 1.887 ns, while the design runs it at exactly twice 0.943 ns.
+  The SDC uses the stricter 1.886 ns.
+
+Release 1.1
+-----------
+
+Release 1.1 adds an error interrupt as an ECO on release 1.0's layout. IRQ_ENABLE[1] enables an
+interrupt on any ERROR bit, and ID reads 0x41544E02 (revision 2 of *Interface*). Its figures come
+from release run 11, a ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+c97591f that built and signed off both releases, and from the release run of sign-off on the
+ECO's configuration on the same build, at commit c9e641f, unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 22 28
+
+   * - target
+     - specification
+     - release 1.0
+     - release 1.1
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks with the frozen check, and the release run SIGNOFF PASS, 31 checks
+   * - setup slack, SS
+     - 0 or more
+     - +12.7 ps
+     - +12.7 ps
+   * - hold slack, SS and FF
+     - 0 or more, and the block keeps 10 ps at FF
+     - +20.2 ps, +12.3 ps
+     - +20.2 ps, +12.6 ps
+   * - cycles a row, 16 lanes
+     - at most 558
+     - 523
+     - 523
+   * - cells
+     - about 50,000
+     - 43,029 synthesized, 48,012 placed
+     - 42,836 synthesized, 48,092 placed
+   * - cells added, removed, moved, resized
+     - at most 120, 20, 0, 0 (ECO)
+     -
+     - 94, 14, 0, 0
+   * - nets rerouted
+     - at most 250 (ECO)
+     -
+     - 210
+   * - frozen ports, pins, pin order, outline, placement, clock tree
+     - unchanged but for named exceptions
+     -
+     - 0 changes, with the 14 removed cells and the new flip-flop excepted
+   * - utilization
+     - reported
+     - 58.54%
+     - 58.56%
+   * - Vt mix
+     - SLVT at most 35%, RVT at least 30%
+     - SLVT 2.15%, RVT 85.48%
+     - SLVT 2.14%, RVT 85.50%
+   * - leakage at TT, standard cells, after recovery
+     - reported
+     - 23.139 uW
+     - 23.143 uW
+   * - power on the workload, TT
+     - reported
+     - 63.104 mW (estimate)
+     - 63.106 mW (estimate)
+   * - static IR drop
+     - at most 3% per rail
+     - 0.42% (estimate)
+     - 0.42% (estimate)
+   * - DRC, LVS, routing
+     - clean
+     - clean
+     - clean
+   * - coverage
+     - 90% of lines and branches
+     - 98.6%, 98.2%
+     - 98.6%, 98.2%
+   * - mutants caught
+     - 85% of 30, 70% of 20 in control
+     - 90%, 85%
+     - 90%, 85%
+   * - mutants of the change
+     - each caught
+     -
+     - 15 of 15 (``make eco-mutants``, at commit ddfe32e)
+   * - own checks, faults
+     - each own check fails on its planted fault
+     - 8 of 8 pass, 9 of 9 faults
+     - 8 of 8 pass, 9 of 9 faults
+   * - scan chains
+     - eight, lengths within 5%
+     - 992 to 993
+     - 992 to 994
+   * - abstract LEF
+     -
+     -
+     - byte for byte release 1.0's
+
+.. figure:: figures/eco_irq_error.png
+   :width: 60%
+
+   The ECO's final layout around its 94 added cells, drawn highlighted at the south edge next to
+   the AXI4-Lite pins. Drawn by ``make eco-picture`` from the layout of release run 11.
+
+Changes
+~~~~~~~
+
+The RTL and testbench changes are patches in ``eco/irq_error/``, which make applies to a copy
+under ``build/``, so ``rtl/`` is still release 1.0's and the lock check compares it. The ECO stage
+(``eco/irq_error/eco_stage.tcl``) takes the fan-in cones of the error enable, read data bits 0
+and 1 and irq from the synthesis of the patched RTL into release 1.0's final database, and
+removes the 14 cells left without a load. It places the new cells with every old cell locked,
+stitches the new flip-flop into the chain from scan_in[2] (994 flip-flops, its scan_out no longer
+inverted) and clocks it from the nearest leaf of the cfg_clk tree. It then reroutes the touched
+nets and repairs hold on the extracted wires, which adds 7 hold buffers. Its sign-off
+configuration is ``signoff/attn_engine_irq_error.toml``, with a frozen table and the targets that
+*Specification*, section Release 1.1 error interrupt, derives.
+
+The Liberty models change at irq, cfg_clk and every AXI4-Lite port (up to 83 ps at SS on
+s_axil_araddr), by up to 1.5 ps at scan_in, and by no more than 0.5 ps at the stream ports and
+core_rst_n. *Integration notes*, section Release 1.1, list what the chip must take over.
+
+Closed
+~~~~~~
+
+Release 1.1 is signed off. ``make signoff`` from a clean checkout passes on both configurations
+with the faults judged, the frozen check passes on the ECO, and the own checks pass on both
+layouts. The release run of sign-off on the ECO's configuration passes with the release bars,
+the record compared and nothing pending. The design review of the change (R3-1 to R3-13 in
+*Design review*) has a fix or a stated outcome and a test for each case.
+
+Open
+~~~~
+
+None of these items fails a check.
+
+- Sign-off's mutant draw on the patched RTL put no mutant in the changed logic. The project's own
+  mutant check of the change stands beside it (15 of 15 caught), but it is a list of fifteen
+  mutants, not a draw.
+- The testbench does not run both resets together with the error enable set, and does not compare
+  the TILE_COUNT reads that poll in the drain case with the reference model, whose count leads the
+  RTL by one edge. A probe outside the project ran 85 both-reset cases on the patched RTL, which
+  agreed with *Interface* in each (release run 11). It also found that the bench's model takes
+  ZERO_ROWS as clear for a START just after a core reset even when a cfg reset in the same overlap
+  has cleared ROW_COUNT, so it would flag correct RTL in a sequence that no run makes. Release
+  1.0's bench has the same model. Eleven of the cases with the model's fix took the twelve runs
+  from 37.4 s to 51.9 s, over the bench's 40 s, and were not landed.
+- The reference model has no register model, so the change has no model of its own. The testbench
+  checks irq and the registers against its own expectations.
+- The copied cones repeat the address and write decode that release 1.0's cells already hold,
+  and the AXI4-Lite ports' arcs changed with them.
+- With the patch, the testbench's eleven old runs were stated to take about 1.5 times as long in
+  sign-off's simulator, and the twelve runs 35.8 s, within the bench's 40 seconds. Release 1.1's
+  README gave these figures; no run record holds them.
+- The RVT twins of XOR2, XNOR2 and HAxp5 stay barred for this release (4,207 LVT cells), as under
+  release 1.0. Release 1.2 lifts the bar in its own stage and swaps 3,087 of them to RVT.
+- Every open item of release 1.0 holds for release 1.1 as well.
+
+Release 1.2
+-----------
+
+Release 1.2 lowers release 1.1's leakage by Vt swaps alone, on release 1.1's signed-off layout.
+Cells change to a higher-Vt twin of the same footprint and pins, and nothing else changes. Its
+RTL, testbench and function are release 1.1's. Its figures come from release run 13, a ``make
+NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 23d4190 that built and signed off
+all three releases, and from the release run of sign-off on release 1.2's configuration on the
+same build at commit 7167dfa. The stage's own figures come from run 12, whose layout run 13
+rebuilt byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 20 28
+
+   * - target
+     - specification
+     - release 1.1
+     - release 1.2
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks with the frozen check, and the release run SIGNOFF PASS, 31
+       checks, record compared
+   * - standard-cell leakage at TT, Vt report
+     - at most 21.0 uW
+     - 23.143 uW
+     - 19.688 uW
+   * - Vt mix
+     - SLVT at most 35%, RVT at least 30%
+     - SLVT 2.14%, RVT 85.50%
+     - SLVT 2.09%, RVT 92.02%
+   * - setup slack, SS
+     - 0 or more
+     - +12.7 ps
+     - +15.0 ps
+   * - hold slack, SS and FF, both modes
+     - 0 or more, and at least 10 ps at FF
+     - +20.2 ps, +12.6 ps
+     - +20.2 ps, +12.6 ps
+   * - cells added, removed, moved, and nets rerouted
+     - 0 each
+     -
+     - 0, 0, 0, and 0
+   * - cells resized
+     - at most 3,500 (from the first trial)
+     -
+     - 3,156
+   * - frozen ports, pins, pin order, outline, placement, clock tree, logic, M1 to M9 wires and
+       vias
+     - unchanged
+     -
+     - 0 changes, no exception
+   * - abstract LEF
+     - equal to release 1.1's
+     -
+     - byte for byte release 1.1's
+   * - power on the workload, TT
+     - reported
+     - 63.106 mW (estimate)
+     - 63.043 mW (estimate)
+   * - static IR drop
+     - at most 3% per rail
+     - 0.42% (estimate)
+     - 0.42% (estimate)
+   * - DRC, LVS, routing
+     - clean
+     - clean
+     - clean
+   * - own checks, faults
+     - each own check fails on its planted fault
+     - 8 of 8 pass, 9 of 9 faults
+     - 8 of 8 pass, 9 of 9 faults
+   * - scan chains
+     - unchanged
+     - 992 to 994
+     - release 1.1's
+
+.. figure:: figures/vt_leakage.png
+   :width: 80%
+
+   Release 1.2's final layout with SLVT cells in cyan, LVT cells in yellow and RVT cells in the
+   plain colour. Drawn by ``make leakage-picture`` from the layout of run 12.
+
+Changes
+~~~~~~~
+
+The stage ``eco/leakage/`` starts from release 1.1's final database and times each corner and
+mode in a session that loads only that corner's views. Its FF sessions therefore time the arcs
+that only the FF views of the RVT XOR2 and XNOR2 cells have, and the bar on those masters does
+not apply in this stage. Release 1.0's flow keeps the bar, so releases 1.0 and 1.1 rebuild byte
+for byte. Each LVT and SLVT cell off the clock network is tried with each higher-Vt twin, and the
+swaps go in order of leakage saved at TT for each ps of setup spent at SS. Swaps go back with
+their neighbours wherever an endpoint falls below 10 ps of setup at SS or 13 ps of hold at SS and
+FF, or below release 1.1's slack where that was lower.
+
+3,156 cells changed. 3,132 went from LVT to RVT, of them 3,087 of the formerly barred XOR2 and
+XNOR2 masters and 3 registers, 23 from SLVT to LVT and 1 from SLVT to RVT. The 1,006 SLVT cells
+that stay (11.30 uW, 57% of the total) and the 2,833 LVT cells are held by setup at SS, two by
+hold at FF and three clock gates by the clock network. They lie in the product stages of both
+MAC arrays, the softmax sums and the output stage. The configuration is
+``signoff/attn_engine_leakage.toml``, with the frozen table and the targets that
+*Specification*, section Release 1.2 leakage recovery, derives. ``make views`` builds its views
+in ``build/eco/leakage/views``. The Liberty models change only at core_clk, by up to 1.5 ps, and
+*Integration notes*, section Release 1.2, list the rest.
+
+FF timing of the stage
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the five worst FF hold endpoints and twenty paths through RVT XOR2x2 cells, a new session
+with the FF views alone equals the stage's FF timing exactly (run 12). The flow's two-corner
+session put the data 0.68 ps later on one XOR path, and read the input-port endpoints 9 ps
+optimistic, since the SDC's reference register for input delays is chosen at SS there. On run
+06's layout, rebuilt from its commit, the two-corner session put the data on the sampled path
+through ``_44734_`` 1.83 ps later, where run 07 measured 2.58 ps with sign-off's extraction.
+
+Closed
+~~~~~~
+
+Release 1.2 is signed off. ``make signoff`` from a clean checkout passes on the three
+configurations with the faults judged, the frozen check passes with nothing excepted, the own
+checks pass on the three layouts, and the leakage target is met at the first attempt. The
+release run of sign-off on release 1.2's configuration passes with the release bars, the record
+compared and nothing pending. CI passed at commit 7167dfa (7 passed, 0 failed, 17.7 minutes
+beside the release run), and the commits after it that recorded release 1.2 changed only
+documents.
+
+Open
+~~~~
+
+None of these items fails a check.
+
+- The five worst FF hold endpoints of release 1.1 read +11.09 ps in a session with the FF views
+  alone, below the 13 ps floor. Release 1.0's and 1.1's flows recorded +13.01 and +13.06 ps in
+  their two-corner sessions, and sign-off reads +12.6 ps. The stage kept those endpoints at their
+  own release 1.1 figure and repaired nothing.
+- The static timer reads the stage's hold paths at FF up to 2.8 ps later than the router's timer,
+  which lowers the minimum delay of gates whose inputs switch together (*Tools*, section Notes).
+  The stage takes the router's shorter figure.
+- Run 07's exact sampled path was not found again on the rebuilt run 06 layout, and no sign-off
+  ran on that layout.
+- Only one order of swaps was tried, since it met the target. The SLVT cells that stay hold most
+  of the remaining leakage and are held by setup at SS.
+- The testbench gaps that release 1.1 lists stand, and every open item of releases 1.0 and 1.1
+  holds for release 1.2 as well, except the barred masters of release 1.1, whose bar now holds
+  only in release 1.0's flow.
+
+Building the releases
+---------------------
+
+``make signoff`` rebuilds release 1.0 from a clean checkout, builds the ECO of release 1.1 on its
+final database (``make eco-layout``, ``make eco-gds``, ``make eco-views``) and release 1.2 on
+release 1.1's (``make leakage-layout``, ``make leakage-gds``, ``make leakage-views``), and runs
+the sign-off and the own checks of each, with the mutant check of release 1.1's change. Release
+1.1's output goes to ``build/eco/irq_error/`` and release 1.2's to ``build/eco/leakage/``.
+
+``make views`` builds release 1.0's views into ``build/views``, release 1.1's into
+``build/eco/irq_error/views`` and release 1.2's into ``build/eco/leakage/views``, under the same
+file names. It compares the abstract LEF of release 1.1 with release 1.0's and that of release
+1.2 with release 1.1's, and lists the Liberty arcs that changed.
+
+``make test`` runs the sign-off command's function checks (lock, design, testbench, coverage,
+mutants) on the RTL of release 1.0 and on the patched RTL of release 1.1, and the mutant check of
+release 1.1's change with that check's planted fault (``make eco-mutants``, ``make
+eco-mutants-fault``). ``make eco-picture`` and ``make eco-integration-tables`` rewrite release
+1.1's picture and integration tables in ``doc/``. ``make leakage-ff-compare`` times release
+1.2's sampled FF hold paths in other sessions, and ``make leakage-picture`` redraws its Vt
+picture.
