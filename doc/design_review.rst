@@ -6,7 +6,8 @@ and who reported only faults they could show with a failing case. The plan was t
 second review of the fixed plan found four more cases, R2-1 to R2-4. The error interrupt of
 release 1.1 was reviewed in the same way before its patch was written, by a reader who had only
 its specification and *Interface*, and found R3-1 to R3-13. *Specification* and *Interface* hold
-the resulting rules.
+the resulting rules. The plan of the 1.2 GHz grade, release 1.3, was reviewed before
+its work and found G1 to G5; the grade's outcome for each is given below.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +219,43 @@ the resulting rules.
      - minor
      - None. The text states release 1.0's behaviour, and the error timing is unchanged.
      - errors and resets runs, on both releases
+   * - G1
+     - m_axis_tready arrives 425 ps into the cycle, pops the output FIFO, ends the job and decides
+       s_axis_tready at the west pins in one cycle; at 0.833 ns that leaves 380 ps less setup
+       and derate for seven or eight gates and about 200 um of wire.
+     - serious
+     - The plan was to register the end of a job before the input side sees it. The grade instead
+       keeps the path, because the placed path report at SS shows it meeting with margin: +43.0
+       ps on the placed design and +47.8 ps on the final layout (runs 14 and 15), with every
+       endpoint of m_axis_tready at +36.0 ps or more in the flow and +35.6 ps or more in sign-off
+       (run 17). No unit was held by logic depth, so no RTL change was made.
+     - ``make grade-unit-slack``, every endpoint that m_axis_tready reaches, on the placed and the
+       final layout; the locked bench on the grade's RTL in its sign-off, with tile beats offered
+       at a job's end (random traffic run) and CYCLES compared
+   * - G2
+     - A pipeline stage on the job's cycle count, or a registered job_end, writes CYCLES one edge
+       late, and the bench's exact compare fails every job.
+     - serious
+     - No stage is added, so CYCLES is written at the edge that takes the job's last beat, as in
+       release 1.1.
+     - the locked bench's CYCLES compare in the grade's sign-off (run 17)
+   * - G3
+     - The plan's leakage for an SLVT cell was a flip-flop's figure, not a logic gate's.
+     - minor
+     - *Specification*, section Release 1.3 speed grade, gives both (2.4 nW for a NAND2, 11.3 nW
+       for a flip-flop at TT).
+     - the Vt and leakage report of the grade's views
+   * - G4
+     - "Every result stays" conflicted with CYCLES growing with latency.
+     - minor
+     - The grade adds no latency, and *Interface* states that its cycle counts are release 1.1's.
+     - the locked bench in the grade's sign-off
+   * - G5
+     - The arbiter's same-cycle path was called the tightest; its binding check is hold at FF at
+       the macro inputs.
+     - minor
+     - The arbiter keeps its same-cycle grant and its hold buffers in the channel.
+     - sign-off hold at FF on the grade: +13.3 ps at worst, at an SRAM input (run 17)
 
 
 The reads also worked through the word layouts and addressing, the arithmetic widths, the bank

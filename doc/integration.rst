@@ -436,6 +436,67 @@ above, with the Release 1.1 section, holds for release 1.2 except what this sect
    the softmax sums and the output stage's rounding. Drawn by ``make leakage-picture`` from the
    layout of run 12, which the release run rebuilt byte for byte.
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 GHz grade of the same hard macro: core_clk 0.833 ns and cfg_clk 1.666 ns,
+built anew from release 1.1's RTL with release 1.2's outline, pins, power pins and M7 stripes, so
+that the chip places either grade in the same site. It is revision 2 of *Interface*, with
+release 1.1's registers, ID, transfers and cycle counts. ``make views`` builds its views into
+``build/grade/1200mhz/views`` under the same file names. Everything above, with the sections of
+releases 1.1 and 1.2, holds for release 1.3 except what this section lists. The sign-off figures
+come from run 17, the grade's sign-off on the working build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - release 1.3 against release 1.2
+   * - clocks
+     - core_clk 0.833 ns (1.2005 GHz) and cfg_clk 1.666 ns, core_clk divided by 2 with rising
+       edges aligned, as before. The 20 ps bound on the skew between the two clock ports, the
+       scan shift at 10 ns and the port delays in picoseconds are unchanged. The mean clock
+       arrival at the port registers at SS is 210.3 ps after the core_clk port and 88.5 ps after
+       the cfg_clk port, with every port register within 15.9 ps of it.
+   * - abstract LEF
+     - Byte for byte release 1.2's: outline, pins, power pins, obstructions and the M7 stripes.
+       ``make grade-compare-lef`` compares outline, pins and the M7 to M9 obstructions, and fails
+       on a pin moved by one track. A chip floorplan made with release 1.2 takes release 1.3
+       unchanged.
+   * - Liberty models
+     - New models at the grade's clocks, written one corner a session as for the other releases.
+       Every port's tables differ from release 1.2's, by up to 153 ps at SS (s_axis_tvalid), so
+       chip timing of a 1.2 GHz engine must use release 1.3's models, and the 1.06 GHz ones must
+       not stand in for them. ``make grade-views`` lists the changes pin by pin.
+   * - netlist, SPEF, GDS
+     - A new layout: 47,235 standard cells after recovery against release 1.2's 48,092, with
+       the same macro placement, power grid and pins, placed and routed anew.
+   * - SDC views
+     - The functional SDC differs from release 1.0's in the two clock periods only; the shift
+       mode's is release 1.0's.
+   * - timing
+     - Sign-off gives setup +14.7 ps at SS, hold +32.9 ps at SS and +13.3 ps at FF (at an SRAM
+       input, k_ram1 wd_in[7]), and shift setup +4,686 ps at SS. The block keeps its 10 ps of
+       hold at FF. The recovery stage's own timing is +10.11, +33.49 and +14.62 ps.
+   * - power and IR drop at TT on the workload
+     - 71.70 mW against 63.04 mW, with the assumed macro power scaled to 2.27 and 3.97 mW for
+       each 256x64 and 256x128 macro; 51.93 mW of it is the macros'. Static IR drop is 0.48% on
+       VDD and 0.47% on VSS, against 0.42%. Both are estimates, as in section Estimates.
+   * - leakage
+     - Sign-off's leakage at TT, SRAMs included, is 1.0513 mW. The Vt report gives 18.881 uW for
+       the standard cells after recovery (36.189 uW before), against release 1.2's 19.688 uW, with
+       SLVT 1.94% and RVT 89.16% of the cells.
+   * - scan
+     - Eight chains of 992 and 993 flip-flops, as built by release 1.0's flow on the grade's
+       netlist; release 1.1's table does not apply.
+
+.. figure:: figures/vt_1200mhz.png
+   :width: 80%
+
+   Release 1.3's final layout coloured by Vt as in release 1.2's figure. Drawn by ``make
+   grade-pictures`` from the layout of run 16.
+
 Estimates
 ---------
 

@@ -152,3 +152,35 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 0
      - 6,993
+   * - 14
+     - release 1.3, the 1.2 GHz grade: synthesis at 0.833 ns, 42,782 cells; detailed placement with release 1.2's pins, worst slack by unit, ideal clocks
+     - +21.5
+     - 0
+     - +17.4 at SS
+     -
+     -
+     - 6,726
+   * - 15
+     - release 1.3: clock tree, routing and post-route repair, one corner a session; four trials, the last taken
+     - +15.96
+     - 0
+     - +15.07
+     - 0
+     - 0
+     - 6,953
+   * - 16
+     - release 1.3: Vt recovery to SLVT 1.94%, RVT 89.16%, 18.88 uW at TT; five trials, two stopped by the stage's checks
+     - +10.11
+     - 0
+     - +14.62
+     - 0
+     - 0
+     - 6,953
+   * - 17
+     - release 1.3: sign-off on the working build, every check passed but the record
+     - +14.7
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 6,953
