@@ -14,6 +14,21 @@ attn_engine,setup_slack_ns,0.012653
 attn_engine,synth_cells,43029
 attn_engine,timed_endpoints,33684
 attn_engine,wire_length_um,277940
+attn_engine_1200mhz,bench_lanes,16
+attn_engine_1200mhz,bench_row_cycles,523
+attn_engine_1200mhz,cell_area_um2,6953.38
+attn_engine_1200mhz,core_area_um2,26539
+attn_engine_1200mhz,die_area_um2,28004.2
+attn_engine_1200mhz,excepted_endpoints,0
+attn_engine_1200mhz,exceptions,2
+attn_engine_1200mhz,hold_slack_ns,0.013282
+attn_engine_1200mhz,period_ns,0.833
+attn_engine_1200mhz,power_mw,71.7036
+attn_engine_1200mhz,row_cycles_x_lanes,8368
+attn_engine_1200mhz,setup_slack_ns,0.014677
+attn_engine_1200mhz,synth_cells,42774
+attn_engine_1200mhz,timed_endpoints,33688
+attn_engine_1200mhz,wire_length_um,281425
 attn_engine_irq_error,bench_lanes,16
 attn_engine_irq_error,bench_row_cycles,523
 attn_engine_irq_error,cell_area_um2,6992.85
