@@ -445,7 +445,7 @@ that the chip places either grade in the same site. It is revision 2 of *Interfa
 release 1.1's registers, ID, transfers and cycle counts. ``make views`` builds its views into
 ``build/grade/1200mhz/views`` under the same file names. Everything above, with the sections of
 releases 1.1 and 1.2, holds for release 1.3 except what this section lists. The sign-off figures
-come from run 17, the grade's sign-off on the working build.
+come from release run 18, which gave the figures of run 17 on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -477,8 +477,8 @@ come from run 17, the grade's sign-off on the working build.
        mode's is release 1.0's.
    * - timing
      - Sign-off gives setup +14.7 ps at SS, hold +32.9 ps at SS and +13.3 ps at FF (at an SRAM
-       input, k_ram1 wd_in[7]), and shift setup +4,686 ps at SS. The block keeps its 10 ps of
-       hold at FF. The recovery stage's own timing is +10.11, +33.49 and +14.62 ps.
+       input, k_ram1 wd_in[7]), and shift setup +4,686 ps at SS (runs 17 and 18). The block
+       keeps its 10 ps of hold at FF. The recovery stage's own timing is +10.11, +33.49 and +14.62 ps.
    * - power and IR drop at TT on the workload
      - 71.70 mW against 63.04 mW, with the assumed macro power scaled to 2.27 and 3.97 mW for
        each 256x64 and 256x128 macro; 51.93 mW of it is the macros'. Static IR drop is 0.48% on

@@ -86,6 +86,13 @@ at the endpoints that its long carry paths share, and an FF session cannot see S
 session's post-route aim of 15 ps wins that back by sizing, and a second pair of sessions mends
 what the SS session's sizing took from hold at FF.
 
+Global routing of trial 4 first overflowed 820 tracks on 585 gcell edges and ended with none;
+its tightest area, at (47.9, 127.7) um by the north edge over k_ram1, is filled to 113%
+of what detailed routing can take, and 0.1% of the die is above 100%. M4 carries the most demand
+(17.1%), then M6 and M3 (14.4% and 14.1%), and M7, of which the block may use two thirds,
+6.4%. Detailed routing ended with 0 violations. The layout picture shows release 1.2's macro row
+and logic band.
+
 Standard-cell area grows from 6,726 um2 after placement to 6,824 after the tree, 6,878 after
 routing and 6,953 after post-route repair. Utilization stays at 58% of the core.
 

@@ -184,3 +184,11 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 0
      - 6,953
+   * - 18
+     - clean-checkout make signoff of releases 1.0 to 1.3, and release 1.3's release run, PASS
+     - +14.7
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 6,953

@@ -19,13 +19,14 @@ below them, and the M7 stripes kept free for the chip's buses.
 Release 1.2 is the 1.06 GHz engine with its leakage recovered by Vt swaps; its figures come from
 release run 13 at commit 23d4190. Release 1.3 is the 1.2 GHz grade, built anew from release 1.1's
 RTL with release 1.2's outline, pins, power pins and M7 stripes; its sign-off figures come from
-run 17 (`runs/17_grade_signoff.rst`), on the working build of commit c0a8c3d, and its flow's
-figures from runs 14 to 16. The history and figures of releases 1.0 to 1.2 are in
+release run 18 (`runs/18_release.rst`), a `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` from a
+clean checkout of commit 3419fbd and the release run of the grade's configuration on the same
+build at commit 2981c9e, and its flow's figures from runs 14 to 16. The history and figures of releases 1.0 to 1.2 are in
 `doc/release_notes.rst`.
 
 | target | specification | release 1.2 | release 1.3 |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty | SIGNOFF PASS, release run | all 29 checks pass but `record`, which the clean-checkout run writes (run 18, open) |
+| sign-off | SIGNOFF PASS, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty | SIGNOFF PASS, release run | SIGNOFF PASS; release run SIGNOFF PASS, 30 checks, record compared |
 | clocks | core_clk, cfg_clk | 0.943 ns, 1.886 ns | 0.833 ns, 1.666 ns |
 | setup slack at SS | not negative | +15.0 ps | +14.7 ps |
 | hold slack at SS, FF | not negative; at least 10 ps at FF | +20.2 ps, +12.6 ps | +32.9 ps, +13.3 ps |
@@ -48,18 +49,20 @@ assumed powers (2.27 and 3.97 mW at 1.2 GHz), and are estimates.
 
 ## Status
 
-Closed for release 1.3: the grade's flow closes 0.833 ns with every stage timing one corner a
-session, the Vt mix and leakage targets are met after recovery, the LEF equals release 1.2's,
-the grade's own checks pass on its layout with each planted fault caught, and its sign-off on
-the working build passes every check but the record. The end-of-job path (design review G1)
+Closed for release 1.3: release 1.3 is signed off. `make signoff` from a clean checkout passes on
+the four configurations with the faults judged and the own checks pass on the four layouts, and
+the release run of sign-off on the grade's configuration passes with the release bars, the
+record compared and nothing pending (run 18). The grade's flow closes 0.833 ns with every stage
+timing one corner a session, the Vt mix and leakage targets are met after recovery, and the LEF
+equals release 1.2's. The end-of-job path (design review G1)
 meets in one cycle, so the grade has no RTL change of its own. Releases 1.0, 1.1 and 1.2 rebuild
 byte for byte (`make check-release-sums`). CI runs the grade's flow through placement with its
 early check and equivalence (7 minutes for `make test`).
 
 Open:
 
-- Release run 18, `make signoff` from a clean checkout on the four releases and the release run
-  of the grade's configuration, has not yet ended; until it has, release 1.3 is not signed off.
+- The clean checkout of run 18 stood outside the folder that holds the lock, so its four
+  sign-offs gave the lock check as not applicable; the release run and run 17 passed it.
 - The end-of-job path keeps 35.6 ps at sign-off on the SLVT and LVT cells that the recovery left
   on it; a later flow change can take that margin, and `make grade-unit-slack` reports it.
 - The grade reads the same ID as releases 1.1 and 1.2, so software tells the grades apart only
