@@ -57,7 +57,7 @@ timing one corner a session, the Vt mix and leakage targets are met after recove
 equals release 1.2's. The end-of-job path (design review G1)
 meets in one cycle, so the grade has no RTL change of its own. Releases 1.0, 1.1 and 1.2 rebuild
 byte for byte (`make check-release-sums`). CI runs the grade's flow through placement with its
-early check and equivalence (7 minutes for `make test`).
+early check and equivalence (`make test` took 6 minutes at commit c2b6bc7).
 
 Open:
 
