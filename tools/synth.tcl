@@ -33,6 +33,13 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # instantiated clock gates stay as placed
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# Instantiated tie cells stay, each with its own net, so that a metal-only
+# change can move a revision bit from one cell of its pair to the other.
+set ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $ties]} {
+    set_dont_touch $ties
+}
+
 synthesize -stages $stages_dir
 report_results
 report_cell_usage
