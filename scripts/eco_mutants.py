@@ -86,6 +86,7 @@ def main():
     for path in rtl_files + [Path(name) for name in bench["files"]]:
         if not path.is_file():
             raise SystemExit(f"{path} not found")
+    for path in rtl_files:
         if copy not in path.parents:
             raise SystemExit(f"{path} is not under {copy}")
     mutants = read_mutants(args.mutants)
