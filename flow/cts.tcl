@@ -21,7 +21,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The tree builder moves each register's clock pin to a leaf, which a
+# don't-touch spare flip-flop refuses, so the flag is lifted for the tree alone.
+set held_sinks {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 0
+        lappend held_sinks $inst
+    }
+}
+
 clock_tree_synthesis -max_slew $CTS_MAX_SLEW
+
+foreach inst $held_sinks {
+    $inst setDoNotTouch 1
+}
 
 # leaves of a clock's ungated tree: nets of tree buffers that reach register clock pins
 proc tree_leaves {net} {

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set_thread_count $NUM_CORES
 source flow/liberty.tcl
-read_db $RESULTS_DIR/2_5_scan_swap.odb
+read_db $RESULTS_DIR/[expr {[info exists ::env(PLACE_START)] ? $::env(PLACE_START) : "2_5_scan_swap"}].odb
 read_sdc $SDC_FILE
 source $PLATFORM_DIR/setRC.tcl
 

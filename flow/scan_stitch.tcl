@@ -33,6 +33,52 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A spare cell is don't-touch, which refuses every connection, so the flag is
+# lifted for the one pin that the chain or the clock takes.
+proc connect_pin {iterm net} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch $held
+}
+
+# A spare flip-flop takes the clock of most of its nearest registers, so that
+# the tree gives it the leaf that serves its region.
+if {[info exists SPARE_PREFIX]} {
+    set registers {}
+    set spare_flops {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[string match $SPARE_PREFIX* [$inst getName]]} {
+            lappend spare_flops $inst
+        } else {
+            lappend registers [list {*}[centre $inst] [clock_port [[$inst findITerm CLK] getNet]]]
+        }
+    }
+    set moved 0
+    foreach inst $spare_flops {
+        lassign [centre $inst] x y
+        set nearest [lrange [lsort -integer -index 0 [lmap register $registers {
+            list [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}] [lindex $register 2]
+        }]] 0 [expr {$SPARE_CLOCK_VOTERS - 1}]]
+        set votes {}
+        foreach entry $nearest {
+            dict incr votes [lindex $entry 1]
+        }
+        set clock [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+        set pin [$inst findITerm CLK]
+        if {[[lindex [[$pin getNet] getBTerms] 0] getName] ne $clock} {
+            $inst setDoNotTouch 0
+            $pin disconnect
+            $inst setDoNotTouch 1
+            connect_pin $pin [[$block findBTerm $clock] getNet]
+            incr moved
+        }
+    }
+    puts "spare flops: [llength $spare_flops], $moved of them on cfg_clk"
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -58,6 +104,17 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
         foreach flop $path {
             if {[lindex $flop 3] eq $clock} {
                 lappend ordered $flop
+            }
+        }
+    }
+    # A chain starts on a working register, since a don't-touch spare at its
+    # head would keep the scan input's port buffer off its pin.
+    if {[info exists SPARE_PREFIX]} {
+        for {set i 0} {$i < [llength $ordered]} {incr i} {
+            set flop [lindex $ordered $i]
+            if {![string match $SPARE_PREFIX* [[lindex $flop 2] getName]] && [lindex $flop 3] eq [lindex $ordered 0 3]} {
+                set ordered [linsert [lreplace $ordered $i $i] 0 $flop]
+                break
             }
         }
     }
@@ -109,10 +166,10 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
             $latch setPlacementStatus PLACED
             incr lockups
         }
-        [$inst findITerm SI] connect $previous
+        connect_pin [$inst findITerm SI] $previous
         set output [$inst findITerm QN]
         if {[$output getNet] eq "NULL"} {
-            $output connect [odb::dbNet_create $block scan_[$inst getName]]
+            connect_pin $output [odb::dbNet_create $block scan_[$inst getName]]
         }
         set previous [$output getNet]
         set previous_clock $clock

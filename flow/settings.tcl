@@ -101,7 +101,10 @@ set TIMING_CORNERS {ss ff}
 # routing; a gap takes fill of its neighbours' Vt flavour, so each flavour has its own
 set FILL_CELLS {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
-# A grade's own settings are read over these, from the file that make names.
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-    source $::env(FLOW_SETTINGS)
+# A grade's own settings are read over these, from the files that make names,
+# in their order.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach settings_file $::env(FLOW_SETTINGS) {
+        source $settings_file
+    }
 }
