@@ -16,15 +16,17 @@ export FLOW_SETTINGS ?=
 LAYOUT_COMMON := flow/settings.tcl flow/liberty.tcl $(FLOW_SETTINGS)
 SUM := scripts/content_sum
 
+# the floorplan stage that placement starts from
+export PLACE_START ?= 2_5_scan_swap
+
 .PHONY: test model-selftest lint signoff-ci synth floorplan place equivalence check-constraints check-floorplan early ci-flow picture clean-flow FORCE
 
-# the test command of CI
 # the test command of CI; the patched copies are made first, since the checks
 # run two at a time and several of them read the same copies
 test:
-	$(MAKE) --no-print-directory eco-patch grade-patch
+	$(MAKE) --no-print-directory eco-patch grade-patch spares-patch
 	scripts/run_checks.sh -j 2 model-selftest lint signoff-ci eco-signoff-ci eco-mutants eco-mutants-fault ci-flow \
-		grade-ci-flow
+		grade-ci-flow spares-signoff-ci spares-mutants spares-mutants-fault spares-ci-flow
 
 model-selftest:
 	python3 model/attn_model.py selftest
@@ -40,7 +42,7 @@ signoff-ci:
 	signoff run signoff/attn_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j $(NUM_CORES)
 
 synth: $(FLOW)/1_synth.v
-floorplan: $(FLOW)/2_5_scan_swap.odb
+floorplan: $(FLOW)/$(PLACE_START).odb
 place: $(FLOW)/3_place.odb
 
 # Each stage has a sum of its inputs, which changes only with their content,
@@ -89,8 +91,16 @@ $(FLOW)/2_5_scan_swap.sum: $(FLOW)/2_4_pins.odb FORCE
 $(FLOW)/2_5_scan_swap.odb: $(FLOW)/2_5_scan_swap.sum
 	$(call pnr_run,flow/scan_swap.tcl,$(LOGS)/2_5_scan_swap.log)
 
+# A release with spare cells fixes them, and the revision's tie cells, after
+# the scan flops.
+$(FLOW)/2_6_spares.sum: $(FLOW)/2_5_scan_swap.odb FORCE
+	@$(SUM) $@ $< flow/spare_cells.tcl $(LAYOUT_COMMON)
+
+$(FLOW)/2_6_spares.odb: $(FLOW)/2_6_spares.sum
+	$(call pnr_run,flow/spare_cells.tcl,$(LOGS)/2_6_spares.log)
+
 # placement: global, scan chains by location, repair and legal placement
-$(FLOW)/3_1_global_place.sum: $(FLOW)/2_5_scan_swap.odb FORCE
+$(FLOW)/3_1_global_place.sum: $(FLOW)/$(PLACE_START).odb FORCE
 	@$(SUM) $@ $< flow/global_place.tcl $(LAYOUT_COMMON) $(FUNC_SDC)
 
 $(FLOW)/3_1_global_place.odb: $(FLOW)/3_1_global_place.sum
@@ -239,13 +249,14 @@ signoff-full: $(FLOW)/6_final.gds $(HANDOFF_VIEWS)
 # The four releases are judged three at a time, four threads each, since a
 # fourth beside them would pass the machine's memory.
 signoff-runs:
-	$(MAKE) --no-print-directory -j 3 grade-signoff-full signoff-full eco-signoff-full leakage-signoff-full
+	$(MAKE) --no-print-directory -j 3 spares-signoff-full grade-signoff-full signoff-full eco-signoff-full leakage-signoff-full
 
 signoff:
 	scripts/run_checks.sh views signoff-runs $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(LEAK_OWN_CHECKS) $(GRADE_OWN_CHECKS) \
-		grade-compare-lef check-release-sums eco-mutants eco-mutants-fault
+		$(SPARES_OWN_CHECKS) grade-compare-lef spares-compare-lef check-release-sums eco-mutants eco-mutants-fault \
+		spares-mutants spares-mutants-fault
 
-# releases 1.0, 1.1 and 1.2 as built from the commit of release 1.2
+# releases 1.0 to 1.3 as built from the commits of releases 1.2 and 1.3
 check-release-sums:
 	python3 scripts/release_sums.py --check runs/release_sums.txt build
 
@@ -439,9 +450,9 @@ $(VIEWS)/attn_engine.v: $(FLOW)/6_final.v
 HANDOFF_VIEWS := $(VIEWS)/attn_engine.gds $(ABSTRACT_LEF) $(LIBERTY_VIEWS) $(VIEWS)/attn_engine.v $(SDC_VIEWS) $(VT_REPORT)
 
 # release 1.0's views, then those of releases 1.1 (eco-views), 1.2
-# (leakage-views) and 1.3 (grade-views), except inside their own make, which
-# builds their views in release 1.0's targets
-views: $(HANDOFF_VIEWS) $(if $(ECO_NESTED),,eco-views leakage-views grade-views)
+# (leakage-views), 1.3 (grade-views) and 1.4 (spares-views), except inside
+# their own make, which builds their views in release 1.0's targets
+views: $(HANDOFF_VIEWS) $(if $(ECO_NESTED),,eco-views leakage-views grade-views spares-views)
 	@ls -l $(HANDOFF_VIEWS)
 
 .PHONY: views
@@ -460,3 +471,4 @@ integration-tables:
 include eco/irq_error/eco.mk
 include eco/leakage/eco.mk
 include grade/1200mhz/grade.mk
+include grade/spares/spares.mk

@@ -30,6 +30,7 @@ foreach class $classes {
     dict set leakage $class 0.0
 }
 set read 0
+set spares {count 0 leakage 0.0 flops 0 clock 0.0}
 foreach line [split $table \n] {
     if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> internal switching leak total name]} continue
     if {![string is double -strict $leak]} continue
@@ -50,6 +51,14 @@ foreach line [split $table \n] {
     dict incr cells $class
     dict set leakage $class [expr {[dict get $leakage $class] + $leak}]
     incr read
+    if {[info exists SPARE_PREFIX] && [string match $SPARE_PREFIX* $name]} {
+        dict incr spares count
+        dict set spares leakage [expr {[dict get $spares leakage] + $leak}]
+        if {[[$inst getMaster] isSequential]} {
+            dict incr spares flops
+            dict set spares clock [expr {[dict get $spares clock] + $internal}]
+        }
+    }
 }
 set instances [llength [[ord::get_db_block] getInsts]]
 if {$read != $instances} {
@@ -69,5 +78,15 @@ set logic_leakage [expr {[dict get $leakage LVT] + [dict get $leakage RVT] + [di
 set total [expr {$logic_leakage + [dict get $leakage SRAM]}]
 puts $fd [format "%-34s %8s %8s %14.3f" "standard cells" "" "" [expr {1e6 * $logic_leakage}]]
 puts $fd [format "%-34s %8s %8s %14.3f" "total" "" "" [expr {1e6 * $total}]]
+
+# Spares, counted in the classes above. A spare flip-flop's D is tied, so its
+# internal power at the clock's rate is what its clock costs, beside the load
+# of its clock pin on the tree's leaf net.
+if {[dict get $spares count]} {
+    puts $fd [format "%-34s %8d %8s %14.3f" "spare cells, of the above" [dict get $spares count] \
+        [format %.2f%% [expr {100.0 * [dict get $spares count] / $logic}]] [expr {1e6 * [dict get $spares leakage]}]]
+    puts $fd [format "spare flip-flops' internal power at the clock rate: %d flip-flops, %.3f uW" [dict get $spares flops] \
+        [expr {1e6 * [dict get $spares clock]}]]
+}
 close $fd
 puts "vt_leakage: $read instances, [format %.3f [expr {1e6 * $total}]] uW at TT"
