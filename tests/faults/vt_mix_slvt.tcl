@@ -15,6 +15,7 @@ set swapped 0
 foreach flavour {L R} {
     foreach inst $cells {
         if {$slvt >= $target} break
+        if {[$inst isDoNotTouch]} continue
         if {[regsub "_ASAP7_75t_$flavour\$" [[$inst getMaster] getName] _ASAP7_75t_SL twin]} {
             set master [$db findMaster $twin]
             if {$master ne "NULL"} {
