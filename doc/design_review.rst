@@ -7,7 +7,9 @@ second review of the fixed plan found four more cases, R2-1 to R2-4. The error i
 release 1.1 was reviewed in the same way before its patch was written, by a reader who had only
 its specification and *Interface*, and found R3-1 to R3-13. *Specification* and *Interface* hold
 the resulting rules. The plan of the 1.2 GHz grade, release 1.3, was reviewed before
-its work and found G1 to G5; the grade's outcome for each is given below.
+its work and found G1 to G5; the grade's outcome for each is given below. The plan of release
+1.4, spare cells and a metal-programmable revision, was reviewed before its work and found S1 to
+S6, which section Release 1.4 spare cells and metal revision gives with a review of its RTL change.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +266,130 @@ each edge, the arbiter and SRAM read budgets, and the cross-domain timing at one
 found them sound. The third review also worked the requests at one edge, the output budget of
 irq (918 ps left after the 940 ps output delay and the uncertainty, of which the new logic takes
 about 40 ps at SS) and scan in functional mode, and found them sound.
+
+Release 1.4 spare cells and metal revision
+------------------------------------------
+
+The plan of release 1.4, the 1.2 GHz grade rebuilt with spare cells and a metal-programmable
+revision, was reviewed by a reader who had the requirements and the whole plan and who worked
+cases against sign-off's documentation and the built design. The reader found one serious fault
+and five minor ones, and the plan was fixed for each. *Specification*, section Release 1.4 spare
+cells and metal revision, holds the resulting rules. The covering runs are run 19 (sign-off's
+logic, equivalence and crossing checks on the placed netlist with spares), run 20 (synthesis and
+placement with spares), run 21 (route and recovery), run 22 (sign-off of ``attn_engine_spares``),
+run 23 (the metal-only trial and its no-change case) and run 24 (the release run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - S1
+     - The metal-only trial passed whether or not the change worked. The frozen check compares
+       cells, places, fill, pins and outline, not connections. DRC samples 62 of 308 windows, so
+       one new wire is checked in about one run of five. A disconnected pin keeps its old wire,
+       which shorts the TIEHI to the TIELO, and nothing read the ID after the change.
+     - serious
+     - The trial destroys the old wires of every net it touches before routing them again, and
+       also puts two spare inverters in series into one cfg_clk net. Its own sign-off
+       configuration, against the RTL with revision 3, holds the frozen check, goals of 0 cells
+       added, removed, moved or resized and at least two nets rerouted, the equivalence, and
+       routing, LVS and DRC. The revision check expects 3.
+     - run 23: ``make spares-trial-signoff`` and ``make spares-trial-checks`` on the trial, and
+       both on the trial whose script changed nothing (``TRIAL_NAME=trial_unchanged``), which
+       must fail
+   * - S2
+     - The Vt recovery swaps every LVT cell without a timing path first, so the 132 LVT spares
+       would end as RVT.
+     - minor
+     - Every spare and revision tie cell is don't-touch from its insertion on, and the cluster
+       check compares each spare's master.
+     - ``make spares-check-spares`` on the final layout, and its planted fault
+       ``spares_master``, an LVT spare swapped to RVT, which it catches (run 22)
+   * - S3
+     - After synthesis the unloaded tie cell of each revision pair has no net, so placement puts
+       it wherever the rows are emptiest and the pairs split.
+     - minor
+     - The spare cell stage fixes the eight pairs side by side in one row beside the register
+       block's read port before placement.
+     - ``make spares-check-revision``, which reads each pair's place, on the final layout, and
+       its planted fault ``revision_bit_moved`` (run 22)
+   * - S4
+     - As first written, the cluster check failed on every build, since a spare flip-flop's scan
+       input, scan enable and clock are not tied, and on every later change that uses a spare.
+     - minor
+     - Those three pins are excepted, and the check skips the spares named in the committed list
+       of used spares.
+     - ``make spares-check-spares`` passing on the final layout, and its planted fault
+       ``spares_untied``, a spare input taken off its tie, which it catches (run 22)
+   * - S5
+     - The costs left out the spare flip-flops' clock power, about 1 uW each at 1.2 GHz and
+       0.13 mW an engine, and understated leakage, about 0.19 uW at TT with almost half in the
+       LVT spares.
+     - minor
+     - *Specification*, section Release 1.4 spare cells and metal revision, states both.
+     - the Vt and leakage report of release 1.4's views, which gives the spares' leakage and the
+       spare flip-flops' internal power, and sign-off's power report, beside release 1.3's
+       (run 22)
+   * - S6
+     - The standard-cell area was taken as the die less the macros (19,500 um2), where the core
+       less the macros is about 18,100 um2, and the cluster held an x1 buffer, which ASAP7 does
+       not have.
+     - minor
+     - 18,100 um2 and BUFx2. The cluster count stays near 65, since each 19.8 um channel takes
+       one column of about six clusters. The grid gives 66.
+     - the spare cell stage, which stops unless the grid gives 66 clusters (run 20), and the
+       distance rule of ``make spares-check-spares``
+
+The read also worked through the plan's figures and found them sound: about 910 spares (1.93% of
+47,235 cells), 117 um2 and 58.85% utilization, chains of about 1,009 flip-flops with the spread
+unchanged, about 23 tie loads a cluster with no fanout limit set, the 17 um Manhattan distance at a
+17 um pitch, no new functional path or crossing from the spare flip-flops with scan enable low, and
+no timed path through the tie cells. Whether sign-off's equivalence accepts spare registers that
+the RTL lacks was left to a trial on the placed netlist with spares, which is run 19.
+
+RTL change
+~~~~~~~~~~
+
+The RTL change is a patch of release 1.4's own, applied after the error interrupt's patch to a
+copy of ``rtl/``. It adds ``attn_metal_revision``, which holds the eight tie pairs, and makes the
+ID read take its low byte from that module. It was read against *Interface*, section Revisions,
+and the table gives what was checked and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - point
+     - finding
+     - cover
+   * - read multiplexer
+     - The ID case of the read multiplexer takes ENGINE_ID[31:8] and the eight revision signals.
+       Those are tie cell outputs and not constants, and the tie cells are don't-touch in
+       synthesis, so no constant folds into the decode. ENGINE_ID[7:0] is no longer read.
+     - run 20's synthesis, and ``make spares-check-revision``, which finds the loads of each bit
+       on one cell of its pair
+   * - value
+     - Bit 1 is connected to its TIEHI and every other bit to its TIELO, which gives revision 2
+       and ID 0x41544E02, as in releases 1.1 to 1.3.
+     - the locked testbench, whose registers and error interrupt runs read ID 0x41544E02, in
+       run 22
+   * - scope
+     - No other register, port, clock or reset changes. The module has no clock or reset, and
+       its outputs are constant, so it adds no timed path.
+     - sign-off's equivalence with the RTL on the placed netlist (run 19) and on the final
+       netlist (run 22)
+   * - mutants
+     - Eight hand-written mutants of the change (``tests/cases/spares_mutants.ini``) move bits 0,
+       1 and 7 to the other cell of their pair, connect bit 2 to bit 1's TIEHI, drop the revision
+       from the ID read, write it over ID[15:8], put it on CAPABILITY, and turn bit 1's TIEHI
+       into a TIELO. The testbench's registers run catches all eight.
+     - ``make spares-mutants``
+   * - mutant check
+     - The check's planted fault is a mutant that changes only a comment. The testbench passes
+       it, so the check must fail.
+     - ``make spares-mutants-fault``

@@ -497,6 +497,80 @@ come from release run 18, which gave the figures of run 17 on the same layout.
    Release 1.3's final layout coloured by Vt as in release 1.2's figure. Drawn by ``make
    grade-pictures`` from the layout of run 16.
 
+Release 1.4
+-----------
+
+Release 1.4 is the 1.2 GHz grade rebuilt from RTL with spare cells and a metal-programmable
+revision, for the next tape-out. Its clocks, ports, registers, ID (0x41544E02), transfers and
+cycle counts are release 1.3's, and so are its outline, pins, power pins and M7 stripes, so the
+chip places it in release 1.3's site without change. ``make views`` builds its views into
+``build/grade/spares/views`` under the same file names. Everything above, with the sections of
+releases 1.1 to 1.3, holds for release 1.4 except what this section lists. The figures come from
+runs 21 and 22 on the working build; release run 24 gives them from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - release 1.4 against release 1.3
+   * - abstract LEF
+     - Byte for byte release 1.3's, and so release 1.2's: outline, pins, power pins, obstructions
+       and the M7 stripes. ``make spares-compare-lef`` compares outline, pins and the M7 to M9
+       obstructions with release 1.3's.
+   * - Liberty models
+     - New models at the grade's clocks, written one corner a session. Every port's tables
+       differ from release 1.3's, by up to 137 ps at SS on s_axis_tdata; m_axis_tdata's arcs
+       changed in number as well, where the comparison reads up to 676 ps in one table. Chip
+       timing of release 1.4 must use its own models. ``make spares-views`` lists the changes pin
+       by pin.
+   * - netlist, SPEF, GDS
+     - A new layout: 47,599 standard cells after recovery, 924 of them spares, against release
+       1.3's 47,235, with the same macro placement, power grid and pins. The netlist holds the
+       spare cells and the revision's tie cells as instances (``spare_NN_ROLE``,
+       ``u_regs.u_revision.u_high_N`` and ``u_low_N``).
+   * - timing
+     - Sign-off gives setup +10.5 ps at SS (s_axis_tvalid to the input register), hold +31.9 ps at
+       SS and +13.2 ps at FF, and shift setup +4,668 ps at SS (run 22). The block keeps its 10 ps
+       of hold at FF. The mean clock arrival at the port registers at SS is 239.8 ps after the
+       core_clk port and 85.5 ps after the cfg_clk port, with every port register within 14.1 ps
+       of it.
+   * - power and IR drop at TT on the workload
+     - 72.09 mW against 71.70 mW: 0.10 mW more in the clock tree, 0.18 mW more in the sequential
+       cells, where the spare flip-flops sit, and 0.10 mW more in combinational cells. The Vt
+       report gives the 132 spare flip-flops 263 uW of internal power at the clock's rate with
+       the timer's default activity, about 2.0 uW each. Static IR drop is 0.48% on VDD and 0.46%
+       on VSS. All are estimates, as in section Estimates.
+   * - leakage
+     - The Vt report gives 17.729 uW for the standard cells after recovery (42.299 uW before),
+       against release 1.3's 18.881 uW, with SLVT 1.74% and RVT 89.78% of the cells. The 924
+       spares leak 0.153 uW of it. Sign-off's leakage at TT, SRAMs included, is 1.0496 mW.
+   * - scan
+     - Eight chains of 1,009 and 1,010 flip-flops with the 132 spare flip-flops on them, three
+       lockup latches; no chain starts on a spare.
+   * - revision
+     - ID[7:0] comes from eight pairs of a TIEHIx1 and a TIELOx1, fixed side by side in one row at
+       about (60.9, 5.9) um beside the register block's read port. Revision 2 connects bit 1 to
+       its TIEHI and every other bit to its TIELO. A later metal-only change can set another
+       revision by moving a bit's loads to the other cell of its pair, as the trial of run 23
+       did for revision 3.
+   * - spare cells
+     - 66 clusters of 14 cells, 924 in all (1.94% of the cells): two SDFHx1 scan flip-flops,
+       INVx1, BUFx2, NAND2x1, two NOR2x1, AOI22x1, OAI22x1, XOR2x1, TIEHIx1 and TIELOx1 in RVT,
+       and an INVx1 and a NAND2x1 in LVT. Every logic cell lies within 14.3 um, Manhattan, of a
+       cluster. Each spare input is on its cluster's TIELO except a spare flip-flop's SI, SE and
+       CLK. Two spare flip-flops (cluster 03) are on cfg_clk and the rest on core_clk. *Spare
+       map* gives every cluster's place and clock leaf, written from the final layout by ``make
+       spares-map``, and ``grade/spares/spares_used.txt`` lists the spares that later changes
+       have taken, none in release 1.4.
+
+.. figure:: figures/layout_spares.png
+   :width: 80%
+
+   Release 1.4's final layout with the spare clusters (green) and the revision's tie pairs
+   (orange, at the south edge below the gap between the K and score groups). Drawn by ``make
+   spares-pictures`` from the layout of run 21.
+
 Estimates
 ---------
 

@@ -310,7 +310,8 @@ Register map
      - ID
      - RO
      - 0x41544E01 (revision 1), 0x41544E02 (revision 2)
-     - [7:0] revision, [31:8] engine identifier 0x41544E
+     - [7:0] revision, metal-programmable from release 1.4 (section Revisions), [31:8] engine
+       identifier 0x41544E
    * - 0x004
      - CAPABILITY
      - RO
@@ -401,6 +402,12 @@ differ: core_clk 0.833 ns and cfg_clk 1.666 ns, against 0.943 and 1.886 ns. A jo
 nanoseconds is CYCLES times the core period, so software that converts CYCLES to time must know
 the grade, which the engine does not report; the chip's configuration gives it. A row of the
 workload takes 523 cycles in both grades, 435.7 ns at 1.2 GHz and 493.2 ns at 1.06 GHz.
+
+Release 1.4, the 1.2 GHz grade with spare cells, is revision 2 with ID 0x41544E02 as well, and
+its register map, transfers, latencies and CYCLES are release 1.3's. ID[7:0] reads 2 in releases
+1.1 to 1.4. In release 1.4 it is metal-programmable. Each of its bits is set by a pair of tie cells
+in the layout rather than by a constant, so that a later metal-only change can alter the revision
+without new base layers. A driver reads the revision from ID[7:0] in every release.
 
 BUSY, K_VALID, V_VALID, CYCLES and TILE_COUNT are core state. A core reset clears them and a cfg
 reset leaves them. CORE_RESET reads 1 from the first core edge at which core_rst_n is sampled low

@@ -440,6 +440,122 @@ None of these items fails a check.
   holds for release 1.2 as well, except the barred masters of release 1.1, whose bar now holds
   only in release 1.0's flow.
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 GHz grade, built anew from release 1.1's RTL with release 1.2's outline,
+pins, power pins and M7 stripes. Its sign-off figures come from release run 18, a ``make
+NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 3419fbd and the release
+run of the grade's configuration on the same build at commit 2981c9e, and its flow's figures from
+runs 14 to 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 20 28
+
+   * - target
+     - specification
+     - release 1.2
+     - release 1.3
+   * - sign-off verdict
+     - SIGNOFF PASS, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty
+     - SIGNOFF PASS, release run
+     - SIGNOFF PASS; release run SIGNOFF PASS, 30 checks, record compared
+   * - clocks
+     - core_clk, cfg_clk
+     - 0.943 ns, 1.886 ns
+     - 0.833 ns, 1.666 ns
+   * - setup slack at SS
+     - not negative
+     - +15.0 ps
+     - +14.7 ps
+   * - hold slack at SS, FF
+     - not negative; at least 10 ps at FF
+     - +20.2 ps, +12.6 ps
+     - +32.9 ps, +13.3 ps
+   * - Vt mix
+     - SLVT at most 35%, RVT at least 30%
+     - SLVT 2.09%, RVT 92.02%
+     - SLVT 1.94%, RVT 89.16%
+   * - standard-cell leakage at TT, Vt report, before and after recovery
+     - reported
+     - 23.14 uW, 19.69 uW
+     - 36.19 uW, 18.88 uW
+   * - throughput at 16 lanes
+     - at most 558 cycles a row
+     - 523 cycles, 2.03 rows per us
+     - 523 cycles, 2.30 rows per us
+   * - outline, pins, power pins, M7 stripes
+     - release 1.2's; LEF outline and pins equal
+     - 210.384 x 133.11 um, 10 stripes
+     - abstract LEF byte for byte release 1.2's
+   * - utilization, at floorplan and final
+     - reported
+     - 54.06%, 58.56%
+     - 54.3%, 58.41%
+   * - cells
+     - at most 100,000
+     - 42,836 synthesized, 48,092 final
+     - 42,782 synthesized, 47,235 final
+   * - static IR drop at TT
+     - at most 3%
+     - 0.42% (estimate)
+     - 0.48% (estimate)
+   * - power on the workload at TT
+     - reported
+     - 63.04 mW (estimate)
+     - 71.70 mW (estimate)
+   * - DRC, LVS, routing, antennas
+     - clean as sign-off judges them
+     - clean; no antenna rules in the kit
+     - clean; no antenna rules in the kit
+   * - own checks
+     - each fails on its planted fault
+     - 8 of 8, 9 of 9 faults
+     - 9 of 9 with the LEF comparison, 10 of 10 faults
+   * - scan
+     - eight chains within 5%
+     - 992 to 994
+     - 992 to 993
+   * - coverage, mutants
+     - 90%; 85% and 70%
+     - 98.6%, 98.2%; 90%, 85%
+     - 98.6%, 98.2%; 90%, 85%
+
+Power, IR drop and every SRAM timing figure rest on the fakeram macros' typical-only views and
+assumed powers (2.27 and 3.97 mW at 1.2 GHz), and are estimates.
+
+Closed
+~~~~~~
+
+Release 1.3 is signed off. ``make signoff`` from a clean checkout passed on the four
+configurations with the faults judged, the own checks passed on the four layouts, and the release
+run of sign-off on the grade's configuration passed with the release bars, the record compared
+and nothing pending (run 18). The grade's flow closes 0.833 ns with every stage timing one corner
+a session, the Vt mix and leakage targets are met after recovery, and the LEF equals release
+1.2's. The end-of-job path (design review G1) meets in one cycle, so the grade has no RTL change
+of its own. CI took 6 minutes at commit c2b6bc7.
+
+Open
+~~~~
+
+None of these items fails a check.
+
+- The clean checkout of run 18 stood outside the folder that holds the lock, so its four
+  sign-offs gave the lock check as not applicable; the release run and run 17 passed it.
+- The end-of-job path keeps 35.6 ps at sign-off on the SLVT and LVT cells that the recovery left
+  on it; a later flow change can take that margin, and ``make grade-unit-slack`` reports it.
+- The grade reads the same ID as releases 1.1 and 1.2, so software tells the grades apart only
+  from the chip's configuration.
+- Six mutants survive the locked testbench, within the bars (run 17).
+- Post-route repair needs two pairs of one-corner sessions, FF then SS, since each corner's
+  repair takes slack that only the other sees (run 15); no repair sees both at once.
+- The signal pins come from a committed list written from release 1.2's final DEF; the LEF
+  comparison, not the flow, catches a change of release 1.2's pins.
+- The static timer reads one XOR hold path at FF 6.75 ps later than the flow's timer (run 16).
+- The open items of releases 1.0 to 1.2 hold for release 1.3 where they concern the RTL, the
+  testbench, the SRAM views and the views' method.
+
 Building the releases
 ---------------------
 

@@ -770,6 +770,198 @@ chains hold 992 and 993 flip-flops, a spread of 0.10% against the 5% allowed.
      - at most 3%
      - the specification's limit, with the assumed macro power of 1.2 GHz
 
+Release 1.4 spare cells and metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every release so far has changed the base layers, because the layouts hold no spare logic. A fix
+found after the base layers of a tape-out are made must change metal only. Release 1.4 is the
+engine that the next tape-out takes. It is the 1.2 GHz grade of release 1.3, rebuilt from RTL with
+spare cells and a metal-programmable revision, so that a later fix needs only M1 to M7 and the vias
+between them. Its level is ``attn_engine_spares``, signed off against release 1.3's limits, and its
+build is ``grade/spares``. Releases 1.0 to 1.3 keep their scripts, settings and outputs.
+
+Function. The RTL is release 1.3's (``rtl/`` with the error interrupt's patch) with a patch of
+release 1.4's own, which adds the module ``attn_metal_revision`` and reads ID[7:0] from it. The
+function, the ports, the register map and every latency in cycles are release 1.3's, so CYCLES
+reads the same count for the same traffic, ID reads 0x41544E02, and the locked testbench runs
+unchanged. The outline, pins, power grid and M7 stripes are release 1.3's as well, and ``make
+spares-compare-lef`` compares the abstract LEF with release 1.3's.
+
+Revision field. ``attn_metal_revision`` instantiates one TIEHIx1 and one TIELOx1 cell for each bit
+of ID[7:0] and connects the bit to the cell of its pair that gives revision 2, which is the TIEHI
+for bit 1 and the TIELO for every other bit. The read multiplexer therefore sees eight tie signals
+and not constants, and a later revision moves a bit's connection to the other cell of its pair in
+metal alone. The sixteen tie cells are don't-touch from synthesis on, so that no stage merges,
+removes, resizes or swaps them. The unloaded cell of each pair has no net that would pull it to its
+neighbour, so a layout step before placement, the spare cell stage, fixes the eight pairs side by
+side in one row. The row lies about 4 um above the core's south edge, centred on the AXI4-Lite read
+address and read data pins, which is beside the register block's read port, and placement then
+pulls the read multiplexer to the pairs.
+
+The revision check (``make spares-check-revision``) reads the final layout. It requires each tie
+cell to be fixed, don't-touch and of its master, the two cells of a pair to stand in one row at
+most 0.2 um apart, every load of a pair to lie within 15 um of it, and the eight pairs to lie
+within 15 um of each other. It reads each bit as 1 where only the TIEHI has loads and as 0 where
+only the TIELO has, fails where both or neither have, and compares the value with the expected
+revision, 2 for release 1.4.
+
+Spare cells. The layout holds 66 clusters of 14 cells, 924 spares in all. They are about 1.9% of
+the 47,600 cells of the final layout and take about 118 um2. Every cluster has the mix below, and
+each cell is named ``spare_NN_ROLE``, with NN the cluster's number from 00 to 65.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 14 32
+
+   * - role
+     - master
+     - Vt
+     - inputs
+   * - flop_0, flop_1
+     - SDFHx1, scan flip-flop
+     - RVT
+     - D tied low, SI, SE and CLK on the scan chain and clock tree
+   * - inv_0
+     - INVx1
+     - RVT
+     - tied low
+   * - inv_lvt
+     - INVx1
+     - LVT
+     - tied low
+   * - buf
+     - BUFx2
+     - RVT
+     - tied low
+   * - nand2_0
+     - NAND2x1
+     - RVT
+     - tied low
+   * - nand2_lvt
+     - NAND2x1
+     - LVT
+     - tied low
+   * - nor2_0, nor2_1
+     - NOR2x1
+     - RVT
+     - tied low
+   * - aoi22
+     - AOI22x1
+     - RVT
+     - tied low
+   * - oai22
+     - OAI22x1
+     - RVT
+     - tied low
+   * - xor2
+     - XOR2x1
+     - RVT
+     - tied low
+   * - tiehi
+     - TIEHIx1
+     - RVT
+     - none, output unloaded
+   * - tielo
+     - TIELOx1
+     - RVT
+     - none, output holds the cluster's tied inputs
+
+The cells are RVT at the smallest drive, BUFx2 being the kit's smallest buffer. The two LVT cells
+are there for a fix on a core_clk path, since a change of Vt is not metal-only.
+
+Placement of the clusters. The spare cell stage runs after the scan swap and before global
+placement. It finds the rows and the macro columns in the floorplan and places the clusters. The
+logic band below the macros takes a grid of 12 columns by 3 rows, about 17.2 by 14.5 um apart. Each
+of the five gaps between macro columns, which are the three pin channels and the two gaps between
+the groups, takes one column of six clusters 14 um apart. A cluster is two rows of seven cells,
+each row starting with a flip-flop, with two free sites between neighbouring cells for the router's
+pin access. The step stops unless the grid gives exactly 66 clusters. With this grid the centre of
+every logic cell lies within 17 um, Manhattan, of the outline of a cluster.
+
+Ties. In each cluster every spare input is held low by the cluster's TIELO, except the scan input,
+scan enable and clock of a spare flip-flop, so the flip-flops' D inputs are tied low as well. The
+TIELO drives 23 inputs. Spare outputs are left open, and the TIEHI stays unloaded for a later
+change that needs a constant 1. The cluster's tie net is don't-touch like its cells.
+
+Spare flip-flops. The 132 spare flip-flops are scan flip-flops on the eight chains, with their scan
+enable on scan_en, so that a change that takes one keeps full scan and needs no clock wiring. Their
+QN outputs drive only the chain. The chains are stitched by location after global placement, and at
+that point each spare flip-flop takes the clock of most of its nine nearest registers, so that the
+clock tree gives it the leaf that serves its region. Two of the 132 are on cfg_clk, over the
+register block, and the rest on core_clk. A chain never starts on a spare flip-flop, because a
+don't-touch cell at the head of a chain would keep the scan input's port buffer from being placed.
+Lockup latches follow the rule of section Modes and scan. The spares add about 16 flip-flops to
+each chain, within the 5% balance.
+
+Don't-touch. Every spare and every revision tie cell is fixed and don't-touch from its insertion
+on. No repair, buffering, resizing, Vt swap or removal touches it, and the cluster check compares
+every master. The database refuses any connection to a don't-touch cell, so the flag is lifted at
+two steps of the flow and set again at once. The scan stitch lifts it while it connects a spare
+flip-flop's SI and QN and, where the vote gives cfg_clk, its clock, and the tree builder lifts it
+while it moves a spare flip-flop's clock pin to a leaf.
+
+The cluster check (``make spares-check-spares``) reads the final layout and fails where a cluster
+is missing or incomplete, a cluster beyond the 66 is found, a spare has another master or is not
+fixed and don't-touch, a spare input is not on its cluster's tie net (a spare flip-flop's SI, SE
+and CLK excepted), or a logic cell lies more than 17 um from every cluster. Fill, decap and tap
+cells are not logic cells. The check skips the inputs of every spare named in the committed list of
+used spares, ``grade/spares/spares_used.txt``, which is empty in release 1.4.
+
+Metal-only changes. A later fix that keeps the base layers may use the spare cells and the tie
+cells only. It is a script on a copy of the final database, which moves pins from one net to
+another and lifts the don't-touch flag of a cell only for the pin that it moves. It destroys the
+old wires of every net that it touched, because a disconnected pin keeps its wire in the database,
+and then routes those nets again within M1 to M7, with the M7 stripes as obstructions. No cell is
+added, removed, moved or resized, and the fill stays in place. Every spare that the change takes
+into the logic is added to the list of used spares, so that the cluster check no longer expects its
+inputs tied. A change of revision moves every load of a bit from one cell of its pair to the other.
+Each change has a sign-off configuration of its own, whose RTL is release 1.4's with the new
+revision and any logic change. It holds the frozen check on release 1.4's base layers, pins and
+outline, the goals in the table below, the equivalence of the changed netlist with that RTL, and
+routing, LVS and DRC. The revision check is run at the new revision.
+
+The mechanism is tried by a metal-only trial on a copy of release 1.4's final database, which is
+recorded and not released. It sets revision 3 by moving the loads of bit 0 from its TIELO to its
+TIEHI. It also puts inv_0 and inv_lvt of the cluster nearest the revision pairs in series between a
+cfg_clk register and one of its loads, the load nearest the inverters of those with at least 300 ps
+of setup slack at SS, so that both kinds of change are tried. Its RTL is release 1.4's with revision 3. The same script run
+with no change must fail the equivalence and the goal of rerouted nets in its sign-off, and the
+revision check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - target
+     - basis
+   * - spare clusters
+     - 66 of 14 cells
+     - the grid on release 1.3's floorplan
+   * - distance from a logic cell to a cluster
+     - at most 17 um, Manhattan
+     - the 17 um pitch of the grid
+   * - sign-off setup at SS, hold at SS and FF
+     - not negative; hold at FF at least 10 ps
+     - the block's margins, at release 1.3's clocks
+   * - Vt mix
+     - SLVT at most 35%, RVT at least 30%
+     - the specification's limits, spares counted
+   * - metal-only change: cells added, removed, moved, resized
+     - 0 each
+     - spare and tie cells are already placed
+   * - metal-only change: nets rerouted
+     - at least 2
+     - a change of one revision bit reroutes the nets of both cells of its pair
+
+Costs. The spares are estimated to leak about 0.19 uW at TT, about 2.9 nW a cluster, of which
+almost half is in the two LVT cells. The clock of each spare flip-flop is estimated at about 1 uW
+at 1.2 GHz in its clock pin and internal load, about 0.13 mW an engine before the leaf buffers. The
+spares take about 0.45% of the core's area. The Vt report of release 1.4's views gives the spares'
+leakage and the spare flip-flops' internal power, with release 1.3's figures for comparison, and
+*Integration notes* give the measured figures. The grade's timing must be met again at 0.833 ns
+with the spares in place.
+
 Floorplan
 ---------
 

@@ -192,3 +192,43 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 0
      - 6,953
+   * - 19
+     - release 1.4: sign-off's logic, equivalence and crossing checks on the placed netlist with spares; first try stopped on a net named as an instance, second passed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 20
+     - release 1.4: synthesis, 66 spare clusters and the revision pairs, placement, 42,550 cells synthesized
+     - +19.1
+     - 0
+     - +18.7 (SS)
+     -
+     -
+     -
+   * - 21
+     - release 1.4: clock tree, routing, post-route repair, Vt recovery to SLVT 1.74%, RVT 89.78%, 17.73 uW at TT
+     - +10.03
+     - 0
+     - +14.53
+     - 0
+     - 0
+     - 7,060
+   * - 22
+     - release 1.4: sign-off on the working build, every check of the design passed; a fault's build and the record failed
+     - +10.5
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 7,060
+   * - 23
+     - release 1.4: metal-only trial, revision 3 and two spare inverters, 0 cells changed, 6 nets rerouted, trial sign-off 11 of 11; the no-change trial failed equiv, rtl and goals
+     - +10.03
+     - 0
+     - +14.53
+     - 0
+     - 0
+     - 7,060
