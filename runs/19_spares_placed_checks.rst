@@ -4,8 +4,9 @@ Run 19: sign-off's logic, equivalence and crossing checks on the placed netlist 
 Stage reached: ``signoff run signoff/attn_engine_spares.toml -D stage=3_place --only
 design,size,structure,equiv,rtl,crossings`` on release 1.4's placed layout (run 20), twice. The
 spare flip-flops are registers that the RTL lacks, and the revision's tie cells are kit cells
-that the RTL instantiates, so these checks were tried on the placed netlist before the layout
-went further.
+that the RTL instantiates, so these checks were tried on the placed netlist before the first
+whole sign-off. The flow had by then run once to the final layout (run 21), which takes three
+minutes here, so the placed netlist was not judged before the full flow as planned.
 
 First attempt
 -------------
