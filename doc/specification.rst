@@ -792,7 +792,8 @@ of ID[7:0] and connects the bit to the cell of its pair that gives revision 2, w
 for bit 1 and the TIELO for every other bit. The read multiplexer therefore sees eight tie signals
 and not constants, and a later revision moves a bit's connection to the other cell of its pair in
 metal alone. The sixteen tie cells are don't-touch from synthesis on, so that no stage merges,
-removes, resizes or swaps them. The unloaded cell of each pair has no net that would pull it to its
+removes, resizes or swaps them. In the layout the flag is set by the spare cell stage, and the
+floorplan stages before it change no cell but the flip-flops that become scan flip-flops. The unloaded cell of each pair has no net that would pull it to its
 neighbour, so a layout step before placement, the spare cell stage, fixes the eight pairs side by
 side in one row. The row lies about 4 um above the core's south edge, centred on the AXI4-Lite read
 address and read data pins, which is beside the register block's read port, and placement then
