@@ -59,3 +59,18 @@ attn_engine_leakage,setup_slack_ns,0.014981
 attn_engine_leakage,synth_cells,42836
 attn_engine_leakage,timed_endpoints,33688
 attn_engine_leakage,wire_length_um,278278
+attn_engine_spares,bench_lanes,16
+attn_engine_spares,bench_row_cycles,523
+attn_engine_spares,cell_area_um2,7059.8
+attn_engine_spares,core_area_um2,26539
+attn_engine_spares,die_area_um2,28004.2
+attn_engine_spares,excepted_endpoints,0
+attn_engine_spares,exceptions,2
+attn_engine_spares,hold_slack_ns,0.013214
+attn_engine_spares,period_ns,0.833
+attn_engine_spares,power_mw,72.0934
+attn_engine_spares,row_cycles_x_lanes,8368
+attn_engine_spares,setup_slack_ns,0.010523
+attn_engine_spares,synth_cells,42542
+attn_engine_spares,timed_endpoints,33954
+attn_engine_spares,wire_length_um,285389
