@@ -232,3 +232,11 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 0
      - 7,060
+   * - 24
+     - clean-checkout make signoff of releases 1.0 to 1.4, 51 of 51, and release 1.4's release run
+     - +10.5
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 7,060

@@ -21,12 +21,14 @@ run 18 (commit 3419fbd). Release 1.4 is the same engine rebuilt from RTL with 92
 clusters and ID[7:0] set by eight pairs of tie cells, so that a later fix or revision needs
 only metal; a metal-only trial on a copy of it (run 23) set revision 3 and put two spare
 inverters into a cfg_clk net with no cell added, removed, moved or resized. Release 1.4's
-figures below come from run 22, sign-off on the working build at the scripts of commit 4196fc7.
-Releases 1.0 to 1.2 are in `doc/release_notes.rst`.
+sign-off figures come from release run 24 (`runs/24_release.rst`): a `make NUM_CORES=8 signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit ec01935 and the release run of release
+1.4's configuration on the same build at commit cd29c69; its flow's figures come from runs 20 and
+21. The history and figures of releases 1.0 to 1.3 are in `doc/release_notes.rst`.
 
 | target | specification | release 1.3 | release 1.4 |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty, 0.833 / 1.666 ns | SIGNOFF PASS; release run SIGNOFF PASS | 28 checks passed; the record and one fault's build failed (run 22) |
+| sign-off | SIGNOFF PASS, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty, 0.833 / 1.666 ns | SIGNOFF PASS; release run SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, record compared |
 | setup slack at SS | not negative | +14.7 ps | +10.5 ps |
 | hold slack at SS, FF | not negative; at least 10 ps at FF | +32.9 ps, +13.3 ps | +31.9 ps, +13.2 ps |
 | Vt mix | SLVT at most 35%, RVT at least 30% | SLVT 1.94%, RVT 89.16% | SLVT 1.74%, RVT 89.78% |
@@ -36,10 +38,10 @@ Releases 1.0 to 1.2 are in `doc/release_notes.rst`.
 | spares | about 2% of cells, all present at final | none | 924 in 66 clusters, 1.94% of 47,599 cells; worst distance 14.3 um |
 | revision | eight pairs; ID 0x41544E02 | none (ID constant) | eight pairs in place, ID 0x41544E02; the trial reads 3 |
 | outline, pins, power pins, M7 stripes | release 1.3's; LEF outline and pins equal | release 1.2's | abstract LEF byte for byte release 1.3's |
-| utilization, cells | at floorplan and final; at most 100,000 | 54.3%, 58.41%; 47,235 | 54%, 59%; 42,550 synthesized, 47,599 final |
+| utilization, cells | at floorplan and final; at most 100,000 | 54.3%, 58.41%; 47,235 | 54.2%, 58.81%; 42,550 synthesized, 47,599 final |
 | scan | eight chains within 5% | 992 to 993 | 1,009 to 1,010, spares on them |
 | DRC, LVS, routing, antennas | clean as sign-off judges them | clean; no antenna rules in the kit | clean; no antenna rules in the kit |
-| own checks | each fails on its planted fault | 10 of 10 faults | 12 of 13 faults in run 22 (the Vt mix fault's build, since mended) |
+| own checks | each fails on its planted fault | 10 of 10 faults | 11 own checks with the spare cluster and revision checks, 13 of 13 faults |
 | coverage, mutants | 90%; 85% and 70% | 98.6%, 98.2%; 90%, 85% | 98.6%, 98.2%; 90%, 85%; the change's 8 mutants caught |
 
 Power, IR drop and every SRAM timing figure rest on the fakeram macros' typical-only views and
@@ -47,26 +49,32 @@ assumed powers, and are estimates.
 
 ## Status
 
-Closed: release 1.3 is signed off (run 18). Release 1.4's flow closes 0.833 ns with the spares
-in place, with the grade's one-corner sessions and margins, and meets the Vt mix and the leakage
-of release 1.3; its layout passes every check of the design in sign-off (run 22), its LEF equals
-release 1.3's, and the spare cluster and revision checks pass. The metal-only trial passes its own
-sign-off (frozen, equivalence with the RTL at revision 3, routing, LVS, DRC, goals) and its
-revision and M7 checks, and the same trial with no change fails them (run 23). Releases 1.0 to
-1.3 rebuild byte for byte with release 1.4's scripts (`make check-release-sums`).
+Closed: releases 1.3 and 1.4 are signed off. `make signoff` from a clean checkout beside the
+project passed on the five configurations with the lock compared, the faults judged and the own
+checks passing on the five layouts (51 of 51), and the release run of sign-off on release 1.4's
+configuration passed with the release bars, the record compared and nothing pending (run 24).
+Release 1.4's flow closes 0.833 ns with the spares in place, with the grade's one-corner sessions
+and margins, meets the Vt mix, and leaks less than release 1.3; its LEF equals release 1.3's, and
+the spare cluster and revision checks pass. The metal-only trial passes its own sign-off (frozen,
+equivalence with the RTL at revision 3, routing, LVS, DRC, goals) and its revision and M7 checks,
+and the same trial with no change fails them (run 23). Releases 1.0 to 1.3 rebuild byte for byte
+with release 1.4's scripts (`make check-release-sums`). CI passed 12 of 12 in 19 minutes at commit
+0e74960, beside the release run's sign-offs.
 
 Open:
 
-- Release 1.4 is not yet signed off: the clean-checkout `make signoff` of the five releases and
-  the release run of release 1.4 (run 24) have not finished.
-- The metal-only trial's sign-off is run with `--only`, so its verdict is PARTIAL; the locked
+- The metal-only trial's sign-off runs with `--only`, so its verdict is PARTIAL; the locked
   testbench checks ID revision 2 in every run and cannot run on revision 3, so the trial has no
-  bench, timing or power check of sign-off's (run 23).
+  bench, timing or power check of sign-off's, and its configuration does not include the locked
+  limits (run 23). The trial used a revision pair and two inverters; no other spare was tried.
+- Sign-off's logic, equivalence and crossing checks judged the placed netlist with spares only
+  after the flow had once reached the final layout, not before it as the plan asked (run 19).
 - The end-of-job path (design review G1) keeps +10.35 ps at SS in the flow's timing, against
   +47.8 ps in release 1.3, on the SLVT and LVT cells the recovery left.
-- The spare flip-flops' internal power is 263 uW at the clock's rate by the Vt report, twice the
-  plan's estimate; sign-off's workload power rose by 0.39 mW in all.
-- Six mutants survive the locked testbench, within the bars, the same six as on release 1.3.
+- The spare flip-flops' internal power is 263 uW at the clock's rate by the Vt report, about twice
+  the plan's estimate; sign-off's workload power rose by 0.39 mW in all.
+- Six mutants survive the locked testbench, within the bars, the same six as on release 1.3; the
+  sampled mutants drew none in release 1.4's change, which its own eight mutants cover.
 - The open items of releases 1.0 to 1.3 in `doc/release_notes.rst` hold for release 1.4 where
   they concern the RTL, the testbench, the SRAM views and the views' method.
 
