@@ -560,20 +560,28 @@ Building the releases
 ---------------------
 
 ``make signoff`` rebuilds release 1.0 from a clean checkout, builds the ECO of release 1.1 on its
-final database (``make eco-layout``, ``make eco-gds``, ``make eco-views``) and release 1.2 on
-release 1.1's (``make leakage-layout``, ``make leakage-gds``, ``make leakage-views``), and runs
-the sign-off and the own checks of each, with the mutant check of release 1.1's change. Release
-1.1's output goes to ``build/eco/irq_error/`` and release 1.2's to ``build/eco/leakage/``.
+final database (``make eco-layout``, ``make eco-gds``, ``make eco-views``), release 1.2 on
+release 1.1's (``make leakage-layout``, ``make leakage-gds``, ``make leakage-views``), and
+releases 1.3 and 1.4 from RTL (``make grade-final``, ``make grade-views``, ``make
+spares-final``, ``make spares-views``), and runs the sign-off and the own checks of each, with the
+mutant checks of the changes of releases 1.1 and 1.4. Release 1.1's output goes to
+``build/eco/irq_error/``, release 1.2's to ``build/eco/leakage/``, release 1.3's to
+``build/grade/1200mhz/`` and release 1.4's to ``build/grade/spares/``. ``make
+check-release-sums`` compares the released files of releases 1.0 to 1.3 with the sums of their
+release builds.
 
-``make views`` builds release 1.0's views into ``build/views``, release 1.1's into
-``build/eco/irq_error/views`` and release 1.2's into ``build/eco/leakage/views``, under the same
-file names. It compares the abstract LEF of release 1.1 with release 1.0's and that of release
-1.2 with release 1.1's, and lists the Liberty arcs that changed.
+``make views`` builds release 1.0's views into ``build/views`` and each later release's into the
+``views`` folder of its output, under the same file names. It compares the abstract LEF of each
+release with the one before (release 1.3's with release 1.2's, release 1.4's with release
+1.3's), and lists the Liberty arcs that changed.
 
 ``make test`` runs the sign-off command's function checks (lock, design, testbench, coverage,
-mutants) on the RTL of release 1.0 and on the patched RTL of release 1.1, and the mutant check of
-release 1.1's change with that check's planted fault (``make eco-mutants``, ``make
-eco-mutants-fault``). ``make eco-picture`` and ``make eco-integration-tables`` rewrite release
-1.1's picture and integration tables in ``doc/``. ``make leakage-ff-compare`` times release
-1.2's sampled FF hold paths in other sessions, and ``make leakage-picture`` redraws its Vt
-picture.
+mutants) on the RTL of release 1.0 and on the patched RTL of releases 1.1 and 1.4, the mutant
+checks of the changes of releases 1.1 and 1.4 with their planted faults (``make eco-mutants``,
+``make eco-mutants-fault``, ``make spares-mutants``, ``make spares-mutants-fault``), and the flows
+of releases 1.0, 1.3 and 1.4 through placement. ``make eco-picture`` and ``make
+eco-integration-tables`` rewrite release 1.1's picture and integration tables in ``doc/``. ``make
+leakage-ff-compare`` times release 1.2's sampled FF hold paths in other sessions, and ``make
+leakage-picture`` redraws its Vt picture. The metal-only trial on release 1.4 is built and judged
+by ``make spares-trial``, ``make spares-trial-checks`` and ``make spares-trial-signoff``; it is
+recorded in run 23 and not released.
