@@ -559,10 +559,15 @@ runs 21 and 22 on the working build; release run 24 gives them from a clean chec
        INVx1, BUFx2, NAND2x1, two NOR2x1, AOI22x1, OAI22x1, XOR2x1, TIEHIx1 and TIELOx1 in RVT,
        and an INVx1 and a NAND2x1 in LVT. Every logic cell lies within 14.3 um, Manhattan, of a
        cluster. Each spare input is on its cluster's TIELO except a spare flip-flop's SI, SE and
-       CLK. Two spare flip-flops (cluster 03) are on cfg_clk and the rest on core_clk. *Spare
-       map* gives every cluster's place and clock leaf, written from the final layout by ``make
-       spares-map``, and ``grade/spares/spares_used.txt`` lists the spares that later changes
+       CLK. Two spare flip-flops (cluster 03) are on cfg_clk and the rest on core_clk. The spare
+       map below gives every cluster's place and clock leaf, written from the final layout by
+       ``make spares-map``, and ``grade/spares/spares_used.txt`` lists the spares that later changes
        have taken, none in release 1.4.
+
+The spare map below lists every cluster, from the final layout of run 21, which release run 24
+rebuilt byte for byte.
+
+.. include:: spare_map.rst
 
 .. figure:: figures/layout_spares.png
    :width: 80%
