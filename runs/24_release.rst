@@ -49,4 +49,6 @@ count and 47,599 placed, 58.8% utilization. Its own checks passed::
 
 CI (``.ci/run`` with an empty HOME on a clean clone of commit 0e74960, which differs from
 ec01935 in documents only) passed 12 of 12 in 19 minutes, with ``NUM_CORES=3`` beside this run's
-sign-offs; release 1.4's function checks took 8.5 minutes and its flow through placement 4.
+sign-offs; release 1.4's function checks took 8.5 minutes and its flow through placement 4. On
+an idle machine with the default thread count, CI passed 12 of 12 in 9.6 minutes at commit
+f2892af, release 1.4's function checks taking 4 minutes and its flow through placement 2.

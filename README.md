@@ -58,8 +58,8 @@ and margins, meets the Vt mix, and leaks less than release 1.3; its LEF equals r
 the spare cluster and revision checks pass. The metal-only trial passes its own sign-off (frozen,
 equivalence with the RTL at revision 3, routing, LVS, DRC, goals) and its revision and M7 checks,
 and the same trial with no change fails them (run 23). Releases 1.0 to 1.3 rebuild byte for byte
-with release 1.4's scripts (`make check-release-sums`). CI passed 12 of 12 in 19 minutes at commit
-0e74960, beside the release run's sign-offs.
+with release 1.4's scripts (`make check-release-sums`). CI (`.ci/run` with an empty HOME on a
+clean clone) passed 12 of 12 in 9.6 minutes at commit f2892af.
 
 Open:
 
