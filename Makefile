@@ -24,9 +24,10 @@ export PLACE_START ?= 2_5_scan_swap
 # the test command of CI; the patched copies are made first, since the checks
 # run two at a time and several of them read the same copies
 test:
-	$(MAKE) --no-print-directory eco-patch grade-patch spares-patch
+	$(MAKE) --no-print-directory eco-patch grade-patch spares-patch status-patch
 	scripts/run_checks.sh -j 2 model-selftest lint signoff-ci eco-signoff-ci eco-mutants eco-mutants-fault ci-flow \
-		grade-ci-flow spares-signoff-ci spares-mutants spares-mutants-fault spares-ci-flow
+		grade-ci-flow spares-signoff-ci spares-mutants spares-mutants-fault spares-ci-flow \
+		status-signoff-ci status-mutants status-mutants-fault
 
 model-selftest:
 	python3 model/attn_model.py selftest
@@ -246,17 +247,19 @@ signoff-full: $(FLOW)/6_final.gds $(HANDOFF_VIEWS)
 	signoff run signoff/attn_engine.toml $(SIGNOFF_ARGS) --out build/signoff_full -j 4 > $(LOGS)/signoff_full.log 2>&1; \
 		status=$$?; tail -n 40 $(LOGS)/signoff_full.log; exit $$status
 
-# The four releases are judged three at a time, four threads each, since a
+# The releases are judged three at a time, four threads each, since a
 # fourth beside them would pass the machine's memory.
 signoff-runs:
-	$(MAKE) --no-print-directory -j 3 spares-signoff-full grade-signoff-full signoff-full eco-signoff-full leakage-signoff-full
+	$(MAKE) --no-print-directory -j 3 status-signoff-full spares-signoff-full grade-signoff-full signoff-full eco-signoff-full \
+		leakage-signoff-full
 
 signoff:
 	scripts/run_checks.sh views signoff-runs $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(LEAK_OWN_CHECKS) $(GRADE_OWN_CHECKS) \
-		$(SPARES_OWN_CHECKS) grade-compare-lef spares-compare-lef check-release-sums eco-mutants eco-mutants-fault \
-		spares-mutants spares-mutants-fault
+		$(SPARES_OWN_CHECKS) $(STATUS_OWN_CHECKS) grade-compare-lef spares-compare-lef status-compare-lef check-release-sums \
+		eco-mutants eco-mutants-fault spares-mutants spares-mutants-fault status-mutants status-mutants-fault status-used \
+		status-equivalence status-unchanged-signoff
 
-# releases 1.0 to 1.3 as built from the commits of releases 1.2 and 1.3
+# releases 1.0 to 1.4 as built from the commits of releases 1.2, 1.3 and 1.4
 check-release-sums:
 	python3 scripts/release_sums.py --check runs/release_sums.txt build
 
@@ -450,9 +453,10 @@ $(VIEWS)/attn_engine.v: $(FLOW)/6_final.v
 HANDOFF_VIEWS := $(VIEWS)/attn_engine.gds $(ABSTRACT_LEF) $(LIBERTY_VIEWS) $(VIEWS)/attn_engine.v $(SDC_VIEWS) $(VT_REPORT)
 
 # release 1.0's views, then those of releases 1.1 (eco-views), 1.2
-# (leakage-views), 1.3 (grade-views) and 1.4 (spares-views), except inside
-# their own make, which builds their views in release 1.0's targets
-views: $(HANDOFF_VIEWS) $(if $(ECO_NESTED),,eco-views leakage-views grade-views spares-views)
+# (leakage-views), 1.3 (grade-views), 1.4 (spares-views) and 1.5
+# (status-views), except inside their own make, which builds their views in
+# release 1.0's targets
+views: $(HANDOFF_VIEWS) $(if $(ECO_NESTED),,eco-views leakage-views grade-views spares-views status-views)
 	@ls -l $(HANDOFF_VIEWS)
 
 .PHONY: views
@@ -472,3 +476,4 @@ include eco/irq_error/eco.mk
 include eco/leakage/eco.mk
 include grade/1200mhz/grade.mk
 include grade/spares/spares.mk
+include eco/error_status/eco.mk

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SHA-256 sums of the released outputs of releases 1.0 to 1.3.
+"""SHA-256 sums of the released outputs of releases 1.0 to 1.4.
 
 For each release: the synthesized netlist (release 1.2 has none of its own),
 the final DEF, netlist and GDS, and the abstract LEF and the Liberty views.
@@ -18,8 +18,9 @@ import sys
 FLOWS = {"flow": ["1_synth.v", "6_final.def", "6_final.v", "6_final.gds"],
          "eco/irq_error/flow": ["1_synth.v", "6_final.def", "6_final.v", "6_final.gds"],
          "eco/leakage/flow": ["6_final.def", "6_final.v", "6_final.gds"],
-         "grade/1200mhz/flow": ["1_synth.v", "6_final.def", "6_final.v", "6_final.gds"]}
-VIEWS = ["views", "eco/irq_error/views", "eco/leakage/views", "grade/1200mhz/views"]
+         "grade/1200mhz/flow": ["1_synth.v", "6_final.def", "6_final.v", "6_final.gds"],
+         "grade/spares/flow": ["1_synth.v", "6_final.def", "6_final.v", "6_final.gds"]}
+VIEWS = ["views", "eco/irq_error/views", "eco/leakage/views", "grade/1200mhz/views", "grade/spares/views"]
 VIEW_FILES = ["attn_engine.lef", "attn_engine_ss.lib", "attn_engine_tt.lib", "attn_engine_ff.lib"]
 DATED_RECORDS = (0x0102, 0x0502)  # BGNLIB, BGNSTR: twelve 2-byte date fields
 
