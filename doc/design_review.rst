@@ -10,6 +10,9 @@ the resulting rules. The plan of the 1.2 GHz grade, release 1.3, was reviewed be
 its work and found G1 to G5; the grade's outcome for each is given below. The plan of release
 1.4, spare cells and a metal-programmable revision, was reviewed before its work and found S1 to
 S6, which section Release 1.4 spare cells and metal revision gives with a review of its RTL change.
+The plan of release 1.5, the error cause in IRQ_STATUS made as a metal-only ECO, was reviewed
+before its work and found E1 to E5, which section Release 1.5 error status gives with the change's
+own cases.
 
 .. list-table::
    :header-rows: 1
@@ -393,3 +396,119 @@ and the table gives what was checked and what covers it.
      - The check's planted fault is a mutant that changes only a comment. The testbench passes
        it, so the check must fail.
      - ``make spares-mutants-fault``
+
+Release 1.5 error status
+------------------------
+
+The plan of release 1.5, which adds IRQ_STATUS[1] ERROR and revision 3 as a metal-only ECO on
+release 1.4's final layout, was reviewed by a reader who had the requirements and the whole plan
+and who worked cases against the RTL of releases 1.1 and 1.4, the metal-only trial's record, the
+spare map and sign-off's documentation. The reader found one serious fault and four minor ones,
+and the plan was fixed for each. *Specification*, section Release 1.5 error status, a metal-only
+ECO, holds the resulting rules. The covering runs are run 26 (the ECO, its timing and its
+equivalence), run 27 (the run with the change switched off), run 28 (sign-off of
+``attn_engine_error_status``) and run 29 (the release run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - E1
+     - The term was ORed into the data that s_axil_rdata[1] takes when an address is accepted,
+       but synthesis folds the register's enable and synchronous reset into its D logic, so the
+       only net a script can find is the D pin. With the term there, a read of ERROR held with
+       rready low while a read of IRQ_STATUS waits with arvalid high loads 0x3 into s_axil_rdata
+       with rvalid high, and the read data changes before its handshake.
+     - serious
+     - D becomes D OR (address accepted AND NOT reset AND araddr == 0x01C AND any ERROR bit),
+       with the load condition taken from the two nets that share the read value's product term
+       in the cell on D. An inner net is tapped only where the equivalence proof covers it.
+     - the irq_status run's held read case, on the RTL and in sign-off's bench on the ECO
+       netlist (run 28); its mutant ``held_data_changes``; sign-off's equivalence and the
+       project's own proof of the ECO netlist against release 1.5's RTL (runs 26 and 28)
+   * - E2
+     - The term was put in two or three clusters at 120 to 180 ps. A two-input gate joins at
+       most two terms, so the 12-bit compare, the six-input OR and the final AND and OR take
+       about 20 gates, six or seven stages and two or three gaps between clusters.
+     - minor
+     - About four clusters, nearest the register first, and about 400 ps for the path.
+     - the ECO stage's setup report through every touched net at SS and FF (run 26): 23 gates in
+       five clusters, since the OAI22 would need a constant 1 and the LVT spares stay free; the
+       new term keeps 216.1 ps of setup at SS and the old read path 90.3 ps; sign-off's timing
+       (run 28)
+   * - E3
+     - A spare on an s_axil_araddr port net would make the port meet logic with no buffer and
+       change its pin capacitance.
+     - minor
+     - Each address bit is taken at the output of its port's input buffer.
+     - sign-off's electrical checks (run 28), and the Liberty comparison with release 1.4: each
+       port still meets only its buffer and no port net's wire changed, but coupling to the
+       rerouted wires beside them moves the extracted capacitance of 19 ports by -1.7% to +3.1%
+       (*Integration notes*, section Release 1.5)
+   * - E4
+     - Tying every unused input of a used AOI22 or OAI22 to its non-controlling value breaks it
+       as a two-input gate: an AOI22 used as a NAND2 with B1 and B2 at 1 gives 0 for every input.
+     - minor
+     - An unused input within a used term takes that term's non-controlling value, and a wholly
+       unused term is switched off by one input (low in an AOI22 term, high in an OAI22 term).
+     - the ECO stage uses AOI22 cells as NAND2 with their B term held low by the cluster's TIELO
+       and no OAI22; equivalence of the ECO netlist with the RTL, and the bench on the ECO netlist
+       (runs 26 and 28)
+   * - E5
+     - The Liberty was said to change only on arcs into s_axil_rdata. The new term loads nets of
+       irq's cone, so irq's arc from cfg_clk moves as well.
+     - minor
+     - *Integration notes* list irq's arc among the changed arcs, with the reason.
+     - the Liberty comparison of release 1.5 with release 1.4 (``make status-views``, run 28)
+
+The read also worked through the plan's figures and found them sound: the araddr budget of 698 ps
+(1,666 - 940 - 28) with no room from clock latency, hold at FF with a minimum input delay of 0 and
+at least five gates on every new path, ID 0x41544E03 from bit 0's TIEHI, the irq equation, an error
+that sets at the accepting edge showing in the next read as for ERROR, byte strobes and writes to
+IRQ_STATUS[1], a cfg reset clearing the bit and a core reset alone leaving it, scan and shift mode
+unchanged, an ECO that changes nothing failing equivalence, the rerouted-net goal, the revision
+check and the testbench, and the cluster check still reading the master, fixed status and
+don't-touch flag of each used spare.
+
+Change's own cases
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - point
+     - finding
+     - cover
+   * - read value
+     - IRQ_STATUS reads {30'd0, OR of the six ERROR bits, DONE}. The bit is read-only, does not
+       depend on IRQ_ENABLE, and is cleared only through ERROR.
+     - the irq_status run (every cause, clears with their byte strobes, writes to IRQ_STATUS,
+       IRQ_ENABLE.ERROR set and clear), and every IRQ_STATUS read of every run, which the bench
+       now compares in both bits
+   * - read edge
+     - The bit shows ERROR's state at the edge that accepts the address, so an error that sets in
+       that cycle shows in the next read.
+     - the irq_status run's reads one cfg cycle before, at and after the edge of an error set and
+       of the last clear
+   * - resets
+     - A cfg reset clears ERROR and with it the bit. A core reset alone leaves them.
+     - the irq_status run's cfg reset and core reset alone
+   * - revision
+     - Bit 0 of ID moves to its TIEHI, so ID reads 0x41544E03.
+     - the bench's ID reads, ``make status-check-revision`` at 3 and its planted fault
+       ``revision_bit_back``
+   * - mutants
+     - Fourteen hand-written mutants of the change (``tests/cases/error_status_mutants.ini``) are
+       all caught by the irq_status run.
+     - ``make status-mutants``, and its planted fault ``make status-mutants-fault``
+   * - used spares
+     - The cluster check reads release 1.5's list of 23 used spares, which the ECO stage writes
+       and ``make status-used`` compares with the committed list.
+     - ``make status-check-spares``, and its planted fault ``spares_unlisted``, a used spare left
+       off the list

@@ -520,10 +520,13 @@ runs 21 and 22 on the working build; release run 24 gives them from a clean chec
        obstructions with release 1.3's.
    * - Liberty models
      - New models at the grade's clocks, written one corner a session. Every port's tables
-       differ from release 1.3's, by up to 137 ps at SS on s_axis_tdata; m_axis_tdata's arcs
-       changed in number as well, where the comparison reads up to 676 ps in one table. Chip
-       timing of release 1.4 must use its own models. ``make spares-views`` lists the changes pin
-       by pin.
+       differ from release 1.3's, by up to 137 ps at SS on s_axis_tdata, 64.4 ps on m_axis_tdata
+       (-34 to +63 ps a bit on the late arc) and 103.8 ps on m_axis_tvalid, and scan_in[1]'s setup
+       and hold arcs refer to cfg_clk, since chain 1 now starts on a cfg_clk register. The
+       comparison as first released read 676 ps on m_axis_tdata, an artefact of pairing tables
+       of other sizes value by value (run 25); the models themselves agree with the layout.
+       Chip timing of release 1.4 must use its own models. ``make spares-views`` lists the
+       changes pin by pin.
    * - netlist, SPEF, GDS
      - A new layout: 47,599 standard cells after recovery, 924 of them spares, against release
        1.3's 47,235, with the same macro placement, power grid and pins. The netlist holds the

@@ -309,7 +309,7 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x41544E01 (revision 1), 0x41544E02 (revision 2)
+     - 0x41544E01 (revision 1), 0x41544E02 (revision 2), 0x41544E03 (revision 3)
      - [7:0] revision, metal-programmable from release 1.4 (section Revisions), [31:8] engine
        identifier 0x41544E
    * - 0x004
@@ -347,7 +347,9 @@ Register map
      - IRQ_STATUS
      - RW1C
      - 0
-     - [0] DONE, sticky, write 1 to clear
+     - [0] DONE, sticky, write 1 to clear. [1] ERROR (revision 3, reads 0 in revisions 1 and
+       2), read-only, 1 while any bit of ERROR is set whatever IRQ_ENABLE holds. Writes to it are
+       ignored, and it clears only when ERROR is cleared.
    * - 0x020
      - ERROR
      - RW1C
@@ -368,32 +370,49 @@ Register map
 Revisions
 ~~~~~~~~~
 
-ID[7:0] gives the revision, so software tells the two apart by one read. Release 1.0 is revision
-1 and release 1.1 is revision 2. Revision 2 differs from revision 1 only in three places: ID[7:0],
-the ERROR bit of IRQ_ENABLE, and the irq rule of section Running and ending a job. Everything else
-in this document applies to both.
+ID[7:0] gives the revision, so software tells the revisions apart by one read. Release 1.0 is
+revision 1, releases 1.1 to 1.4 are revision 2, and release 1.5 is revision 3. Revision 2 differs
+from revision 1 only in three places: ID[7:0], the ERROR bit of IRQ_ENABLE, and the irq rule of
+section Running and ending a job. Revision 3 differs from revision 2 only in ID[7:0] and
+IRQ_STATUS[1]. Everything else in this document applies to all three.
 
 A driver identifies the engine by ID[31:8] and reads the revision from ID[7:0], so a driver that
-compares all 32 bits with 0x41544E01 does not bind to revision 2. Software must write 0 to
+compares all 32 bits with 0x41544E01 does not bind to a later revision. Software must write 0 to
 reserved bits. A revision 1 driver that writes 1 to IRQ_ENABLE[1] enables the error interrupt in
 revision 2, and its handler, which reads only IRQ_STATUS, then finds no cause while irq stays high.
+In revision 3 that handler finds IRQ_STATUS[1] set. A revision 1 or 2 driver that tests IRQ_STATUS
+against 1 or 0 as a whole word, rather than bit 0 alone, reads 2 or 3 in revision 3 while an ERROR
+bit is set. A driver that writes back the value it read from IRQ_STATUS to clear DONE is unaffected,
+since writes to bit 1 are ignored.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 16 28 28 28
 
    * - item
      - revision 1
      - revision 2
+     - revision 3
    * - ID
      - 0x41544E01
      - 0x41544E02
+     - 0x41544E03
    * - IRQ_ENABLE
      - [0] DONE, bit 1 reads 0 and ignores writes
      - [0] DONE, [1] ERROR, both RW with reset 0
+     - as revision 2
+   * - IRQ_STATUS
+     - [0] DONE, bit 1 reads 0
+     - [0] DONE, bit 1 reads 0
+     - [0] DONE, [1] ERROR, read-only, the OR of the ERROR bits
    * - irq
      - IRQ_STATUS.DONE AND IRQ_ENABLE.DONE
      - (IRQ_STATUS.DONE AND IRQ_ENABLE.DONE) OR (any ERROR bit set AND IRQ_ENABLE.ERROR)
+     - (IRQ_STATUS.DONE AND IRQ_ENABLE.DONE) OR (IRQ_STATUS.ERROR AND IRQ_ENABLE.ERROR), the same
+       value as revision 2
+
+A read of IRQ_STATUS returns ERROR's state at the edge that accepts the address, as a read of
+ERROR does, so an error that sets in that cycle shows in the next read.
 
 Release 1.3, the 1.2 GHz grade, is revision 2 as well, with ID 0x41544E02: its RTL is release
 1.1's, so the register map, every port's transfers in order and value, and every latency in
@@ -404,10 +423,12 @@ the grade, which the engine does not report; the chip's configuration gives it. 
 workload takes 523 cycles in both grades, 435.7 ns at 1.2 GHz and 493.2 ns at 1.06 GHz.
 
 Release 1.4, the 1.2 GHz grade with spare cells, is revision 2 with ID 0x41544E02 as well, and
-its register map, transfers, latencies and CYCLES are release 1.3's. ID[7:0] reads 2 in releases
-1.1 to 1.4. In release 1.4 it is metal-programmable. Each of its bits is set by a pair of tie cells
-in the layout rather than by a constant, so that a later metal-only change can alter the revision
-without new base layers. A driver reads the revision from ID[7:0] in every release.
+its register map, transfers, latencies and CYCLES are release 1.3's. In release 1.4 ID[7:0] is
+metal-programmable. Each of its bits is set by a pair of tie cells in the layout rather than by a
+constant, so that a later metal-only change can alter the revision without new base layers.
+Release 1.5 is such a change. It is release 1.4's layout with new metal, so its clocks, register
+map apart from IRQ_STATUS[1], transfers, latencies and CYCLES are release 1.4's. A driver reads the
+revision from ID[7:0] in every release.
 
 BUSY, K_VALID, V_VALID, CYCLES and TILE_COUNT are core state. A core reset clears them and a cfg
 reset leaves them. CORE_RESET reads 1 from the first core edge at which core_rst_n is sampled low
@@ -462,7 +483,9 @@ only after a cfg edge at which one of its bits changes, one clock-to-output dela
 glitch when one term falls and another rises at the same edge, so the chip samples it on cfg_clk
 or synchronizes it. "irq is high from an edge" means that it is high when sampled at the next cfg
 edge. A driver that sleeps on irq after writing START sets both enables, and reads IRQ_STATUS and
-ERROR on waking to find the cause.
+ERROR on waking to find the cause. In revision 3, irq is (IRQ_STATUS.DONE AND IRQ_ENABLE.DONE) OR
+(IRQ_STATUS.ERROR AND IRQ_ENABLE.ERROR), the same value as in revision 2, so every source of irq
+has its bit in IRQ_STATUS and one read of IRQ_STATUS names the cause.
 
 A job aborted by a core reset raises no event, in either revision, so whatever asserts core_rst_n
 must also wake a driver that waits on irq.
@@ -576,8 +599,9 @@ IRQ_ENABLE change.
        through events raised before it and through START_BUSY from a START written during it,
        and irq follows them. A done event raised before the reset can thus raise irq during it.
    * - the first access after a cfg reset ends
-     - is accepted. ID reads 0x41544E02 and IRQ_ENABLE and ERROR read 0, and a write of
-       IRQ_ENABLE takes effect as at any other time.
+     - is accepted. ID reads its revision's value (0x41544E02 in revision 2, 0x41544E03 in
+       revision 3), IRQ_ENABLE, IRQ_STATUS and ERROR read 0, and a write of IRQ_ENABLE takes
+       effect as at any other time.
    * - the first access after a core reset ends
      - is accepted as during the reset. ERROR and IRQ_STATUS read their values from before the
        reset together with any bits set during it as the row above says, and IRQ_ENABLE and ID

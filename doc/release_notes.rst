@@ -2,12 +2,16 @@ attn_engine release notes
 =========================
 
 ``attn_engine`` is the materialized-score attention engine of the Balabac-ATTN transformer
-inference chip, hardened flat on ASAP7 at 1.06 GHz as one hard macro, which the chip places 32
-times. Three releases of it are signed off. Release 1.1 changes release 1.0's layout by an ECO
-that adds an error interrupt, and release 1.2 swaps Vt on release 1.1's layout to lower leakage.
-Each release keeps its own scripts and settings, and ``make signoff`` rebuilds and signs off all
-three from a clean checkout (release run 13). Figures that rest on the fakeram macros'
-typical-only views and assumed powers are estimates, and the tables mark them.
+inference chip, hardened flat on ASAP7 as one hard macro, which the chip places 32 times. Release
+1.0 runs at 1.06 GHz. Release 1.1 changes release 1.0's layout by an ECO that adds an error
+interrupt, and release 1.2 swaps Vt on release 1.1's layout to lower leakage. Release 1.3 is the
+1.2 GHz grade built anew from release 1.1's RTL, and release 1.4 the same grade rebuilt with spare
+cells and a metal-programmable revision. Release 1.5 adds the error cause to IRQ_STATUS as a
+metal-only ECO on release 1.4. Each release keeps its own scripts and settings, and ``make
+signoff`` rebuilds and signs off all of them from a clean checkout. This document gives releases
+1.0 to 1.3; the README gives releases 1.4 and 1.5, and the runs named there hold their records.
+Figures that rest on the fakeram macros' typical-only views and assumed powers are estimates,
+and the tables mark them.
 
 Release 1.0
 -----------
@@ -561,27 +565,34 @@ Building the releases
 
 ``make signoff`` rebuilds release 1.0 from a clean checkout, builds the ECO of release 1.1 on its
 final database (``make eco-layout``, ``make eco-gds``, ``make eco-views``), release 1.2 on
-release 1.1's (``make leakage-layout``, ``make leakage-gds``, ``make leakage-views``), and
-releases 1.3 and 1.4 from RTL (``make grade-final``, ``make grade-views``, ``make
-spares-final``, ``make spares-views``), and runs the sign-off and the own checks of each, with the
-mutant checks of the changes of releases 1.1 and 1.4. Release 1.1's output goes to
-``build/eco/irq_error/``, release 1.2's to ``build/eco/leakage/``, release 1.3's to
-``build/grade/1200mhz/`` and release 1.4's to ``build/grade/spares/``. ``make
-check-release-sums`` compares the released files of releases 1.0 to 1.3 with the sums of their
+release 1.1's (``make leakage-layout``, ``make leakage-gds``, ``make leakage-views``), releases
+1.3 and 1.4 from RTL (``make grade-final``, ``make grade-views``, ``make spares-final``, ``make
+spares-views``), and release 1.5 as a metal-only ECO on release 1.4's final database (``make
+status-eco``, ``make status-views``), and runs the sign-off and the own checks of each, with the
+mutant checks of the changes of releases 1.1, 1.4 and 1.5, the project's own equivalence proof of
+release 1.5's ECO netlist, and the sign-off of release 1.5's ECO run with its change switched off,
+which must fail. Release 1.1's output goes to ``build/eco/irq_error/``, release 1.2's to
+``build/eco/leakage/``, release 1.3's to ``build/grade/1200mhz/``, release 1.4's to
+``build/grade/spares/`` and release 1.5's to ``build/eco/error_status/``. ``make
+check-release-sums`` compares the released files of releases 1.0 to 1.4 with the sums of their
 release builds.
 
 ``make views`` builds release 1.0's views into ``build/views`` and each later release's into the
 ``views`` folder of its output, under the same file names. It compares the abstract LEF of each
-release with the one before (release 1.3's with release 1.2's, release 1.4's with release
-1.3's), and lists the Liberty arcs that changed.
+release with the one before (release 1.3's with release 1.2's, release 1.4's with release 1.3's,
+release 1.5's with release 1.4's), and lists the Liberty arcs that changed. The comparison pairs
+arcs by what they time since run 25.
 
 ``make test`` runs the sign-off command's function checks (lock, design, testbench, coverage,
-mutants) on the RTL of release 1.0 and on the patched RTL of releases 1.1 and 1.4, the mutant
-checks of the changes of releases 1.1 and 1.4 with their planted faults (``make eco-mutants``,
-``make eco-mutants-fault``, ``make spares-mutants``, ``make spares-mutants-fault``), and the flows
-of releases 1.0, 1.3 and 1.4 through placement. ``make eco-picture`` and ``make
-eco-integration-tables`` rewrite release 1.1's picture and integration tables in ``doc/``. ``make
-leakage-ff-compare`` times release 1.2's sampled FF hold paths in other sessions, and ``make
-leakage-picture`` redraws its Vt picture. The metal-only trial on release 1.4 is built and judged
-by ``make spares-trial``, ``make spares-trial-checks`` and ``make spares-trial-signoff``; it is
-recorded in run 23 and not released.
+mutants) on the RTL of release 1.0 and on the patched RTL of releases 1.1, 1.4 and 1.5, the mutant
+checks of the changes of releases 1.1, 1.4 and 1.5 with their planted faults (``make
+eco-mutants``, ``make spares-mutants``, ``make status-mutants`` and their ``-fault`` targets),
+and the flows of releases 1.0, 1.3 and 1.4 through placement. Release 1.5's ECO needs release
+1.4's routed database, so it runs in ``make signoff`` and not in ``make test``. ``make
+eco-picture`` and ``make eco-integration-tables`` rewrite release 1.1's picture and integration
+tables in ``doc/``, ``make spares-map`` and ``make status-map`` the spare maps of releases 1.4 and
+1.5, and ``make status-picture`` release 1.5's picture. ``make leakage-ff-compare`` times release
+1.2's sampled FF hold paths in other sessions, and ``make leakage-picture`` redraws its Vt
+picture. The metal-only trial on release 1.4 is built and judged by ``make spares-trial``, ``make
+spares-trial-checks`` and ``make spares-trial-signoff``; it is recorded in run 23 and not
+released.

@@ -963,6 +963,142 @@ leakage and the spare flip-flops' internal power, with release 1.3's figures for
 *Integration notes* give the measured figures. The grade's timing must be met again at 0.833 ns
 with the spares in place.
 
+Release 1.5 error status, a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The irq output has had two sources since revision 2, but IRQ_STATUS showed only DONE, so a handler
+that read IRQ_STATUS after an error interrupt found no cause there. Revision 3 adds IRQ_STATUS[1]
+ERROR, which reads 1 while any bit of ERROR is set, whatever IRQ_ENABLE holds. It is read-only and
+clears only when ERROR is cleared. irq keeps its value, which is now (IRQ_STATUS.DONE AND
+IRQ_ENABLE.DONE) OR (IRQ_STATUS.ERROR AND IRQ_ENABLE.ERROR). A read of IRQ_STATUS returns ERROR's
+state at the edge that accepts the address, as a read of ERROR does. ID reads 0x41544E03. Every
+other register, port transfer, latency and CYCLES is release 1.4's. *Interface*, section
+Revisions, gives the register and what a revision 1 or 2 driver sees.
+
+Release 1.5 is this change made as a metal-only ECO on release 1.4's signed-off final layout, the
+first real use of its spare cells. Its level is ``attn_engine_error_status``, signed off against
+the grade's limits with a [frozen] table on release 1.4's base layers, pins and outline, and its
+files are in ``eco/error_status``. Release 1.4's RTL, scripts and settings are unchanged, so make
+rebuilds its database byte for byte, and releases 1.0 to 1.4 rebuild byte for byte.
+
+RTL and testbench. The RTL patch, applied to a copy after release 1.1's and release 1.4's patches,
+reads IRQ_STATUS as ``{30'd0, |errors, irq_done}`` and connects revision bit 0 to its TIEHI. The
+testbench patch, applied to a copy of the testbench after release 1.1's patch, expects ID
+0x41544E03, compares IRQ_STATUS[1] on every read of IRQ_STATUS in every run, and adds the
+irq_status run. That run first runs release 1.1's error interrupt sequence, since sign-off takes
+at most twelve runs, and then checks the bit against every ERROR cause, ERROR's clear and its
+byte strobes, writes to IRQ_STATUS, IRQ_ENABLE.ERROR set and clear, a cfg reset and a core reset
+alone, reads one cfg cycle before, at and after the edge at which an error sets or the last bit
+clears, and a read response held with rready low while a read of IRQ_STATUS waits with an ERROR
+bit set. The workload run is unchanged and measures 523 cycles a row.
+
+Netlist change. ``eco/error_status/eco_stage.tcl`` works on a copy of release 1.4's final
+database. It finds the read data register of bit 1 by its RTL name and the cell on its D pin, and
+sorts that cell's inputs by the registers and ports in their fan-in. The input whose fan-in reaches
+the address ports carries the read multiplexer, and the other inputs of its product term carry the
+condition on which the register loads, an address accepted out of reset, because synthesis folds
+the register's enable and synchronous reset into its D logic. The change is made at the D pin::
+
+    D = D_present OR (load AND araddr == 0x01C AND (ERROR[0] OR ... OR ERROR[5]))
+
+A read held for its response therefore keeps its data, and a cfg reset still clears the register.
+Each address bit is taken at the output of its port's input buffer, the ERROR bits at their
+registers' QN, and the load condition from the two nets that the register already uses. No inner
+decode or OR is tapped. The stage prints the equation with the nets it found.
+
+The term takes 23 gates (10 of the NAND kind, 10 NOR2 and 3 INV): five stages from the address
+buffers, and NAND2(NOT D_present, NOT term) for the OR at D. Each gate takes the nearest free spare
+of its kind, most critical first, by distance from the register, and an AOI22 serves as a NAND2
+with its B term held low by the cluster's TIELO. No OAI22, XOR2 or BUF is used, no spare input
+needs a constant 1, and the LVT NAND2 and inverter of every cluster stay free for a core_clk fix.
+
+.. list-table:: Spares used by release 1.5
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - cluster
+     - distance
+     - cells used
+   * - 03
+     - 6.5 um
+     - nand2_0, aoi22, nor2_0, nor2_1, inv_0
+   * - 04
+     - 19.9 um
+     - nand2_0, aoi22, nor2_0, nor2_1, inv_0
+   * - 15
+     - 21.1 um
+     - nand2_0, aoi22, nor2_0, nor2_1, inv_0
+   * - 02
+     - 23.7 um
+     - nand2_0, aoi22, nor2_0, nor2_1
+   * - 16
+     - 34.5 um
+     - nand2_0, aoi22, nor2_0, nor2_1
+
+The plan named four clusters. A fifth is needed because each cluster offers two RVT gates of the
+NAND kind and two NOR2 once the OAI22 is left out. ``eco/error_status/spares_used.txt`` lists the
+23 spares, the ECO stage writes the same list, and ``make status-used`` fails where the two differ.
+The cluster check reads the list. Revision bit 0's load moves from its TIELO to its TIEHI. The
+stage lifts the don't-touch flag of a cell or net for each pin it moves and sets it again. It
+destroys the old wires of the 51 nets it touched and routes them again on M2 to M7 with the M7
+stripes as obstructions. No cell is added, removed, moved, resized or swapped, so the Vt mix and
+the cell count are release 1.4's. ``ECO_CHANGES=0`` (``STATUS_ECO=eco_unchanged``) runs the same
+script with the change switched off, and sign-off must fail that layout.
+
+Timing. The new logic lies on cfg_clk paths only. The stage's timing sessions, one corner and one
+mode each on the extracted layout, report setup and hold through every touched net (run 26).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - func mode, extracted
+     - release 1.4
+     - release 1.5
+   * - s_axil_araddr to s_axil_rdata[1], setup at SS
+     - +173.1 ps
+     - +90.3 ps
+   * - the new term, slowest input (the load condition), setup at SS
+     -
+     - +216.1 ps
+   * - irq, setup at SS
+     - +336.6 ps
+     - +285.1 ps
+   * - worst hold through the touched nets, FF
+     -
+     - +37.96 ps
+
+The old read path loses 82.8 ps to the INV and NAND2 at D. The new term is faster than the plan's
+estimate of about 400 ps, since it has five stages and its nearest spares lie 6.5 um from the
+register. irq slows because the ERROR registers' QN nets carry the new loads.
+
+Spare budget. After release 1.5, 61 clusters are untouched. In clusters 02, 03, 04, 15 and 16 the
+flip-flops, the LVT cells, the OAI22, the XOR2 and the BUFx2 remain, and the INVx1 in 02 and 16.
+Of the 792 logic spares 769 remain, all 132 LVT cells and all 132 flip-flops among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - target
+     - basis
+   * - cells added, removed, moved, resized
+     - 0 each
+     - a metal-only change
+   * - nets rerouted
+     - at least 51
+     - the nets that the ECO stage touches
+   * - sign-off setup at SS, hold at SS and FF
+     - not negative; hold at FF at least 10 ps
+     - the block's margins, at release 1.4's clocks
+   * - throughput
+     - 523 cycles a row expected, at most 558
+     - unchanged from release 1.4
+   * - LEF outline, pins and M7 obstructions
+     - release 1.4's
+     - the base layers and pins are frozen
+
 Floorplan
 ---------
 
