@@ -579,6 +579,103 @@ rebuilt byte for byte.
    (orange, at the south edge below the gap between the K and score groups). Drawn by ``make
    spares-pictures`` from the layout of run 21.
 
+Release 1.5
+-----------
+
+Release 1.5 is revision 3 of *Interface*: IRQ_STATUS[1] ERROR reads the OR of the ERROR bits, and
+ID reads 0x41544E03. It is release 1.4's layout with new metal only, made by a metal-only ECO
+that takes 23 spare cells into the logic and moves revision bit 0 to its TIEHI. Its clocks, ports,
+pins, power pins, M7 stripes, cells and their places are release 1.4's, so the chip places it in
+release 1.4's site without change and the two share their base layers. ``make views``
+builds its views into ``build/eco/error_status/views``. Everything above, with the sections of
+releases 1.1 to 1.4, holds for release 1.5 except what this section lists. The figures come from
+runs 26 and 28 on the working build; release run 29 gives them from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - release 1.5 against release 1.4
+   * - abstract LEF
+     - Byte for byte release 1.4's. ``make status-compare-lef`` compares outline, pins and the M7
+       to M9 obstructions with release 1.4's.
+   * - Liberty models
+     - Only the AXI4-Lite read side and irq change, as the table below gives arc by arc with
+       ``make status-views``. The port pins keep their gate loads, since each s_axil_araddr bit is
+       taken after its input buffer, and no port net's wire changed. Coupling to the rerouted
+       wires beside them moves the extracted pin capacitance of 19 ports (nine s_axil_araddr, five
+       s_axil_rdata and five s_axil_wdata bits) by -0.020 to +0.040 fF, -1.7% to +3.1%, at SS.
+   * - netlist, SPEF, GDS
+     - The same 47,599 standard cells in the same places, with 23 spares connected into the
+       logic, 51 nets rerouted and a short M2 patch on one more (net277). The netlist's instance
+       names are release 1.4's.
+   * - timing
+     - Sign-off gives setup +10.1 ps at SS on the end-of-job path (m_axis_tready to the cycle
+       count, +10.6 ps in release 1.4), hold +31.9 ps at SS and +13.2 ps at FF, and shift setup
+       +4,668 ps at SS. The read path from s_axil_araddr to s_axil_rdata[1] keeps 90.3 ps at SS,
+       irq 285.1 ps (run 26).
+   * - power and IR drop at TT on the workload
+     - 72.09 mW, as release 1.4 (72.0937 against 72.0934 mW), IR drop 0.48% on VDD and 0.46% on
+       VSS. Estimates, as in section Estimates.
+   * - leakage
+     - 17.728 uW for the standard cells, against 17.729 uW; the Vt mix is release 1.4's (SLVT
+       1.74%, RVT 89.78%).
+   * - scan
+     - Release 1.4's chains. The new logic is combinational and the spare flip-flops are unused.
+   * - spare cells
+     - 23 of the 924 spares are used, in clusters 03, 04, 15, 02 and 16, as the map below marks
+       and ``eco/error_status/spares_used.txt`` lists; 769 logic spares remain, with every LVT
+       spare and every spare flip-flop.
+
+.. list-table:: Liberty arcs of release 1.5 that differ from release 1.4 by more than 0.5 ps at SS, largest change over the tables, TT and FF in parentheses
+   :header-rows: 1
+   :widths: 22 22 14 42
+
+   * - pins
+     - arc
+     - change
+     - reason
+   * - cfg_clk
+     - minimum_period
+     - 141.6 ps (91.0, 64.0)
+     - the longest cfg_clk path, s_axil_araddr to s_axil_rdata[1], now passes an INV and a NAND2
+       at D; 1.666 ns is still met
+   * - s_axil_araddr[11:0]
+     - setup_rising on cfg_clk
+     - up to 78.2 ps (47.2, 30.5)
+     - the same read path, and the address buffers' outputs carry the new term's gates
+   * - s_axil_araddr[11:0]
+     - hold_rising on cfg_clk
+     - up to 52.1 ps (34.4, 25.5)
+     - the new term's shortest path (four gates from araddr[4] to D) is shorter than the read
+       multiplexer's; every hold constraint stays negative
+   * - s_axil_arvalid
+     - setup_rising on cfg_clk
+     - 147.3 ps (93.1, 64.4)
+     - the load condition now also feeds the new term, and its read path passes the gates at D
+   * - irq
+     - rising_edge on cfg_clk, late
+     - 49.4 ps (31.0, 19.8)
+     - the ERROR registers' QN nets, which feed irq, now also drive the new term's gates (design
+       review E5)
+   * - s_axil_rdata, five bits
+     - rising_edge on cfg_clk
+     - at most 0.8 ps
+     - coupling to the rerouted wires near their output nets
+
+The spare map below marks the cells that release 1.5 uses, written from its final layout by
+``make status-map``.
+
+.. include:: spare_map_error_status.rst
+
+.. figure:: figures/eco_error_status.png
+   :width: 80%
+
+   The south centre of release 1.5's layout, with the 23 used spares and the 51 rerouted nets
+   highlighted, drawn by ``make status-picture`` from the layout of run 26. The register block
+   and the AXI4-Lite pins lie along the south edge at the bottom.
+
 Estimates
 ---------
 
