@@ -240,3 +240,35 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 0
      - 7,060
+   * - 25
+     - the Liberty comparison of releases 1.3 and 1.4 traced: 676 ps was a pairing of tables of other sizes; the comparison now pairs arcs, and reads 64.4 ps on m_axis_tdata
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 26
+     - release 1.5: metal-only ECO on release 1.4, 23 spares, 51 nets rerouted, detailed route clean, own equivalence proof passes; the first version's TIEHI cells read as added cells
+     - +6.3
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 7,060
+   * - 27
+     - release 1.5 with the change switched off: own proof NOT-EQUIVALENT, sign-off fails equiv, rtl and frozen, the revision check reads 2
+     - +6.2
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 7,060
+   * - 28
+     - release 1.5: sign-off on the working build, every check of the design passed (30); the record had no rows yet
+     - +10.1
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 7,060

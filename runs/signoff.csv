@@ -29,6 +29,21 @@ attn_engine_1200mhz,setup_slack_ns,0.014677
 attn_engine_1200mhz,synth_cells,42774
 attn_engine_1200mhz,timed_endpoints,33688
 attn_engine_1200mhz,wire_length_um,281425
+attn_engine_error_status,bench_lanes,16
+attn_engine_error_status,bench_row_cycles,523
+attn_engine_error_status,cell_area_um2,7059.8
+attn_engine_error_status,core_area_um2,26539
+attn_engine_error_status,die_area_um2,28004.2
+attn_engine_error_status,excepted_endpoints,0
+attn_engine_error_status,exceptions,2
+attn_engine_error_status,hold_slack_ns,0.013218
+attn_engine_error_status,period_ns,0.833
+attn_engine_error_status,power_mw,72.0937
+attn_engine_error_status,row_cycles_x_lanes,8368
+attn_engine_error_status,setup_slack_ns,0.010117
+attn_engine_error_status,synth_cells,42841
+attn_engine_error_status,timed_endpoints,33954
+attn_engine_error_status,wire_length_um,286186
 attn_engine_irq_error,bench_lanes,16
 attn_engine_irq_error,bench_row_cycles,523
 attn_engine_irq_error,cell_area_um2,6992.85
