@@ -272,3 +272,11 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 0
      - 7,060
+   * - 29
+     - clean-checkout make signoff of releases 1.0 to 1.5, 67 of 67, and release 1.5's release run, SIGNOFF PASS with 31 checks
+     - +10.1
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 7,060

@@ -5,78 +5,90 @@ inference chip. For each query row of 64 INT8 elements it forms 128 scores again
 tile, turns them into probabilities with a table-based exp2, writes them over the scores in four
 single-port SRAM banks, and returns the probability-weighted sum of the V tile as 64 INT8 values.
 It is hardened flat on ASAP7 as one hard macro, which the chip places 32 times, with one outline
-and one set of pins: releases 1.0 to 1.2 at 1.06 GHz, release 1.3 at 1.2 GHz, and release 1.4,
-the 1.2 GHz engine with spare cells and a metal-programmable revision for the next tape-out.
+and one set of pins: releases 1.0 to 1.2 at 1.06 GHz, release 1.3 at 1.2 GHz, release 1.4, the
+1.2 GHz engine with spare cells and a metal-programmable revision for the next tape-out, and
+release 1.5, revision 3, which adds the error cause to IRQ_STATUS as a metal-only ECO on
+release 1.4.
 
 <img src="doc/figures/layout_spares.png" alt="release 1.4 layout" width="480">
 
 Release 1.4's final layout (run 21, `make spares-pictures`): the K tile RAMs at the west, the
 four score banks in the centre and the V tile RAMs at the east along the north edge, the logic
-band below them, the 66 spare clusters in green and the revision's tie pairs in orange.
+band below them, the 66 spare clusters in green and the revision's tie pairs in orange. Release
+1.5 has the same cells in the same places; `doc/figures/eco_error_status.png` shows its 23 used
+spares and rerouted nets (run 26).
 
-## Releases 1.3 and 1.4
+## Releases 1.4 and 1.5
 
-Release 1.3 is the 1.2 GHz grade built from release 1.1's RTL; its figures come from release
-run 18 (commit 3419fbd). Release 1.4 is the same engine rebuilt from RTL with 924 spare cells in 66
-clusters and ID[7:0] set by eight pairs of tie cells, so that a later fix or revision needs
-only metal; a metal-only trial on a copy of it (run 23) set revision 3 and put two spare
-inverters into a cfg_clk net with no cell added, removed, moved or resized. Release 1.4's
-sign-off figures come from release run 24 (`runs/24_release.rst`): a `make NUM_CORES=8 signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit ec01935 and the release run of release
-1.4's configuration on the same build at commit cd29c69; its flow's figures come from runs 20 and
-21. The history and figures of releases 1.0 to 1.3 are in `doc/release_notes.rst`.
+Release 1.4 is the 1.2 GHz engine rebuilt from RTL with 924 spare cells in 66 clusters and ID[7:0]
+set by eight pairs of tie cells. Release 1.5 is revision 3: IRQ_STATUS[1] reads the OR of the
+ERROR bits, so a handler finds the cause of an error interrupt there, and ID reads 0x41544E03. It
+is made on a copy of release 1.4's signed-off database by a script (`eco/error_status/`) that
+wires 23 spares into D | (load & araddr == 0x01C & |errors) at the s_axil_rdata[1] register and
+moves revision bit 0 to its TIEHI, with no cell added, removed, moved or resized. Release 1.4's
+sign-off figures come from release run 24 (commit ec01935). Release 1.5's come from release run
+29 (`runs/29_release.rst`): a `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 375ec11 and the release run of release 1.5's configuration on the same build
+at commit 7f43c90; its ECO's figures come from run 26. Releases 1.0 to 1.3 are in
+`doc/release_notes.rst`.
 
-| target | specification | release 1.3 | release 1.4 |
+| target | specification | release 1.4 | release 1.5 |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty, 0.833 / 1.666 ns | SIGNOFF PASS; release run SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, record compared |
-| setup slack at SS | not negative | +14.7 ps | +10.5 ps |
-| hold slack at SS, FF | not negative; at least 10 ps at FF | +32.9 ps, +13.3 ps | +31.9 ps, +13.2 ps |
-| Vt mix | SLVT at most 35%, RVT at least 30% | SLVT 1.94%, RVT 89.16% | SLVT 1.74%, RVT 89.78% |
-| standard-cell leakage at TT, before and after recovery | reported | 36.19 uW, 18.88 uW | 42.30 uW, 17.73 uW, of it spares 0.153 uW |
-| power on the workload at TT, IR drop | reported; IR at most 3% | 71.70 mW, 0.48% (estimates) | 72.09 mW, 0.48% (estimates); spare flip-flops 263 uW internal at the clock rate |
-| throughput at 16 lanes | at most 558 cycles a row | 523 | 523 |
-| spares | about 2% of cells, all present at final | none | 924 in 66 clusters, 1.94% of 47,599 cells; worst distance 14.3 um |
-| revision | eight pairs; ID 0x41544E02 | none (ID constant) | eight pairs in place, ID 0x41544E02; the trial reads 3 |
-| outline, pins, power pins, M7 stripes | release 1.3's; LEF outline and pins equal | release 1.2's | abstract LEF byte for byte release 1.3's |
-| utilization, cells | at floorplan and final; at most 100,000 | 54.3%, 58.41%; 47,235 | 54.2%, 58.81%; 42,550 synthesized, 47,599 final |
-| scan | eight chains within 5% | 992 to 993 | 1,009 to 1,010, spares on them |
+| sign-off | SIGNOFF PASS, every check, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty, 0.833 / 1.666 ns; frozen and goals pass | SIGNOFF PASS; release run SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, frozen and goals passed; release run SIGNOFF PASS, 31 checks, record compared; the same ECO with its change off fails equiv, rtl and frozen |
+| setup at SS, hold at SS and FF | not negative; hold at FF at least 10 ps; the changed read paths reported | +10.5 ps; +31.9 ps, +13.2 ps | +10.1 ps (end-of-job path); +31.9 ps, +13.2 ps; s_axil_araddr to s_axil_rdata[1] +90.3 ps (+173.1 in 1.4), the new term +216.1 ps, irq +285.1 ps |
+| cells changed | 0 added, removed, moved, resized; spares used listed | (a new layout) | 0, 0, 0, 0; 23 spares in clusters 03, 04, 15, 02, 16 listed; 52 nets rerouted (51 touched) |
+| Vt mix, leakage at TT | release 1.4's mix; leakage reported | SLVT 1.74%, RVT 89.78%; 17.73 uW | SLVT 1.74%, RVT 89.78%; 17.73 uW |
+| power on the workload at TT, IR drop | reported; IR at most 3% | 72.09 mW, 0.48% (estimates) | 72.09 mW, 0.48% (estimates) |
+| throughput at 16 lanes | 523 expected; at most 558 cycles a row | 523 | 523 |
+| revision and function | ID 0x41544E03; IRQ_STATUS[1] in the bench on RTL and ECO netlist | ID 0x41544E02 | ID 0x41544E03; bench passes on the RTL and the ECO netlist; 14 of 14 mutants of the change caught |
+| outline, pins, power pins, M7 stripes | release 1.4's; LEF outline, pins and M7 obstructions equal | release 1.3's | abstract LEF byte for byte release 1.4's |
+| scan | release 1.4's chains; shift simulation passes | 1,009 to 1,010, spares on them | release 1.4's chains; shift simulation passes |
 | DRC, LVS, routing, antennas | clean as sign-off judges them | clean; no antenna rules in the kit | clean; no antenna rules in the kit |
-| own checks | each fails on its planted fault | 10 of 10 faults | 11 own checks with the spare cluster and revision checks, 13 of 13 faults |
-| coverage, mutants | 90%; 85% and 70% | 98.6%, 98.2%; 90%, 85% | 98.6%, 98.2%; 90%, 85%; the change's 8 mutants caught |
+| own checks | each fails on its planted fault | 13 of 13 faults | 14 of 14 faults, with the unlisted-spare fault; own equivalence proof of the ECO netlist passes and fails with the change off |
+| coverage, mutants | 90%; 85% and 70% | 98.6%, 98.2%; 90%, 85% | 98.6%, 98.2%; 90%, 85% |
 
 Power, IR drop and every SRAM timing figure rest on the fakeram macros' typical-only views and
 assumed powers, and are estimates.
 
 ## Status
 
-Closed: releases 1.3 and 1.4 are signed off. `make signoff` from a clean checkout beside the
-project passed on the five configurations with the lock compared, the faults judged and the own
-checks passing on the five layouts (51 of 51), and the release run of sign-off on release 1.4's
-configuration passed with the release bars, the record compared and nothing pending (run 24).
-Release 1.4's flow closes 0.833 ns with the spares in place, with the grade's one-corner sessions
-and margins, meets the Vt mix, and leaks less than release 1.3; its LEF equals release 1.3's, and
-the spare cluster and revision checks pass. The metal-only trial passes its own sign-off (frozen,
-equivalence with the RTL at revision 3, routing, LVS, DRC, goals) and its revision and M7 checks,
-and the same trial with no change fails them (run 23). Releases 1.0 to 1.3 rebuild byte for byte
-with release 1.4's scripts (`make check-release-sums`). CI (`.ci/run` with an empty HOME on a
-clean clone) passed 12 of 12 in 9.6 minutes at commit f2892af.
+Closed: releases 1.4 and 1.5 are signed off. `make signoff` from a clean checkout beside the
+project passed on the six configurations with the lock compared, the faults judged and the own
+checks passing on the six layouts (67 of 67), and the release run of sign-off on release 1.5's
+configuration passed with the release bars, the record compared and nothing pending (run 29).
+Release 1.5's ECO is a metal-only change on release 1.4's database: frozen base layers, pins and
+outline, 0 cells changed, its LEF equal to release 1.4's, the bench passing on the RTL and on the
+ECO netlist with every run, the project's own proof of the ECO netlist against the RTL complete,
+and the same script with the change off failing sign-off and the proof (run 27). Releases 1.0 to
+1.4 rebuild byte for byte (`make check-release-sums`, 39 files). The Liberty comparison's 676 ps
+on release 1.4 was an artefact of the comparison, now mended (run 25). CI (`.ci/run` with an empty
+HOME on a clean clone) passed 15 of 15 in 13.8 minutes at commit 7f43c90.
 
 Open:
 
-- The metal-only trial's sign-off runs with `--only`, so its verdict is PARTIAL; the locked
-  testbench checks ID revision 2 in every run and cannot run on revision 3, so the trial has no
-  bench, timing or power check of sign-off's, and its configuration does not include the locked
-  limits (run 23). The trial used a revision pair and two inverters; no other spare was tried.
-- Sign-off's logic, equivalence and crossing checks judged the placed netlist with spares only
-  after the flow had once reached the final layout, not before it as the plan asked (run 19).
-- The end-of-job path (design review G1) keeps +10.35 ps at SS in the flow's timing, against
-  +47.8 ps in release 1.3, on the SLVT and LVT cells the recovery left.
+- The extracted pin capacitance of 19 AXI4-Lite ports moves by -1.7% to +3.1% at SS through
+  coupling to the rerouted wires beside their nets; their gate loads and wires are release 1.4's
+  (*Integration notes*, section Release 1.5).
+- Sign-off counts a placed cell that was unconnected and gains its first net as an added cell
+  (a probe on release 1.4 that only connected one spare TIEHI read `cells_added: 1`, run 26).
+  Release 1.5 therefore uses no spare input that needs a constant 1 (no OAI22, no TIEHI), which
+  costs a fifth cluster; the probe is the only evidence and the count was not raised as a
+  pending item, since no release fails it.
+- The old read path of s_axil_rdata[1] lost 82.8 ps to the gates at D (+90.3 ps left at SS), and
+  the end-of-job path (design review G1) is the worst setup path at +10.1 ps, 0.5 ps less than
+  in release 1.4, taken to come from coupling to the new wires (run 28).
+- Sign-off's rtl check rests 686 of its 24,885 compare points, in the output stage's
+  multiplier, on 20,000 random cycles rather than a proof, as on release 1.4; the project's own
+  proof of the ECO netlist is complete (run 29).
+- The testbench's model treats a START written within four core cycles after a core reset ends
+  as uncertain for START_BUSY and START_NO_TILE but not for ZERO_ROWS; no run writes such a START
+  with ROW_COUNT 0, and the locked bench was left as it is.
 - The spare flip-flops' internal power is 263 uW at the clock's rate by the Vt report, about twice
-  the plan's estimate; sign-off's workload power rose by 0.39 mW in all.
-- Six mutants survive the locked testbench, within the bars, the same six as on release 1.3; the
-  sampled mutants drew none in release 1.4's change, which its own eight mutants cover.
-- The open items of releases 1.0 to 1.3 in `doc/release_notes.rst` hold for release 1.4 where
-  they concern the RTL, the testbench, the SRAM views and the views' method.
+  the plan's estimate (release 1.4).
+- Six mutants survive the locked testbench, within the bars, the same six as on releases 1.3 and
+  1.4; the change's own fourteen mutants are all caught.
+- The open items of releases 1.0 to 1.3 in `doc/release_notes.rst` hold for releases 1.4 and 1.5
+  where they concern the RTL, the testbench, the SRAM views and the views' method.
 
 ## Building and testing
 
@@ -84,22 +96,26 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's selftest, lint, sign-off's function checks on the RTL of releases 1.0, 1.1
-and 1.4, the mutant checks of the changes of releases 1.1 and 1.4 with their planted faults, and
-the flows of release 1.0, the grade and release 1.4 through placement with their early checks,
-constraints, equivalence and floorplan checks, two at a time, and ends with `N passed, N failed`.
+It runs the model's selftest, lint, sign-off's function checks on the RTL of releases 1.0, 1.1,
+1.4 and 1.5, the mutant checks of the changes of releases 1.1, 1.4 and 1.5 with their planted
+faults, and the flows of release 1.0, the grade and release 1.4 through placement with their
+early checks, constraints, equivalence and floorplan checks, two at a time, and ends with
+`N passed, N failed`. Release 1.5's ECO needs release 1.4's routed database, so it runs in
+`make signoff` and not in CI.
 
-`make signoff` rebuilds the five releases from a clean checkout with their views, signs off
-their five configurations (`signoff/attn_engine*.toml`, the trial's aside) and runs the own
-checks on the five layouts; `make views` builds the hand-off views, release 1.4's into
-`build/grade/spares/views`, with its LEF compared with release 1.3's. Release 1.4's targets:
-`spares-place`, `spares-final`, `spares-gds`, `spares-views`, `spares-unit-slack`,
-`spares-check-spares`, `spares-check-revision`, `spares-mutants`, `spares-map`,
-`spares-pictures`, `spares-signoff-full`, and for the metal-only trial `spares-trial`,
-`spares-trial-checks` and `spares-trial-signoff` (`TRIAL_NAME=trial_unchanged` for the trial
-that changes nothing). *Integration notes* (`doc/integration.rst`) say what each view holds and
-what the chip takes over for each release; *Specification*, sections Release 1.3 speed grade and
-Release 1.4 spare cells and metal revision, derive them.
+`make signoff` rebuilds the six releases from a clean checkout with their views, signs off
+their six configurations (`signoff/attn_engine*.toml`, the trial's aside), runs the own checks on
+the six layouts, and signs off release 1.5's ECO run with the change switched off, which must
+fail; `make views` builds the hand-off views, release 1.5's into `build/eco/error_status/views`,
+with its LEF compared with release 1.4's and its Liberty arcs with release 1.4's. Release 1.5's
+targets: `status-eco` (the ECO stage, its timing sessions, GDS and the synthesis of its RTL;
+`STATUS_ECO=eco_unchanged` for the run with the change off), `status-used`,
+`status-equivalence`, `status-views`, `status-check-spares`, `status-check-revision`,
+`status-mutants`, `status-map`, `status-picture`, `status-signoff-full` and
+`status-unchanged-signoff`. Release 1.4's are the `spares-` targets, with the metal-only trial
+(`spares-trial`). *Integration notes* (`doc/integration.rst`) say what each view holds and what
+the chip takes over for each release; *Specification*, sections Release 1.3 speed grade, Release
+1.4 spare cells and metal revision and Release 1.5 error status, derive them.
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS counts as signed off),
 OpenROAD, Yosys, Verilator, KLayout and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts
@@ -116,7 +132,7 @@ the step each runs are in `tools/README.rst`.
 | `tests/` | test vectors written by the model, the mutants of the RTL changes, the scan and reset simulations, and the faults planted in the own checks |
 | `constraints/` | the SDC of the func and shift modes, and the grade's func SDC |
 | `flow/` | the layout stages, run in OpenROAD's Tcl |
-| `eco/` | release 1.1's error interrupt ECO (`irq_error/`) and release 1.2's leakage recovery (`leakage/`) |
+| `eco/` | release 1.1's error interrupt ECO (`irq_error/`), release 1.2's leakage recovery (`leakage/`) and release 1.5's metal-only ECO (`error_status/`: RTL and testbench patches, description, the ECO stage and its timing script, the list of used spares, make include) |
 | `grade/` | release 1.3, the 1.2 GHz grade (`1200mhz/`: settings, pin list, description, make include), and release 1.4 (`spares/`: settings, RTL patch, description, make include, the list of used spares and the metal-only trial's RTL patch) |
 | `tools/` | the make include, synthesis script and hooks of the team's tools |
 | `scripts/` | the project's own checks and generators |
