@@ -27,11 +27,20 @@ proc judge {name ok detail} {
     }
 }
 
-# outline
+# outline: the die is the core of the settings and its margin on each side,
+# and the core holds the whole rows and sites that fit in it
 set width [um [$core dx]]
 set height [um [$core dy]]
-judge outline [expr {abs($width - $CORE_WIDTH) < 0.01 && abs($height - $CORE_HEIGHT) < 0.01}] \
-    [format "core %.3f x %.3f um, settings %.3f x %.3f" $width $height $CORE_WIDTH $CORE_HEIGHT]
+set row_box [[lindex [$block getRows] 0] getBBox]
+set row_height [um [$row_box dy]]
+set rows_fit [expr {int(floor($CORE_HEIGHT / $row_height + 1e-6))}]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+judge outline [expr {abs($die_width - $CORE_WIDTH - 2 * $CORE_MARGIN) < 0.01
+    && abs($die_height - $CORE_HEIGHT - 2 * $CORE_MARGIN) < 0.01
+    && abs($width - $CORE_WIDTH) < 0.01 && abs($height - $rows_fit * $row_height) < 0.01}] \
+    [format "die %.3f x %.3f um, core %.3f x %.3f um (%d rows); settings %.3f x %.3f with %.2f um margins" \
+        $die_width $die_height $width $height $rows_fit $CORE_WIDTH $CORE_HEIGHT $CORE_MARGIN]
 judge aspect [expr {abs($width / $height - $CORE_ASPECT_RATIO) < 0.01}] \
     [format "%.3f wide by tall, target %.2f" [expr {$width / $height}] $CORE_ASPECT_RATIO]
 
@@ -153,22 +162,87 @@ foreach inst [$block getInsts] {
 }
 judge macro_count [expr {[dict size $macros] == 8}] "[lsort [dict keys $macros]]"
 
-# orientations of the floorplan's table: the pins of each pair face their channel,
-# and the upper score banks are flipped so that their address pins meet the lower ones'
-set orientations {k_ram0 MY k_ram1 R0 s_bank0 R180 s_bank1 MY s_bank2 MX s_bank3 R0 v_ram0 MY v_ram1 R0}
-set wrong {}
-dict for {name orient} $orientations {
-    if {![dict exists $macros $name] || [[dict get $macros $name] getOrient] ne $orient} {
-        lappend wrong $name
-    }
-}
-judge macro_orientation [expr {![llength $wrong]}] "wrong: [expr {[llength $wrong] ? $wrong : {none}}]"
-
 proc box_of {name} {
     global macros
     set box [[dict get $macros $name] getBBox]
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
+
+# A level that gives no macro table and no pin regions in its settings has the
+# released floorplan, whose tables stand in their own file.
+if {![info exists MACRO_TABLE] && ![info exists PIN_REGIONS]} {
+    source flow/floorplan_table.tcl
+}
+
+# macro table: place, orientation and the core edges each macro touches. The
+# macro stage snaps each macro down onto M4 tracks, so an edge within 0.1 um
+# of the core's counts as touching it.
+if {![info exists MACRO_PLACE_TOLERANCE]} {
+    set MACRO_PLACE_TOLERANCE 0.15
+}
+set sides {west east north south}
+set reach [expr {round(0.1 * $dbu)}]
+set wrong {}
+set listed {}
+if {![info exists MACRO_TABLE] || [catch {llength $MACRO_TABLE}]} {
+    lappend wrong "no readable MACRO_TABLE"
+    set MACRO_TABLE {}
+}
+if {![string is double -strict $MACRO_PLACE_TOLERANCE] || $MACRO_PLACE_TOLERANCE < 0} {
+    lappend wrong "tolerance '$MACRO_PLACE_TOLERANCE'"
+    set MACRO_PLACE_TOLERANCE 0
+}
+set tolerance [expr {round($MACRO_PLACE_TOLERANCE * $dbu)}]
+foreach row $MACRO_TABLE {
+    if {[catch {llength $row} fields] || $fields != 5} {
+        lappend wrong "malformed row {$row}"
+        continue
+    }
+    lassign $row name orient x y edges
+    if {$orient ni {R0 MY MX R180} || ![string is double -strict $x] || ![string is double -strict $y]
+        || [catch {lsort -unique $edges} unique] || [llength $unique] != [llength $edges]
+        || [llength [lsort -unique [concat $sides $edges]]] != [llength $sides]} {
+        lappend wrong "malformed row {$row}"
+        continue
+    }
+    if {$name in $listed} {
+        lappend wrong "$name listed twice"
+        continue
+    }
+    lappend listed $name
+    if {![dict exists $macros $name]} {
+        lappend wrong "$name not in the design"
+        continue
+    }
+    lassign [box_of $name] x0 y0 x1 y1
+    set left [expr {$x0 - [$die xMin]}]
+    set bottom [expr {$y0 - [$die yMin]}]
+    if {abs($left - round($x * $dbu)) > $tolerance || abs($bottom - round($y * $dbu)) > $tolerance} {
+        lappend wrong [format "%s at (%.3f, %.3f), table (%.3f, %.3f)" $name [um $left] [um $bottom] $x $y]
+    }
+    set inst_orient [[dict get $macros $name] getOrient]
+    if {$inst_orient ne $orient} {
+        lappend wrong "$name $inst_orient, table $orient"
+    }
+    set touched {}
+    foreach edge $sides gap [list [expr {$x0 - [$core xMin]}] [expr {[$core xMax] - $x1}] \
+            [expr {[$core yMax] - $y1}] [expr {$y0 - [$core yMin]}]] {
+        if {abs($gap) <= $reach} {
+            lappend touched $edge
+        }
+    }
+    if {[lsort $touched] ne [lsort $edges]} {
+        lappend wrong "$name touches [expr {[llength $touched] ? $touched : {no edge}}], table [expr {[llength $edges] ? $edges : {no edge}}]"
+    }
+}
+foreach name [lsort [dict keys $macros]] {
+    if {$name ni $listed} {
+        lappend wrong "$name has no row"
+    }
+}
+judge macro_table [expr {[llength $listed] && ![llength $wrong]}] \
+    [format "%d rows, place within %.3f um, orientation, core edges touched; faults: %s" \
+        [llength $MACRO_TABLE] $MACRO_PLACE_TOLERANCE [expr {[llength $wrong] ? [join $wrong {; }] : {none}}]]
 
 if {[dict size $macros] == 8} {
     # legal: fixed, inside the core, apart
@@ -189,23 +263,6 @@ if {[dict size $macros] == 8} {
         }
     }
     judge macro_legal [expr {![llength $illegal]}] "fixed, inside the core and apart; faults: [lsort -unique $illegal]"
-
-    # along the north edge, K against the west edge and V against the east edge,
-    # each lower score bank right under its upper one
-    set top_gap 0
-    foreach name {k_ram0 k_ram1 s_bank0 s_bank2 v_ram0 v_ram1} {
-        set top_gap [expr {max($top_gap, [$core yMax] - [lindex [box_of $name] 3])}]
-    }
-    foreach {upper lower} {s_bank0 s_bank1 s_bank2 s_bank3} {
-        set top_gap [expr {max($top_gap, [lindex [box_of $upper] 1] - [lindex [box_of $lower] 3])}]
-    }
-    set west_gap [expr {[lindex [box_of k_ram0] 0] - [$core xMin]}]
-    set east_gap [expr {[$core xMax] - [lindex [box_of v_ram1] 2]}]
-    set order [expr {[lindex [box_of k_ram1] 2] < [lindex [box_of s_bank0] 0]
-        && [lindex [box_of s_bank2] 2] < [lindex [box_of v_ram0] 0]}]
-    judge macro_row [expr {[um $top_gap] < 0.1 && $west_gap == 0 && $east_gap == 0 && $order}] \
-        [format "top edges within %.3f um of the core's or of the bank above, west %.3f um, east %.3f um, groups K, banks, V" \
-            [um $top_gap] [um $west_gap] [um $east_gap]]
 
     # pin channels inside each pair
     set channels {}
@@ -244,31 +301,67 @@ if {[dict size $macros] == 8} {
         [format "halo %.2f x %.2f um: rows inside %d, cells inside %d" $MACRO_ROWS_HALO_X $MACRO_ROWS_HALO_Y $rows_inside $intruders]
 }
 
-# pin sides, the streams below the macros
-set band_top [$core yMax]
-dict for {name inst} $macros {
-    set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
+# pin regions: every signal pin on the edge and within the span of the first
+# row that matches its name
+set regions {}
+set malformed {}
+if {![info exists PIN_REGIONS] || [catch {llength $PIN_REGIONS}]} {
+    lappend malformed "no readable PIN_REGIONS"
+    set PIN_REGIONS {}
 }
+foreach row $PIN_REGIONS {
+    if {[catch {llength $row} fields] || $fields != 4} {
+        lappend malformed $row
+        continue
+    }
+    lassign $row pattern side low high
+    if {$side ni $sides || ![string is double -strict $low] || ![string is double -strict $high] || $low > $high} {
+        lappend malformed $row
+        continue
+    }
+    lappend regions $row
+}
+set counts [lrepeat [llength $regions] 0]
 set misplaced {}
+set unmatched {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[string match s_axis_* $name]} {
-        set ok [expr {[$box xMin] == [$die xMin] && $y < $band_top}]
-    } elseif {[string match m_axis_* $name]} {
-        set ok [expr {[$box xMax] == [$die xMax] && $y < $band_top}]
-    } else {
-        set ok [expr {[$box yMin] == [$die yMin]}]
+    set index 0
+    foreach row $regions {
+        if {[string match [lindex $row 0] $name]} break
+        incr index
     }
-    if {!$ok} {
+    if {$index == [llength $regions]} {
+        lappend unmatched $name
+        continue
+    }
+    lset counts $index [expr {[lindex $counts $index] + 1}]
+    lassign [lindex $regions $index] pattern side low high
+    set bpin [lindex [$bterm getBPins] 0]
+    if {$bpin eq ""} {
+        lappend misplaced $name
+        continue
+    }
+    set box [$bpin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 - [$die yMin]}]
+    switch $side {
+        west {set ok [expr {[$box xMin] == [$die xMin]}]; set along $y}
+        east {set ok [expr {[$box xMax] == [$die xMax]}]; set along $y}
+        south {set ok [expr {[$box yMin] == [$die yMin]}]; set along $x}
+        north {set ok [expr {[$box yMax] == [$die yMax]}]; set along $x}
+    }
+    if {!$ok || [um $along] < $low || [um $along] > $high} {
         lappend misplaced $name
     }
 }
-judge pin_sides [expr {![llength $misplaced]}] \
-    "input stream west, output stream east, the rest south; misplaced [llength $misplaced] [lrange $misplaced 0 4]"
+proc some {items} {
+    expr {[llength $items] ? "[llength $items] ([join [lrange $items 0 4] {, }])" : "none"}
+}
+set summary [lmap row $regions count $counts {format "%s %s %g to %g um: %d" {*}$row $count}]
+judge pin_regions [expr {[llength $regions] && ![llength $malformed] && ![llength $misplaced] && ![llength $unmatched]}] \
+    "[expr {[llength $summary] ? [join $summary {, }] : {no regions}}]; misplaced [some $misplaced]; unmatched [some $unmatched]; malformed rows [some $malformed]"
 
 # scan chains, traced from each scan input through buffers, inverters and
 # lockup latches; repair may rebuffer a scan input with an inverter behind a
