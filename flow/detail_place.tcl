@@ -20,6 +20,11 @@ repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 
 detailed_placement
 optimize_mirroring
+
+# a level's own step on the legal placement, which its settings name
+if {[info exists PLACE_HOOK]} {
+    source $PLACE_HOOK
+}
 check_placement -verbose
 
 # supplies of the cells that repair and scan added

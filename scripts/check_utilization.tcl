@@ -7,16 +7,22 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set failures {}
 
-# the outline frozen at RTL freeze
+# The outline frozen at RTL freeze: the die is the settings' core and a
+# margin on each side, and the core holds the whole rows that fit, so a
+# height that is no whole number of rows leaves the rest in the north margin.
 set width [expr {double([$core dx]) / $dbu}]
 set height [expr {double([$core dy]) / $dbu}]
 set margin [expr {double([$core xMin] - [$die xMin]) / $dbu}]
-set outline_ok [expr {abs($width - $CORE_WIDTH) < 0.001 && abs($height - $CORE_HEIGHT) < 0.001
+set row_height [expr {double([[[lindex [$block getRows] 0] getBBox] dy]) / $dbu}]
+set rows_fit [expr {int(floor($CORE_HEIGHT / $row_height + 1e-6))}]
+set outline_ok [expr {abs($width - $CORE_WIDTH) < 0.001 && abs($height - $rows_fit * $row_height) < 0.001
     && abs($margin - $CORE_MARGIN) < 0.001
+    && abs(double([$die dx]) / $dbu - $CORE_WIDTH - 2 * $CORE_MARGIN) < 0.001
+    && abs(double([$die dy]) / $dbu - $CORE_HEIGHT - 2 * $CORE_MARGIN) < 0.001
     && [$die dx] - [$core dx] == 2 * ([$core xMin] - [$die xMin])
-    && [$die dy] - [$core dy] == 2 * ([$core yMin] - [$die yMin])}]
-puts [format "outline: core %.3f x %.3f um inside a margin of %.3f um, frozen %.3f x %.3f inside %.3f" \
-    $width $height $margin $CORE_WIDTH $CORE_HEIGHT $CORE_MARGIN]
+    && [$core yMin] - [$die yMin] == [$core xMin] - [$die xMin]}]
+puts [format "outline: core %.3f x %.3f um (%d rows) inside a margin of %.3f um, frozen %.3f x %.3f inside %.3f" \
+    $width $height $rows_fit $margin $CORE_WIDTH $CORE_HEIGHT $CORE_MARGIN]
 if {!$outline_ok} {
     lappend failures outline
 }

@@ -171,6 +171,13 @@ proc revert_cells {names reason} {
     upvar #0 table table
     set undone 0
     foreach name $names {
+        # The timer names a cell with plain brackets and the table by its
+        # database name, which escapes them; a level that sets this looks a
+        # timer name up in the database's form, so that indexed registers can
+        # go back too. The released levels ran without it.
+        if {[info exists ::LEAKAGE_REVERT_INDEXED_NAMES] && $::LEAKAGE_REVERT_INDEXED_NAMES} {
+            set name [string map {[ \\[ ] \\]} $name]
+        }
         if {![dict exists $table $name]} continue
         lassign [dict get $table $name] original master saved spent outcome
         if {$master eq $original} continue
