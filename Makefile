@@ -24,10 +24,10 @@ export PLACE_START ?= 2_5_scan_swap
 # the test command of CI; the patched copies are made first, since the checks
 # run two at a time and several of them read the same copies
 test:
-	$(MAKE) --no-print-directory eco-patch grade-patch spares-patch status-patch
+	$(MAKE) --no-print-directory eco-patch grade-patch spares-patch status-patch tall-patch
 	scripts/run_checks.sh -j 2 model-selftest lint signoff-ci eco-signoff-ci eco-mutants eco-mutants-fault ci-flow \
 		grade-ci-flow spares-signoff-ci spares-mutants spares-mutants-fault spares-ci-flow \
-		status-signoff-ci status-mutants status-mutants-fault
+		status-signoff-ci status-mutants status-mutants-fault tall-same-as-status tall-signoff-ci tall-ci-flow
 
 model-selftest:
 	python3 model/attn_model.py selftest
@@ -65,11 +65,17 @@ $(FLOW)/2_1_floorplan.sum: $(FLOW)/1_synth.v FORCE
 $(FLOW)/2_1_floorplan.odb: $(FLOW)/2_1_floorplan.sum
 	$(call pnr_run,flow/floorplan.tcl,$(LOGS)/2_1_floorplan.log)
 
+# A derivative with another floorplan names its own macro, pin and spare
+# stages; the released levels keep the shared ones.
+MACROS_SCRIPT ?= flow/macros.tcl
+PINS_SCRIPT ?= flow/pins.tcl
+SPARES_SCRIPT ?= flow/spare_cells.tcl
+
 $(FLOW)/2_2_macros.sum: $(FLOW)/2_1_floorplan.odb FORCE
-	@$(SUM) $@ $< flow/macros.tcl $(LAYOUT_COMMON)
+	@$(SUM) $@ $< $(MACROS_SCRIPT) $(LAYOUT_COMMON)
 
 $(FLOW)/2_2_macros.odb: $(FLOW)/2_2_macros.sum
-	$(call pnr_run,flow/macros.tcl,$(LOGS)/2_2_macros.log)
+	$(call pnr_run,$(MACROS_SCRIPT),$(LOGS)/2_2_macros.log)
 
 $(FLOW)/2_3_pdn.sum: $(FLOW)/2_2_macros.odb FORCE
 	@$(SUM) $@ $< flow/pdn.tcl $(LAYOUT_COMMON)
@@ -81,10 +87,10 @@ $(FLOW)/2_3_pdn.odb: $(FLOW)/2_3_pdn.sum
 # then counts among the stage's inputs as PIN_LIST
 PIN_LIST ?=
 $(FLOW)/2_4_pins.sum: $(FLOW)/2_3_pdn.odb FORCE
-	@$(SUM) $@ $< flow/pins.tcl $(LAYOUT_COMMON) $(FUNC_SDC) $(PIN_LIST)
+	@$(SUM) $@ $< $(PINS_SCRIPT) $(LAYOUT_COMMON) $(FUNC_SDC) $(PIN_LIST)
 
 $(FLOW)/2_4_pins.odb: $(FLOW)/2_4_pins.sum
-	$(call pnr_run,flow/pins.tcl,$(LOGS)/2_4_pins.log)
+	$(call pnr_run,$(PINS_SCRIPT),$(LOGS)/2_4_pins.log)
 
 $(FLOW)/2_5_scan_swap.sum: $(FLOW)/2_4_pins.odb FORCE
 	@$(SUM) $@ $< flow/scan_swap.tcl $(LAYOUT_COMMON)
@@ -95,10 +101,10 @@ $(FLOW)/2_5_scan_swap.odb: $(FLOW)/2_5_scan_swap.sum
 # A release with spare cells fixes them, and the revision's tie cells, after
 # the scan flops.
 $(FLOW)/2_6_spares.sum: $(FLOW)/2_5_scan_swap.odb FORCE
-	@$(SUM) $@ $< flow/spare_cells.tcl $(LAYOUT_COMMON)
+	@$(SUM) $@ $< $(SPARES_SCRIPT) $(LAYOUT_COMMON)
 
 $(FLOW)/2_6_spares.odb: $(FLOW)/2_6_spares.sum
-	$(call pnr_run,flow/spare_cells.tcl,$(LOGS)/2_6_spares.log)
+	$(call pnr_run,$(SPARES_SCRIPT),$(LOGS)/2_6_spares.log)
 
 # placement: global, scan chains by location, repair and legal placement
 $(FLOW)/3_1_global_place.sum: $(FLOW)/$(PLACE_START).odb FORCE
@@ -113,8 +119,11 @@ $(FLOW)/3_2_scan_stitch.sum: $(FLOW)/3_1_global_place.odb FORCE
 $(FLOW)/3_2_scan_stitch.odb: $(FLOW)/3_2_scan_stitch.sum
 	$(call pnr_run,flow/scan_stitch.tcl,$(LOGS)/3_2_scan_stitch.log)
 
+# a level's settings may name a step of its own at the end of placement
+# (PLACE_HOOK), which make then counts among the stage's inputs
+PLACE_HOOK ?=
 $(FLOW)/3_3_detail_place.sum: $(FLOW)/3_2_scan_stitch.odb FORCE
-	@$(SUM) $@ $< flow/detail_place.tcl $(LAYOUT_COMMON) $(FUNC_SDC)
+	@$(SUM) $@ $< flow/detail_place.tcl $(LAYOUT_COMMON) $(FUNC_SDC) $(PLACE_HOOK)
 
 $(FLOW)/3_place.odb $(FLOW)/3_place.def $(FLOW)/3_place.v &: $(FLOW)/3_3_detail_place.sum
 	$(call pnr_run,flow/detail_place.tcl,$(LOGS)/3_3_detail_place.log)
@@ -250,14 +259,14 @@ signoff-full: $(FLOW)/6_final.gds $(HANDOFF_VIEWS)
 # The releases are judged three at a time, four threads each, since a
 # fourth beside them would pass the machine's memory.
 signoff-runs:
-	$(MAKE) --no-print-directory -j 3 status-signoff-full spares-signoff-full grade-signoff-full signoff-full eco-signoff-full \
-		leakage-signoff-full
+	$(MAKE) --no-print-directory -j 3 tall-signoff-full status-signoff-full spares-signoff-full grade-signoff-full signoff-full \
+		eco-signoff-full leakage-signoff-full
 
 signoff:
 	scripts/run_checks.sh views signoff-runs $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(LEAK_OWN_CHECKS) $(GRADE_OWN_CHECKS) \
 		$(SPARES_OWN_CHECKS) $(STATUS_OWN_CHECKS) grade-compare-lef spares-compare-lef status-compare-lef check-release-sums \
 		eco-mutants eco-mutants-fault spares-mutants spares-mutants-fault status-mutants status-mutants-fault status-used \
-		status-equivalence status-unchanged-signoff
+		status-equivalence status-unchanged-signoff $(TALL_OWN_CHECKS) tall-same-as-status tall-clock-report tall-g1-path
 
 # releases 1.0 to 1.4 as built from the commits of releases 1.2, 1.3 and 1.4
 check-release-sums:
@@ -453,10 +462,10 @@ $(VIEWS)/attn_engine.v: $(FLOW)/6_final.v
 HANDOFF_VIEWS := $(VIEWS)/attn_engine.gds $(ABSTRACT_LEF) $(LIBERTY_VIEWS) $(VIEWS)/attn_engine.v $(SDC_VIEWS) $(VT_REPORT)
 
 # release 1.0's views, then those of releases 1.1 (eco-views), 1.2
-# (leakage-views), 1.3 (grade-views), 1.4 (spares-views) and 1.5
-# (status-views), except inside their own make, which builds their views in
-# release 1.0's targets
-views: $(HANDOFF_VIEWS) $(if $(ECO_NESTED),,eco-views leakage-views grade-views spares-views status-views)
+# (leakage-views), 1.3 (grade-views), 1.4 (spares-views), 1.5 (status-views)
+# and 1.6 (tall-views), except inside their own make, which builds their views
+# in release 1.0's targets
+views: $(HANDOFF_VIEWS) $(if $(ECO_NESTED),,eco-views leakage-views grade-views spares-views status-views tall-views)
 	@ls -l $(HANDOFF_VIEWS)
 
 .PHONY: views
@@ -477,3 +486,4 @@ include eco/leakage/eco.mk
 include grade/1200mhz/grade.mk
 include grade/spares/spares.mk
 include eco/error_status/eco.mk
+include derivative/tall/tall.mk
