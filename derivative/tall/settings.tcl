@@ -76,3 +76,11 @@ set PLACEMENT_REGIONS {
 set PLACE_HOOK derivative/tall/port_cells.tcl
 set CLOCK_PORTS {core_clk cfg_clk}
 set CLOCK_PORT_BUFFER BUFx12f_ASAP7_75t_R
+
+# Sign-off's extraction reads the long wires from the stream pins to the
+# input register, near the tile RAMs, about 9% heavier than the flow's, and
+# its worst such path 17.6 ps later (run 32). Post-route repair therefore aims
+# 30 ps above setup at SS and the Vt recovery keeps 25 ps on every path that
+# it slows, where release 1.4 aims 15 and keeps 10.
+set ECO_SETUP_MARGIN 30
+set VT_RECOVERY_SETUP_MARGIN 25
