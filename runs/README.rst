@@ -280,3 +280,27 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 0
      - 7,060
+   * - 30
+     - release 1.6's first tall floorplan through placement and global route; no overflow at the end, detailed route clean
+     - +28.8
+     - 0
+     - -
+     - 0
+     - 0
+     - 7,008
+   * - 31
+     - release 1.6 through Vt recovery in five passes (register block region, port and clock port buffers); sign-off of its layout failed setup at SS by 7.2 ps on one stream input
+     - -7.2
+     - -7.2
+     - +12.2
+     - 0
+     - 0
+     - 7,101
+   * - 32
+     - release 1.6 with post-route setup margins of 30 and 25 ps, SIGNOFF PASS with 29 checks, own checks passing
+     - +14.2
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 7,102
