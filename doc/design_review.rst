@@ -12,7 +12,8 @@ its work and found G1 to G5; the grade's outcome for each is given below. The pl
 S6, which section Release 1.4 spare cells and metal revision gives with a review of its RTL change.
 The plan of release 1.5, the error cause in IRQ_STATUS made as a metal-only ECO, was reviewed
 before its work and found E1 to E5, which section Release 1.5 error status gives with the change's
-own cases.
+own cases. The plan of release 1.6, release 1.5's engine laid out anew in a tall outline, was
+reviewed before its work and found T1 to T6, which section Release 1.6 tall outline gives.
 
 .. list-table::
    :header-rows: 1
@@ -512,3 +513,120 @@ Change's own cases
        and ``make status-used`` compares with the committed list.
      - ``make status-check-spares``, and its planted fault ``spares_unlisted``, a used spare left
        off the list
+
+Release 1.6 tall outline
+------------------------
+
+The plan of release 1.6, release 1.5's engine laid out anew in release 1.4's outline turned a
+quarter, was reviewed in one read that had the requirements and the whole plan and worked cases
+against release 1.4's floorplan, pin, grid and spare scripts, its own checks, the kit's macro views
+and the runs of releases 1.0 to 1.5. The read found three serious faults and three minor ones, and
+the plan was fixed for each. *Specification*, section Release 1.6 tall outline, holds the resulting
+rules. The covering runs are run 30 (the first synthesis against the logic areas and the first
+floorplan at placement and global route), run 31 (the flow to the end with the register block's
+placement region and the port and clock port buffers, and a first sign-off), run 32 (sign-off of
+``attn_engine_tall`` on the final layout with larger post-route setup margins, the own checks and
+their planted faults, the clock tree report and the end-of-job path) and run 33 (the release run
+from a clean checkout and CI's time).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - T1
+     - Release 1.4's spare stage puts clusters in one band below the lowest macro and one column in
+       each gap between macro columns. In the tall floorplan the lowest macro, s_bank1, stands about
+       23 um above the core's south edge, so the band holds 8 clusters and the three gaps 35 more,
+       43 in all, and a cell at (3, 70) um lies 32.6 um from the nearest cluster. The stage stops
+       at its count of 66, and the cluster check fails at 17 um.
+     - serious
+     - The derivative's spare stage lists its own areas (both strips, the south band, the bank
+       channel, the horizontal channel, the K and V channels and the gap between the K and V
+       groups) and gives each the fewest columns and rows whose half-pitches add to at most 17 um.
+       The plan's estimate of about 66 clusters became 65 on this floorplan, with a worst reach of
+       16.93 um. The count is a setting of the derivative, which its stage and the cluster check
+       hold to.
+     - ``make tall-check-spares`` on the final layout: 65 clusters of 14 cells, the farthest logic
+       cell 14.42 um from a cluster, the used list empty. Its planted faults ``spares_master`` and
+       ``spares_untied`` are caught (run 32).
+   * - T2
+     - The plan said the block leaves at least one third of M7 in stripes that the abstract LEF
+       carries as obstructions. That LEF closes the stripes to the chip's buses and opens the rest,
+       where the block's own M7 wires and power vias lie, so a bus at x = 20 um shorts to them. At
+       least one third also fails the reservation check, which holds the share within half a point
+       of one third.
+     - serious
+     - Exactly one third, in six stripes 7.395 um wide at a pitch of 22.185 um placed
+       symmetrically. The LEF obstructs M7 outside the stripes and leaves them open, and
+       *Integration notes* give each stripe's x position. The plan's text for release 1.0 had the
+       same inverted wording and was corrected. The implementation was already right (R2-1).
+     - ``make tall-check-m7-reservation`` on the final layout: 33.33% of the width in six
+       stripes, none used by the block. Its planted faults ``m7_grid_via`` and ``m7_signal_wire``
+       are caught. ``make tall-check-lef`` passes on the abstract LEF and catches
+       ``lef_stripe_obstructed``, a stripe obstructed on M7, and ``lef_pin_moved`` (run 32).
+   * - T3
+     - Release 1.4's macro and pin stages and the floorplan check assume one macro row, with every
+       upper macro's top at the core's top, the groups in the x order K, banks, V, and the stream
+       pins below the lowest macro. In the tall floorplan the bank tops are about 99 um below the
+       core's top and k_ram1 lies east of s_bank0's west edge, so the check fails, and the pin
+       stage packs the 133 input pins into the 23 um below s_bank1.
+     - serious
+     - The derivative has its own macro, pin and spare stages in ``derivative/tall``. The floorplan
+       check reads each level's macro table (lower-left corner, orientation and the core edges each
+       macro touches) and pin regions from that level's settings, and the tables of releases 1.0 to
+       1.5 state their present rules, so their scripts and outputs stay as they are.
+     - The floorplan check with the level's macro table and pin regions on every level that CI
+       places, and on the derivative's floorplan and final layout (5 and 14 checks). Its planted
+       faults ``floorplan_macro_moved`` (a score bank moved by 10 um), ``floorplan_stream_pin``
+       (the input stream's TVALID moved up its edge) and ``floorplan_macro_orient`` are caught
+       (runs 30 and 32). ``make check-release-sums`` finds the released files of releases 1.0 to
+       1.5 equal to their sums in the working build, 47 files (run 31), and run 33 gives the
+       result from a clean checkout.
+   * - T4
+     - The plan put the end-of-job path (G1) at about 130 um. It runs from m_axis_tready through
+       the output FIFO and the job control to the s_axis_tready register, about 240 um in release
+       1.4, and in the tall outline about 240 um with the stream pins at mid-edge or about 340 um
+       with them at the north ends of their regions. It is release 1.5's worst setup path
+       (+10.1 ps).
+     - minor
+     - Each stream takes the south end of its side edge, its handshake pins lowest, which the plan
+       put at about 150 um.
+     - ``make tall-g1-path`` on the final layouts of releases 1.6 and 1.4: 221.7 um over 20 pins
+       and +28.29 ps at SS in the flow's extraction, against 182.8 um and +10.35 ps. In sign-off
+       it is the worst setup path at TT (+119.4 ps) and FF (+171.3 ps), and at SS a stream input
+       is worse (run 32). The path is longer than the plan's 150 um because placement puts the
+       s_axis_tready register with the stream input's registers near the tile RAMs, at
+       (43.7, 118.7) um, and not at the west pins.
+   * - T5
+     - The plan put the K and V macros' clock pins about 200 um from the clock pins, against about
+       130 um before. They are 234 to 256 um away (Manhattan), against 195 to 217 um, about 40 um
+       further, and both tile groups clock late, as the V group did in release 1.0.
+     - minor
+     - The figures are corrected, and hold buffers are expected in both the K and V channels at
+       FF.
+     - ``make tall-clock-report`` on the final layout at SS and FF beside release 1.4's: the K and
+       V macros' clock pins lie 233.2 to 255.4 um from the core_clk pin (189.1 to 222.5 um), and
+       core_clk reaches the macros at 281.0 to 309.5 ps at SS and the registers at 248.4 to
+       286.8 ps, against 272.7 to 302.3 and 249.7 to 301.2 ps in release 1.4. Sign-off's hold at
+       FF is +12.3 ps, on a path from cfg_clk to core_clk (run 32).
+   * - T6
+     - The derivative's RTL and testbench equal release 1.5's patched files, so running its bench
+       again in CI adds about 5.4 minutes for nothing and, with its flow through placement, takes
+       CI to about 19 minutes or more.
+     - minor
+     - CI shows the files equal byte for byte (``make tall-same-as-status``), runs the bench once
+       for both, and gives the derivative only its physical steps and sign-off's design checks.
+     - CI's time with the derivative's steps (run 33)
+
+The read also worked through the plan's figures and found them sound: the data flow against the
+macro places, the same-cycle arbiter path in the bank channel, the K and V word lengths to the far
+lanes, the tile write lengths, IR drop at release 1.4's straps over the new width, utilization with
+the same core and macro area, and the south edge's 128 pins in 128.79 um. Per-unit cell areas were
+not available to the read, so the logic areas against the units were left to the first synthesis.
+In run 30 the units fill 64% of the west strip's room, 61% of the east strip's, 40% of the south
+band's and 28% of the bank channel's.

@@ -676,6 +676,216 @@ The spare map below marks the cells that release 1.5 uses, written from its fina
    highlighted, drawn by ``make status-picture`` from the layout of run 26. The register block
    and the AXI4-Lite pins lie along the south edge at the bottom.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's engine laid out anew for the chip's tall slot. Its outline is 133.11 um
+wide by 210.384 um tall, release 1.4's outline turned a quarter, with the same area. The top module
+stays ``attn_engine``, so a chip takes one outline or the other, and release 1.6 goes only in a tall
+slot. Software sees release 1.5's engine: revision 3 of *Interface*, ID 0x41544E03, and every
+register, transfer, latency and CYCLES as release 1.5. The clocks, the 20 ps bound on the skew
+between the two clock ports, the scan shift at 10 ns and the port delays are the grade's, as in
+section Release 1.3. ``make tall-views`` builds the views into ``build/derivative/tall/views`` under
+the same file names. The sections above hold for release 1.6 where they concern the function, the
+clocks, the resets, the stream order and the views' method. The outline, pins, M7 stripes, power
+pins, clock insertion, Liberty models and scan chains are the ones this section gives. The figures
+come from run 32 on the working build, and run 33 is the release run from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - release 1.6 against release 1.5
+   * - abstract LEF
+     - MACRO attn_engine of CLASS BLOCK, 133.11 by 210.384 um, with its origin at the lower left
+       corner and SYMMETRY X Y. M1 to M6, M8 and V1 to V7 are obstructed over the whole block,
+       with a window around each signal pin, M7 everywhere except the six stripes below, and M9
+       carries only the power pins. The stripes lie symmetrically about the block's vertical centre
+       line, so either mirror puts every stripe on a stripe. A rotation would turn them across the
+       chip's buses. ``make tall-check-lef`` compares the LEF with the final DEF.
+   * - Liberty models
+     - New models at the grade's clocks, written one corner a session. Every port changes, as the
+       table below gives by class with ``make tall-views``. Chip timing of release 1.6 must use its
+       own models.
+   * - netlist, SPEF, GDS
+     - A new layout of 48,396 standard cells against release 1.5's 47,599, with the macros in
+       three groups: K in the north-west corner, V in the north-east corner and the score banks
+       centred below them. The netlist holds 910 spare cells in 65 clusters (``spare_NN_ROLE``),
+       none used, and the revision's tie cells.
+   * - SDC views
+     - The grade's constraints, resolved on this layout.
+   * - timing
+     - Sign-off gives setup +14.2 ps at SS (s_axis_tdata[28] to the input register), +119.4 ps at
+       TT and +171.3 ps at FF, hold +33.0 ps at SS, +23.1 ps at TT and +12.3 ps at FF, and shift
+       setup +4,647 ps at SS (run 32). The block keeps its 10 ps of hold at FF.
+   * - power and IR drop at TT on the workload
+     - 72.73 mW against 72.09 mW, of which 51.92 mW is the macros' with their assumed power, the
+       clock network's 3.95 mW and leakage 1.05 mW. Static IR drop is 0.58% on VDD and 0.53% on
+       VSS, as the table below gives. All are estimates, as in section Estimates.
+   * - leakage
+     - The Vt report gives 19.07 uW for the standard cells after recovery (34.94 uW before),
+       against release 1.5's 17.73 uW, with SLVT 1.78% and RVT 89.23% of the cells. The
+       derivative keeps a larger setup margin after routing, which leaves more LVT and SLVT cells.
+   * - scan
+     - Eight chains of 1,009 and 1,010 flip-flops with two lockup latches, stitched anew, so the
+       table at the end of this section replaces release 1.4's. scan_in[1]'s chain now starts on
+       core_clk registers.
+   * - spare cells and revision
+     - 65 clusters of 14 cells, every logic cell within 14.42 um, Manhattan, of a cluster.
+       ``derivative/tall/spares_used.txt`` lists the spares that later changes take, none in
+       release 1.6. ID[7:0] comes from the eight tie pairs in one row from (54.486, 5.940) um,
+       beside the AXI4-Lite read port pins, with bit 0 on its TIEHI as in release 1.5.
+
+The input stream enters on the west edge and the output stream leaves on the east edge, each at the
+south end of its edge with its handshake pins lowest. The AXI4-Lite ports and irq, the clocks and
+resets, and the scan ports are on the south edge, which is now the short edge, in three groups
+around the centre. The north edge has no pins. Pins are on M4 on the side edges and on M5 on the
+south edge, as before, and the table gives the span of pin centres along the edge for each port, x
+for the south edge and y for the west and east edges, from the lower left corner of the block.
+The 307 buffers and inverters that stand alone on a port's net are fixed beside their pins, the
+farthest 9.74 um away, and each clock pin drives one BUFx12f beside it.
+
+.. include:: integration_tables_tall.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+One third of the M7 tracks over the block are reserved for the chip's cluster buses, in six
+vertical stripes 7.395 um wide at a pitch of 22.185 um, each centred in its pitch. They run over
+the whole height of the block, and M7 runs along the block's long side. The abstract LEF leaves the
+stripes open and obstructs the rest of M7, which holds the engine's own M7 wiring and its power vias
+between M6 and M8, so the chip's router may route M7 over the block only inside the stripes.
+
+.. include:: integration_tables_tall.rst
+   :start-after: .. begin stripes
+   :end-before: .. end stripes
+
+The power pins are twelve M9 straps, 1.6 um wide, with 21.6 um between the straps of one net and
+each VDD strap 10.8 um east of a VSS strap, as in release 1.5, over the block's height. The straps
+are not symmetric about the centre line, so an instance mirrored about the vertical axis has them
+at 133.11 um minus the x of the table.
+
+.. include:: integration_tables_tall.rst
+   :start-after: .. begin straps
+   :end-before: .. end straps
+
+The static IR drop inside the block is computed at the workload's power at TT and fed from the
+block's own M9 pins. The limit is 3% of each rail. The drop of the chip's grid down to the M9 pins
+is not included and comes on top of these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - rail
+     - static IR drop, estimate
+     - source
+   * - VDD
+     - 0.58% (4.08 mV), worst at (57.2, 66.7) um beside s_bank1's clock buffer
+     - run 32
+   * - VSS
+     - 0.53%
+     - run 32
+
+Each clock pin drives only a BUFx12f placed beside it, from which its tree is built, so the pin
+capacitance is 2.46 fF on core_clk and 2.41 fF on cfg_clk, against 8.61 and 6.37 fF in release
+1.5. The table gives the clock insertion on the final layout, measured by ``make
+tall-clock-report`` as the late arrival from the clock port under the constraints' derates, with
+the constraints' driver on the port. The K and V macros' clock pins lie 233.2 to 255.4 um,
+Manhattan, from the core_clk pin, and the score banks' 77.7 to 78.6 um. The Liberty views carry
+each clock's insertion as clock-tree-path arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - clock, corner
+     - registers (ps)
+     - macros (ps)
+     - port registers (ps)
+   * - core_clk, SS
+     - 248.4 to 286.8, mean 264.2
+     - 281.0 to 309.5
+     - 253.4 to 279.1
+   * - core_clk, FF
+     - 141.8 to 158.2
+     - 159.5 to 170.5
+     - 145.3 to 155.5
+   * - cfg_clk, SS
+     - 79.0 to 86.0
+     -
+     - 83.5 to 86.0
+   * - cfg_clk, FF
+     - 43.9 to 48.2
+     -
+     - 44.9 to 48.2
+
+.. list-table:: Liberty changes of release 1.6 against release 1.5 by class, largest change over the tables at SS, TT and FF in parentheses
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - pins
+     - arcs
+     - change
+     - reason
+   * - s_axis_tdata, s_axis_tlast, s_axis_tuser, s_axis_tvalid, s_axis_tready
+     - setup and hold on core_clk, and s_axis_tready's clock-to-output
+     - up to 140.4 ps on tdata (96.0, 71.1), 143.1 ps on tlast, 63.8 ps on tuser, 77.8 ps on
+       tvalid, 148.5 ps on tready (99.6, 71.6)
+     - The pins are at the south end of the west edge, where in release 1.5 they lay below the K
+       group near the input register. The input register now lies near the tile RAMs, about
+       170 um from the pins, and each input is buffered at its pin.
+   * - m_axis_tdata, m_axis_tready, m_axis_tvalid, m_axis_tlast
+     - clock-to-output on core_clk, and m_axis_tready's setup and hold
+     - up to 103.0 ps on tdata (70.2, 54.3), 66.8 ps on tready (45.8, 35.7), 15.1 ps on tvalid,
+       11.4 ps on tlast
+     - The pins are at the south end of the east edge, and the output FIFO lies in the east strip.
+   * - s_axil_araddr, s_axil_arvalid, s_axil_rdata, the other AXI4-Lite ports, irq
+     - setup and hold and clock-to-output on cfg_clk
+     - up to 102.7 ps on araddr (69.1, 49.1), 99.4 ps on arvalid (62.9, 40.4), 47.8 ps on rdata,
+       15 to 50 ps on the others, 33.4 ps on irq (21.2, 15.2)
+     - The register block is placed anew beside its pins and the revision pairs. Release 1.5's
+       spares on the read path from araddr to rdata[1], which cost that path 82.8 ps, are
+       synthesized logic here.
+   * - cfg_clk
+     - minimum period
+     - 611.2 ps against 759.8 ps at SS, 148.6 ps (100.8, 75.9)
+     - Release 1.5's path through its ECO spares set cfg_clk's minimum period in its model, and
+       the derivative has no such path.
+   * - core_clk, cfg_clk
+     - pin capacitance, clock-tree-path arcs, core_clk's minimum period
+     - Capacitance as above. cfg_clk's clock-tree-path arcs move by up to 5.8 ps. core_clk's are
+       up to 38.8 ps later (27.4 at FF), 282.7 ps against 258.6 ps for the latest register at SS,
+       and its minimum period is 808.0 ps against 823.2 ps
+     - Each clock pin drives its own port buffer, and the trees are built anew from them over the
+       tall floorplan. The minimum period follows the new layout's longest internal path.
+   * - core_rst_n, cfg_rst_n
+     - setup and hold on their clock
+     - up to 17.4 ps on core_rst_n (19.7, 22.4), 15.7 ps on cfg_rst_n (10.1, 7.5)
+     - The path from each reset pin to its first register is placed anew.
+   * - every input but the clocks
+     - pin capacitance
+     - at most 2.1 fF (s_axil_wdata[15]), and scan_en 12.6 fF against 22.2 fF
+     - Each port meets its own buffer beside its pin. scan_en drives the root of its buffer tree.
+   * - scan_in[7:0]
+     - setup and hold
+     - up to 31.2 ps (21.6, 22.7), and scan_in[1]'s arcs refer to core_clk instead of cfg_clk
+     - The chain heads are placed anew, so scan_in[1]'s chain begins on core_clk registers, where
+       in release 1.5 it began on u_regs.start on cfg_clk.
+
+The comparison reads 328 pins, and 1,006 of their pin capacitances and limits change at SS.
+
+.. include:: integration_tables_tall.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
+
+.. figure:: figures/layout_tall.png
+   :width: 50%
+
+   Release 1.6's final layout, with the 65 spare clusters in green and the register block's
+   placement region with the revision's tie pairs (orange) at the south centre. Drawn by ``make
+   tall-pictures`` from the layout of run 32.
+
 Estimates
 ---------
 

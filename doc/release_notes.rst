@@ -7,9 +7,11 @@ inference chip, hardened flat on ASAP7 as one hard macro, which the chip places 
 interrupt, and release 1.2 swaps Vt on release 1.1's layout to lower leakage. Release 1.3 is the
 1.2 GHz grade built anew from release 1.1's RTL, and release 1.4 the same grade rebuilt with spare
 cells and a metal-programmable revision. Release 1.5 adds the error cause to IRQ_STATUS as a
-metal-only ECO on release 1.4. Each release keeps its own scripts and settings, and ``make
+metal-only ECO on release 1.4, and release 1.6 is release 1.5's engine laid out anew in release
+1.4's outline turned a quarter. Each release keeps its own scripts and settings, and ``make
 signoff`` rebuilds and signs off all of them from a clean checkout. This document gives releases
-1.0 to 1.3; the README gives releases 1.4 and 1.5, and the runs named there hold their records.
+1.0 to 1.4 and release 1.6, the README gives the figures of the latest releases, release 1.5's
+among them, and the runs named in each entry hold their records.
 Figures that rest on the fakeram macros' typical-only views and assumed powers are estimates,
 and the tables mark them.
 
@@ -560,6 +562,284 @@ None of these items fails a check.
 - The open items of releases 1.0 to 1.2 hold for release 1.3 where they concern the RTL, the
   testbench, the SRAM views and the views' method.
 
+Release 1.4
+-----------
+
+Release 1.4 is the 1.2 GHz engine of release 1.3 rebuilt from RTL with 924 spare cells in 66
+clusters and ID[7:0] set by eight pairs of tie cells, so that a later fix or revision needs only
+metal. Its function, ID (0x41544E02), outline, pins, power pins and M7 stripes are release 1.3's.
+A metal-only trial on a copy of it (run 23) set revision 3 and put two spare inverters into a
+cfg_clk net with no cell added, removed, moved or resized. Its sign-off figures come from release
+run 24, a ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+ec01935 and the release run of release 1.4's configuration on the same build at commit cd29c69,
+and its flow's figures from runs 20 and 21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 22 30
+
+   * - target
+     - specification
+     - release 1.3
+     - release 1.4
+   * - sign-off verdict
+     - SIGNOFF PASS, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty, 0.833 / 1.666 ns
+     - SIGNOFF PASS; release run SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, record compared
+   * - setup slack at SS
+     - not negative
+     - +14.7 ps
+     - +10.5 ps
+   * - hold slack at SS, FF
+     - not negative; at least 10 ps at FF
+     - +32.9 ps, +13.3 ps
+     - +31.9 ps, +13.2 ps
+   * - Vt mix
+     - SLVT at most 35%, RVT at least 30%
+     - SLVT 1.94%, RVT 89.16%
+     - SLVT 1.74%, RVT 89.78%
+   * - standard-cell leakage at TT, before and after recovery
+     - reported
+     - 36.19 uW, 18.88 uW
+     - 42.30 uW, 17.73 uW, of it spares 0.153 uW
+   * - power on the workload at TT, IR drop
+     - reported; IR at most 3%
+     - 71.70 mW, 0.48% (estimates)
+     - 72.09 mW, 0.48% (estimates); spare flip-flops 263 uW internal at the clock rate
+   * - throughput at 16 lanes
+     - at most 558 cycles a row
+     - 523
+     - 523
+   * - spares
+     - about 2% of cells, all present at final
+     - none
+     - 924 in 66 clusters, 1.94% of 47,599 cells; worst distance 14.3 um
+   * - revision
+     - eight pairs; ID 0x41544E02
+     - none (ID constant)
+     - eight pairs in place, ID 0x41544E02; the trial reads 3
+   * - outline, pins, power pins, M7 stripes
+     - release 1.3's; LEF outline and pins equal
+     - release 1.2's
+     - abstract LEF byte for byte release 1.3's
+   * - utilization, cells
+     - at floorplan and final; at most 100,000
+     - 54.3%, 58.41%; 47,235
+     - 54.2%, 58.81%; 42,550 synthesized, 47,599 final
+   * - scan
+     - eight chains within 5%
+     - 992 to 993
+     - 1,009 to 1,010, spares on them
+   * - DRC, LVS, routing, antennas
+     - clean as sign-off judges them
+     - clean; no antenna rules in the kit
+     - clean; no antenna rules in the kit
+   * - own checks
+     - each fails on its planted fault
+     - 10 of 10 faults
+     - 11 own checks with the spare cluster and revision checks, 13 of 13 faults
+   * - coverage, mutants
+     - 90%; 85% and 70%
+     - 98.6%, 98.2%; 90%, 85%
+     - 98.6%, 98.2%; 90%, 85%; the change's 8 mutants caught
+
+Power, IR drop and every SRAM timing figure rest on the fakeram macros' typical-only views and
+assumed powers, and are estimates.
+
+Closed
+~~~~~~
+
+Release 1.4 is signed off. ``make signoff`` from a clean checkout beside the project passed on the
+five configurations with the lock compared, the faults judged and the own checks passing on the
+five layouts (51 of 51), and the release run of sign-off on release 1.4's configuration passed with
+the release bars, the record compared and nothing pending (run 24). Release 1.4's flow closes
+0.833 ns with the spares in place, with the grade's one-corner sessions and margins, meets the Vt
+mix, and leaks less than release 1.3. Its LEF equals release 1.3's, and the spare cluster and
+revision checks pass. The metal-only trial passes its own sign-off (frozen, equivalence with the
+RTL at revision 3, routing, LVS, DRC, goals) and its revision and M7 checks, and the same trial
+with no change fails them (run 23). Releases 1.0 to 1.3 rebuild byte for byte with release 1.4's
+scripts (``make check-release-sums``). CI passed 12 of 12 in 9.6 minutes at commit f2892af.
+
+Open
+~~~~
+
+None of these items fails a check.
+
+- The metal-only trial's sign-off runs with ``--only``, so its verdict is PARTIAL. The locked
+  testbench checks ID revision 2 in every run and cannot run on revision 3, so the trial has no
+  bench, timing or power check of sign-off's, and its configuration does not include the locked
+  limits (run 23). The trial used a revision pair and two inverters, and no other spare was tried.
+  Release 1.5 is the first real use of the spares.
+- Sign-off's logic, equivalence and crossing checks judged the placed netlist with spares only
+  after the flow had once reached the final layout, not before it as the plan asked (run 19).
+- The end-of-job path (design review G1) keeps +10.35 ps at SS in the flow's timing, against
+  +47.8 ps in release 1.3, on the SLVT and LVT cells that the recovery left.
+- The spare flip-flops' internal power is 263 uW at the clock's rate by the Vt report, about twice
+  the plan's estimate, and sign-off's workload power rose by 0.39 mW in all.
+- Six mutants survive the locked testbench, within the bars, the same six as on release 1.3. The
+  sampled mutants drew none in release 1.4's change, which its own eight mutants cover.
+- The open items of releases 1.0 to 1.3 hold for release 1.4 where they concern the RTL, the
+  testbench, the SRAM views and the views' method.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's engine, revision 3 at 1.2 GHz with release 1.4's spare cells and
+metal revision, laid out anew in release 1.4's outline turned a quarter, 133.11 um wide by
+210.384 um tall, for a chip that places its engines in columns. Its level is ``attn_engine_tall``,
+its files are in ``derivative/tall/`` and its output goes to ``build/derivative/tall/``. The top
+module stays ``attn_engine``. *Specification*, section Release 1.6 tall outline, derives its
+floorplan, and *Design review*, section Release 1.6 tall outline, gives T1 to T6. Its sign-off
+figures come from run 32, the sign-off of release 1.6's configuration on the final layout of commit
+1bd1d49 in the working build, and its flow's figures from runs 30 to 32. The release run, a ``make
+signoff`` from a clean checkout of the seven configurations with the release run of release 1.6's
+configuration, is run 33.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 22 30
+
+   * - target
+     - specification
+     - release 1.5
+     - release 1.6
+   * - sign-off verdict
+     - SIGNOFF PASS, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty, 0.833 / 1.666 ns
+     - SIGNOFF PASS, 30 checks with the frozen check (release run 29)
+     - SIGNOFF PASS, 29 checks, the outline goals met
+   * - setup slack at SS
+     - not negative
+     - +10.1 ps (end-of-job path)
+     - +14.2 ps (s_axis_tdata[28] to the input register); +119.4 ps at TT, +171.3 ps at FF
+   * - hold slack at SS, FF
+     - not negative; at least 10 ps at FF
+     - +31.9 ps, +13.2 ps
+     - +33.0 ps, +12.3 ps
+   * - end-of-job path (design review G1), flow's extraction at SS
+     - reported with its length
+     - release 1.4's layout, 182.8 um, +10.35 ps
+     - 221.7 um, +28.29 ps; the worst setup path at TT and FF in sign-off
+   * - Vt mix
+     - SLVT at most 35%, RVT at least 30%
+     - SLVT 1.74%, RVT 89.78%
+     - SLVT 1.78%, LVT 8.99%, RVT 89.23%
+   * - standard-cell leakage at TT, before and after recovery
+     - reported
+     - 42.30 uW, 17.73 uW (release 1.4's recovery)
+     - 34.94 uW, 19.07 uW
+   * - power on the workload at TT, IR drop
+     - reported; IR at most 3% per rail
+     - 72.09 mW, 0.48% (estimates)
+     - 72.73 mW, 0.58% on VDD and 0.53% on VSS (estimates)
+   * - throughput at 16 lanes
+     - at most 558 cycles a row
+     - 523
+     - 523 (row_cycles x lanes 8,368)
+   * - outline
+     - 133.10 to 133.12 by 210.38 to 210.39 um
+     - 210.384 x 133.11 um
+     - 133.11 x 210.384 um, 28,004.2 um2
+   * - utilization, cells
+     - at floorplan and final; at most 100,000
+     - 54.2%, 58.81%; 47,599 final
+     - 54.28%, 59.05%; 42,841 synthesized, 48,396 final
+   * - M7 left to the chip
+     - one third within half a point, the LEF open over it only
+     - ten stripes, 33.3%
+     - six stripes of 7.395 um at 22.185 um, 33.33%
+   * - spares
+     - 65 clusters, every logic cell within 17 um
+     - 66 clusters, 23 spares used
+     - 65 clusters, 910 spares, worst distance 14.42 um, none used
+   * - revision
+     - ID 0x41544E03
+     - revision 3
+     - revision 3 from the eight pairs
+   * - scan
+     - eight chains within 5%
+     - 1,009 to 1,010
+     - 1,009 to 1,010, two lockup latches
+   * - DRC, LVS, routing, antennas
+     - clean as sign-off judges them
+     - clean; no antenna rules in the kit
+     - clean, no overflow at the end of global routing; no antenna rules in the kit
+   * - own checks
+     - each fails on its planted fault
+     - 14 of 14 faults
+     - every own check passes, 15 of 15 faults
+   * - coverage, mutants
+     - 90%; 85% and 70%
+     - 98.6%, 98.2%; 90%, 85%
+     - 98.6%, 98.2%; 90%, 85%
+
+Power, IR drop and every SRAM timing figure rest on the fakeram macros' typical-only views and
+assumed powers, and are estimates.
+
+What stays. The RTL and testbench are release 1.5's patched files byte for byte, so ID reads
+0x41544E03 and every register, port transfer, latency and CYCLES is release 1.5's. The clocks and
+port budgets are the grade's, the limits are the grade's with the tall outline, and the area is
+release 1.4's. The spare clusters keep release 1.4's cells and ties, the revision pairs their place
+beside the register block's read port, and the power grid release 1.4's straps and pitches. One
+third of M7 stays with the chip's buses, and every own check of release 1.4 runs on the new layout.
+Releases 1.0 to 1.5 keep their RTL, scripts, settings and outputs.
+
+What changed. The macros sit in three groups, K in the north-west corner, V in the north-east corner
+and the score banks centred below them, and the logic takes a west strip, an east strip, the bank
+channel and a south band. Each stream takes the south end of its side edge with its handshake pins
+lowest, and the south groups stand at the centre of the short edge. The chip's share of M7 is six
+stripes 7.395 um wide at a pitch of 22.185 um. The spare stage lists its own areas and places 65
+clusters. The derivative has its own macro, pin and spare stages, and the floorplan check reads
+each level's macro table and pin regions from its settings, the released levels' tables stating
+their present rules. The register block is held in a placement region of 12 by 8 um beside the
+revision pairs, so that the ID read gates stay within 15 um of their pairs. A step at the end of
+placement fixes every port buffer beside its pin and puts a BUFx12f beside each clock pin, from
+which the tree is built, so that the timing models agree with the block. Post-route repair aims at
+30 ps of setup and 17 ps of hold, and the Vt recovery keeps 25 ps of setup and takes back swapped
+registers with indexed names. No RTL change of the derivative's own was needed.
+
+The Liberty views differ from release 1.5's on every port, since the pins, the floorplan and the
+paths behind them are new. *Integration notes*, section Release 1.6, list the changes by class with
+the reason for each.
+
+Closed
+~~~~~~
+
+Release 1.6's configuration passes sign-off on its final layout with every own check passing and
+all 15 planted faults caught (run 32). The flow closes 0.833 ns in the tall outline with the grade's
+one-corner sessions, meets the Vt mix, and needs no RTL change. The M7 reservation, the abstract
+LEF with its six open stripes, the floorplan check with the derivative's macro table and pin
+regions, the spare cluster check and the revision check pass. Releases 1.0 to 1.5 rebuild byte for
+byte with release 1.6's scripts in the working build (``make check-release-sums``, 47 files,
+run 31).
+
+Open
+~~~~
+
+None of these items fails a check.
+
+- The release run from a clean checkout, release 1.6's release run and CI's time with release
+  1.6's steps are run 33, which this entry does not give.
+- The end-of-job path is 221.7 um against the plan's 150 um, because placement puts the stream
+  input's registers, the s_axis_tready register among them, near the tile RAMs and not at the west
+  pins. The stream inputs' wires run about 170 um from the pin's buffer to the input register, and
+  sign-off's worst setup path at SS is such an input (+14.2 ps). The plan's alternative floorplan
+  was not tried, since the first met timing without overflow (runs 30 and 32).
+- The post-route setup margins of 30 and 25 ps, which sign-off's heavier extraction of the long
+  stream wires asks for, leave 19.07 uW of leakage at TT. With the grade's margins the same
+  floorplan reached 17.35 uW but missed setup in sign-off by 7.2 ps (runs 31 and 32).
+- The register block's placement region and the port buffer step came from failed checks on
+  earlier layouts of the derivative (run 31).
+- Releases 1.2 to 1.4 were built without the recovery's hook for indexed names, so their stages
+  may have taken back other neighbours where an indexed register was the cause. Their checks
+  passed, so their results stand (run 31).
+- The K and V word and tile write paths were not measured one by one. Sign-off's timing covers
+  them.
+- Sign-off's rtl check rests 687 of 24,881 compare points, in the output stage, on 20,000 random
+  cycles rather than a proof, as on release 1.5.
+- Six mutants survive the locked testbench, the same six as on releases 1.3 to 1.5.
+- The open items of releases 1.0 to 1.5 hold for release 1.6 where they concern the RTL, the
+  testbench, the SRAM views and the views' method.
+
 Building the releases
 ---------------------
 
@@ -567,28 +847,34 @@ Building the releases
 final database (``make eco-layout``, ``make eco-gds``, ``make eco-views``), release 1.2 on
 release 1.1's (``make leakage-layout``, ``make leakage-gds``, ``make leakage-views``), releases
 1.3 and 1.4 from RTL (``make grade-final``, ``make grade-views``, ``make spares-final``, ``make
-spares-views``), and release 1.5 as a metal-only ECO on release 1.4's final database (``make
-status-eco``, ``make status-views``), and runs the sign-off and the own checks of each, with the
-mutant checks of the changes of releases 1.1, 1.4 and 1.5, the project's own equivalence proof of
-release 1.5's ECO netlist, and the sign-off of release 1.5's ECO run with its change switched off,
-which must fail. Release 1.1's output goes to ``build/eco/irq_error/``, release 1.2's to
-``build/eco/leakage/``, release 1.3's to ``build/grade/1200mhz/``, release 1.4's to
-``build/grade/spares/`` and release 1.5's to ``build/eco/error_status/``. ``make
-check-release-sums`` compares the released files of releases 1.0 to 1.4 with the sums of their
+spares-views``), release 1.5 as a metal-only ECO on release 1.4's final database (``make
+status-eco``, ``make status-views``), and release 1.6 from release 1.5's RTL in the tall outline
+(``make tall-final``, ``make tall-gds``, ``make tall-views``), and runs the sign-off and the own
+checks of each, with the mutant checks of the changes of releases 1.1, 1.4 and 1.5, the project's
+own equivalence proof of release 1.5's ECO netlist, and the sign-off of release 1.5's ECO run with
+its change switched off, which must fail. For release 1.6 it also compares the RTL and testbench
+with release 1.5's (``make tall-same-as-status``) and writes the clock tree and end-of-job path
+reports (``make tall-clock-report``, ``make tall-g1-path``). Release 1.1's output goes to
+``build/eco/irq_error/``, release 1.2's to ``build/eco/leakage/``, release 1.3's to
+``build/grade/1200mhz/``, release 1.4's to ``build/grade/spares/``, release 1.5's to
+``build/eco/error_status/`` and release 1.6's to ``build/derivative/tall/``. ``make
+check-release-sums`` compares the released files of releases 1.0 to 1.5 with the sums of their
 release builds.
 
 ``make views`` builds release 1.0's views into ``build/views`` and each later release's into the
 ``views`` folder of its output, under the same file names. It compares the abstract LEF of each
 release with the one before (release 1.3's with release 1.2's, release 1.4's with release 1.3's,
-release 1.5's with release 1.4's), and lists the Liberty arcs that changed. The comparison pairs
-arcs by what they time since run 25.
+release 1.5's with release 1.4's), and lists the Liberty arcs that changed, release 1.6's against
+release 1.5's. The comparison pairs arcs by what they time since run 25.
 
 ``make test`` runs the sign-off command's function checks (lock, design, testbench, coverage,
 mutants) on the RTL of release 1.0 and on the patched RTL of releases 1.1, 1.4 and 1.5, the mutant
 checks of the changes of releases 1.1, 1.4 and 1.5 with their planted faults (``make
 eco-mutants``, ``make spares-mutants``, ``make status-mutants`` and their ``-fault`` targets),
-and the flows of releases 1.0, 1.3 and 1.4 through placement. Release 1.5's ECO needs release
-1.4's routed database, so it runs in ``make signoff`` and not in ``make test``. ``make
+and the flows of releases 1.0, 1.3, 1.4 and 1.6 through placement. For release 1.6 it also
+compares the RTL and testbench with release 1.5's, whose bench it runs once for both, and runs
+sign-off's design checks on release 1.6's description. Release 1.5's ECO needs release 1.4's
+routed database, so it runs in ``make signoff`` and not in ``make test``. ``make
 eco-picture`` and ``make eco-integration-tables`` rewrite release 1.1's picture and integration
 tables in ``doc/``, ``make spares-map`` and ``make status-map`` the spare maps of releases 1.4 and
 1.5, and ``make status-picture`` release 1.5's picture. ``make leakage-ff-compare`` times release

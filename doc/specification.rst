@@ -1099,6 +1099,530 @@ Of the 792 logic spares 769 remain, all 132 LVT cells and all 132 flip-flops amo
      - release 1.4's
      - the base layers and pins are frozen
 
+Release 1.6 tall outline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip that places its engines in columns has slots one unit wide by 1.6 tall. Release 1.6 is the
+engine for such a slot. It is release 1.5's engine, revision 3 at the 1.2 GHz grade with release
+1.4's spare cells and metal revision, laid out anew in release 1.4's outline turned a quarter,
+133.11 um wide by 210.384 um tall. Its level is ``attn_engine_tall``, signed off against limits of
+its own, which hold the grade's clocks, port budgets, macro powers, cell ceiling, IR drop, layers
+and throughput together with the tall outline. Its files are in ``derivative/tall`` and its build
+is ``build/derivative/tall``. The top module stays ``attn_engine``, since a chip takes one outline
+or the other. Releases 1.0 to 1.5 keep their RTL, scripts, settings and outputs, and rebuild byte
+for byte.
+
+Function. The RTL is ``rtl/`` with the patches of releases 1.1, 1.4 and 1.5 applied to a copy in
+that order, and the testbench is the locked one with the patches of releases 1.1 and 1.5. Both are
+byte for byte release 1.5's patched files, which ``make tall-same-as-status`` compares. ID reads
+0x41544E03 with revision bit 0 on its TIEHI, and every register, port transfer, latency and CYCLES
+is release 1.5's, so a row of the workload takes 523 cycles at 16 lanes. The clocks and port
+budgets are those of section Release 1.3 speed grade. A patch of the derivative's own is allowed
+only where a placed path shows that its logic cannot meet the period in this floorplan, and it may
+then add pipeline registers only, with the latency stated here. The derivative has no such patch,
+since every path of the final layout meets 0.833 ns in sign-off (run 32).
+
+Outline. The die is 133.11 by 210.384 um (28,004.2 um2), release 1.4's die turned a quarter, so
+the area is release 1.4's. The core keeps the margin of 2.16 um on every side. Its width of
+128.79 um is 2,385 sites of 0.054 um, and the 206.064 um between the south and north margins holds
+763 whole rows of 0.27 um, so the core is 128.79 by 206.01 um (26,532 um2) and 54 nm of the
+height stays above the top row. The eight macros cover 8,427 um2 as before, which leaves
+18,105 um2 for the standard cells, 7 um2 less than in release 1.4 because the height holds whole
+rows. The first synthesis of release 1.6 counts 42,849 cells, 7,943 of them registers, in
+5,974 um2 (run 30), so the synthesized cells and the macros fill 54.28% of the core at the
+floorplan. Utilization is 58% after placement and 59.05% on the final layout of 48,396 cells,
+against 58.81% and 47,599 cells in release 1.4 (runs 30 and 32).
+
+Macros. Each macro is 16.72 um wide, a 256x128 84 um tall and a 256x64 42 um. A group of two
+macros facing a pin channel of 22 um is 2 * 16.72 + 22 = 55.44 um wide, so the 128.79 um core takes
+two groups side by side and not three. The K group takes the north-west corner and the V group the
+north-east corner, which leaves 128.79 - 2 * 55.44 = 17.91 um between them. The score banks form
+the third group, centred on the core's vertical centre line at x = 66.555 um. Its upper pair is
+flipped, so that the address and enable pins of all four banks meet in the middle of the channel
+beside the arbiter, and the lower banks stand 72 nm below the upper ones, as in release 1.4, so the
+group is 84.072 um tall. Its bottom is set 23.0 um above the core's south edge
+(``BANK_GROUP_SOUTH``) and lands 22.99 um above it, because the macro stage moves each macro down
+until its M4 pins sit on M4 tracks. The same step leaves the tops of the north row 42 nm below the
+core's top edge. The data flow still runs west to east and folds around the bank group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 17 9 12 36
+
+   * - wrapper
+     - macro
+     - lower-left corner (um)
+     - orientation
+     - core edges touched
+     - its channel holds
+   * - k_ram0
+     - fakeram_256x128
+     - 2.160, 124.128
+     - MY
+     - west, north
+     - K channel (x 18.88 to 40.88 um), with the K read registers and the tile write registers
+   * - k_ram1
+     - fakeram_256x128
+     - 40.880, 124.128
+     - R0
+     - north
+     - K channel
+   * - v_ram0
+     - fakeram_256x128
+     - 75.510, 124.128
+     - MY
+     - north
+     - V channel (x 92.23 to 114.23 um), with the V read registers and the tile write registers
+   * - v_ram1
+     - fakeram_256x128
+     - 114.230, 124.128
+     - R0
+     - east, north
+     - V channel
+   * - s_bank0
+     - fakeram_256x64
+     - 38.835, 67.224
+     - R180
+     - none
+     - bank channel (x 55.555 to 77.555 um), with the bank arbiter, the slot table, the bank read
+       registers and the requesters' registers
+   * - s_bank1
+     - fakeram_256x64
+     - 38.835, 25.152
+     - MY
+     - none
+     - bank channel
+   * - s_bank2
+     - fakeram_256x64
+     - 77.555, 67.224
+     - MX
+     - none
+     - bank channel
+   * - s_bank3
+     - fakeram_256x64
+     - 77.555, 25.152
+     - R0
+     - none
+     - bank channel
+
+Logic areas. Across the width the lower part of the core is a west strip of 36.675 um, the bank
+group of 55.44 um and an east strip of 36.675 um, and the north row is the K group, the gap of
+17.91 um and the V group. Up the height it is a south band of 22.99 um, the bank group of
+84.07 um, a horizontal channel of 14.90 um and the north row of 84 um, which with the 42 nm above
+the row make the 206.01 um of the core. The strips reach from the south band up to the K and V
+groups. The units of the first synthesis fill the areas as below, each area counted inside the
+1.08 um halo that rows keep around every macro. The K and V channels hold the read registers, whose
+area the synthesis counts with the arrays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - area
+     - units
+     - cell area of run 30, of the area's room
+   * - west strip
+     - stream input, query buffer, score array, score scaler and writer
+     - 2,243 of 3,523 um2 (64%)
+   * - east strip
+     - value array, output stage, output FIFO
+     - 2,147 of 3,523 um2 (61%)
+   * - south band
+     - softmax, reciprocal, row sequencer, registers and job control, the revision pairs
+     - 1,119 of 2,822 um2 (40%)
+   * - bank channel
+     - slot table, bank arbiter
+     - 464 of 1,668 um2 (28%)
+   * - K and V channels
+     - K and V read registers, counted with the arrays
+     - about 0 of 1,667 um2 each
+
+The table counts each unit in the area that the plan gives it. Placement puts the stream input's
+registers near the tile RAMs instead, as the paths that change length below show.
+
+Placement leaves every unit free but the register block. The register block (``u_regs``, 109
+registers and the 16 revision tie cells, 125 cells in all) is held in a placement region of 12 by
+8 um centred on the revision pairs, from x = 50.592 to 62.592 um and y = 2.160 to 10.160 um
+(``PLACEMENT_REGIONS``). Left free, placement pulls the register block's registers into the west
+strip beside the job control, about 110 um from their pins, the ID read gates follow them, and the
+revision check fails, since it requires every load of a pair within 15 um of the pair. A region
+12 um tall still leaves a read gate 16.6 um away, and the registers gather at the west side of any
+box, towards the job control, so the box is low rather than wide (run 31). The job control stays free,
+because a region for it beside the register block made both the setup slack at placement and the
+read gates' distance worse (run 31).
+
+This floorplan met the period at placement, with +28.83 ps of setup and +20.54 ps of hold at SS on
+ideal clocks before the register block had its region, and +19.4 ps of setup with it (runs 30 and
+31). On the final layout global routing first leaves 441 tracks over on 319 gcell edges and ends
+without overflow. Its tightest area, at (76.4, 205.2) um over v_ram0, asks 108% of what detailed
+routing can fill, on 0.1% of the die, and detailed routing ends with no violation (run 31). The
+plan's alternative, the bank group beside the K group in the north row with the V group below it,
+was therefore not needed, and the derivative's macro stage places only this floorplan.
+
+Pins. The edges keep their roles: the input stream on the west, the output stream on the east, and
+AXI4-Lite, irq, scan, clocks and resets on the south, which is now the short edge. Every group keeps
+release 1.4's order along its edge, and its pins stand two tracks apart, 0.096 um, on M4 on the
+side edges and on M5 on the south edge. Each stream takes the south end of its side edge with its
+handshake pins lowest, so that the end-of-job path from m_axis_tready to the s_axis_tready register
+stays as short as the floorplan allows. The floorplan check holds each group inside the region that
+the last column gives, from the level's settings. The power pins are the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 7 19 25 19
+
+   * - group
+     - pins
+     - edge
+     - layer
+     - placed span (um)
+     - order
+     - region checked (um)
+   * - input stream
+     - 133
+     - west
+     - M4
+     - y 2.508 to 15.180
+     - TREADY, TVALID, TUSER and TLAST lowest, then TDATA, each in release 1.4's order
+     - y 2.16 to 17.0
+   * - output stream
+     - 67
+     - east
+     - M4
+     - y 2.508 to 8.844
+     - TLAST, TREADY and TVALID lowest, then TDATA, each in release 1.4's order
+     - y 2.16 to 12.0
+   * - clocks and resets
+     - 4
+     - south
+     - M5
+     - x 66.444 to 66.732
+     - release 1.4's, centred on the core's centre line
+     - x 60.0 to 73.0
+   * - AXI4-Lite and irq
+     - 107
+     - south
+     - M5
+     - x 53.148 to 63.324
+     - release 1.4's, ending 3 um west of the clocks
+     - x 2.16 to 66.0
+   * - scan
+     - 17
+     - south
+     - M5
+     - x 69.756 to 71.292
+     - release 1.4's, starting 3 um east of the clocks
+     - x 67.0 to 130.95
+
+The streams take 12.7 and 6.3 um of their edges. The 128 south pins take 12.0 um, and 18.1 um of
+the 128.79 um edge with the gaps between the groups.
+
+Port buffers. At the end of placement a step of the derivative's own
+(``derivative/tall/port_cells.tcl``, which the flow runs as its placement hook) moves every buffer
+or inverter that stands alone on a port's net beside its pin and fixes it there, 307 port buffers
+with the farthest 9.74 um from its pin. It also places a BUFx12f beside each clock pin, from which
+the clock tree is built. Both keep the timing models true to the block. The streams' registers lie
+far from their pins in this floorplan, so without the step the repair after the clock tree moves the
+stream input buffers 20 to 45 um in from their pins, and the buffers of the constant and scan
+outputs stay about 120 um from their pins after global placement, which places without the pins. The
+Liberty views then show up to 10.5 fF at a stream input, and the model check fails by 2.3 to 2.9 ps
+with the chip's drivers in the constraints. Without the clock port buffers the tree's root stands at
+the middle of its sinks, 85 um up the die from the core_clk pin, and the models read every core_clk
+port 2.5 ps optimistic (run 31). With the step each port's buffer stands beside its pin. The largest
+pin capacitance is 2.46 fF (core_clk) and the models agree with the block within 0.2 ps at SS, TT
+and FF (run 32).
+
+M7 stripes. M7 is vertical, so the chip's cluster buses run north to south over the block. Exactly
+one third of M7, within half a point, belongs to the chip. The floorplan divides the die's width of
+133.11 um into six pitches of 22.185 um and centres one stripe 7.395 um wide in each, so the six
+stripes take 44.37 um, one third of the width, and lie symmetrically about the centre line. Inside
+the block the stripes are routing obstructions on M7, and the block's own M7 wires and power vias
+stay out of them. The abstract LEF obstructs M7 everywhere outside the stripes and leaves the
+stripes open, as section M7 reservation gives. *Integration notes* give each stripe's x position.
+The block's routing uses 10.38% of the M7 tracks, against 6.41% in release 1.4, since M7 now runs
+along the block's long side (run 31).
+
+Power grid. The grid keeps release 1.4's layers, widths and pitches over the new core, with the M8
+and M9 straps over the new width. Static IR drop must stay at most 3% on each rail, at the
+workload's power at TT with the assumed macro powers of 1.2 GHz. On the final layout the workload
+draws 72.73 mW at TT and the drop is 0.58% on VDD (4.08 mV) and 0.53% on VSS, worst at (57.2,
+66.7) um beside s_bank1's clock buffer, against 72.09 mW and 0.48% in release 1.5 (run 32). Both
+rest on the SRAMs' typical-only views and assumed powers and are estimates.
+
+Spare cells. Release 1.4's spare stage takes one band below the lowest macro and a column in each
+gap between macro columns. On this floorplan that gives 43 clusters and leaves cells in the outer
+halves of both strips about 33 um from a cluster. The derivative's spare stage therefore finds its
+own areas from the macros' boxes, each inside the macros' halo, and gives each area the fewest
+columns and rows of clusters whose half-pitches add to at most 17 um. Every point of an area then
+lies within 17 um, Manhattan, of a cluster's centre. The clusters have release 1.4's fourteen cells,
+names and ties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 14 10 16
+
+   * - area
+     - lower-left and upper-right corners (um)
+     - columns by rows
+     - clusters
+     - reach (um)
+   * - south band
+     - 2.160, 2.160, 130.950, 24.072
+     - 11 by 1
+     - 11
+     - 16.81
+   * - west strip
+     - 2.160, 24.072, 37.755, 123.048
+     - 2 by 7
+     - 14
+     - 15.97
+   * - east strip
+     - 95.355, 24.072, 130.950, 123.048
+     - 2 by 7
+     - 14
+     - 15.97
+   * - horizontal channel
+     - 37.755, 110.304, 95.355, 123.048
+     - 3 by 1
+     - 3
+     - 15.97
+   * - bank channel
+     - 56.635, 25.152, 76.475, 109.224
+     - 1 by 6
+     - 6
+     - 16.93
+   * - K channel
+     - 19.960, 124.128, 39.800, 208.170
+     - 1 by 6
+     - 6
+     - 16.92
+   * - gap between the K and V groups
+     - 58.680, 124.128, 74.430, 208.170
+     - 1 by 5
+     - 5
+     - 16.28
+   * - V channel
+     - 93.310, 124.128, 113.150, 208.170
+     - 1 by 6
+     - 6
+     - 16.92
+
+The areas give 65 clusters and 910 spares, with a worst reach of 16.93 um, where the plan estimated
+about 66 clusters. The count is a setting of the derivative (``SPARE_CLUSTER_COUNT`` 65), so the
+spare stage stops and the cluster check fails unless exactly 65 clusters are found, and the check
+holds every logic cell to 17 um. On the final layout the farthest logic cell lies 14.42 um from a
+cluster (run 32). The eight revision pairs stand side by side in one row from (54.486, 5.940) um,
+beside the AXI4-Lite read port pins and inside the register block's region, and the list of used
+spares, ``derivative/tall/spares_used.txt``, is empty. The eight scan chains are stitched by
+placement and hold 1,009 or 1,010 flip-flops each, a spread of 0.10%, with two lockup latches
+(run 32).
+
+Paths that change length. The K and V read registers stay in their channels, and the other paths
+below grow or shrink with the new floorplan. The bank group's macros block M1 to M4, so the
+writer's words from the west and the probability broadcast to the east cross a bank column on M5
+and M6 or pass around its ends. These paths were not measured one by one. Every one of them meets
+timing in sign-off at SS, TT and FF (run 32).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 26 30
+
+   * - path
+     - release 1.4
+     - release 1.6, plan
+     - release 1.6, final layout (run 32)
+   * - end-of-job path (design review G1), m_axis_tready through the output FIFO and the job
+       control to the s_axis_tready register, with 833 - 425 - 28 = 380 ps less setup and 5%
+       derate
+     - 182.8 um and +10.35 ps at SS in the flow's extraction
+     - about 150 um with both streams at the south ends, against about 340 um with the pins at
+       the north ends of their regions
+     - 221.7 um over 20 pins, +28.29 ps at SS in the flow's extraction. In sign-off it is the
+       worst setup path at TT (+119.4 ps) and at FF (+171.3 ps)
+   * - stream inputs, from the pin's buffer to the input register
+     - short, the pins below the K group near the input register
+     - short, the input register at the south end of the west edge
+     - about 170 um. In sign-off the worst setup path at SS is such an input, s_axis_tdata[28] to
+       u_stream_in.beat_data[28] (+14.2 ps)
+   * - K and V words from the channel read registers to the far lanes
+     - about 50 um
+     - up to about 100 um
+     - not measured
+   * - tile writes from the input register to the macros' pins
+     - 180 to 290 um to the V macros
+     - 120 to 225 um to the K macros, 190 to 300 um to the V macros, where the macros' input setup
+       and hold bind
+     - not measured
+   * - clock tree from the core_clk pin to the macros' clock pins, Manhattan
+     - K and V 189.1 to 222.5 um, banks 93.8 to 105.9 um
+     - K and V 234 to 256 um
+     - K and V 233.2 to 255.4 um, banks 77.7 to 78.6 um
+
+The end-of-job path and the stream inputs are longer than planned because placement puts the
+stream input's registers, the s_axis_tready register among them, near the tile RAMs that the input
+register's 128 bits write, at (51.4, 181.0) um on average, and not at the west pins. The
+s_axis_tready register stands at (43.7, 118.7) um, just below k_ram1. From the east pin the
+end-of-job path runs west along the south band to the job control at about (53, 15) um and then
+north up the west strip to the register. ``make tall-g1-path`` reports it pin by pin with its
+length and slack on the final layouts of releases 1.6 and 1.4.
+
+Clock trees. The clock pins stay at the south centre, and each drives the BUFx12f beside it, from
+which its tree is built. ``make tall-clock-report`` measures the late arrival under the
+constraints' derates, from the clock port and with the constraints' driver on it, at every
+register, macro and port register of both trees on the final layout, one corner a session, beside
+release 1.4's (run 32).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - clock arrival (ps), spread in brackets
+     - release 1.4, SS
+     - release 1.6, SS
+     - release 1.4, FF
+     - release 1.6, FF
+   * - core_clk, registers
+     - 249.7 to 301.2 (51.5)
+     - 248.4 to 286.8 (38.5)
+     - 131.0 to 150.5 (19.5)
+     - 141.8 to 158.2 (16.5)
+   * - core_clk, macros
+     - 272.7 to 302.3 (29.6)
+     - 281.0 to 309.5 (28.5)
+     - 145.3 to 152.3 (7.0)
+     - 159.5 to 170.5 (11.1)
+   * - core_clk, port registers
+     - 250.9 to 275.9 (25.0)
+     - 253.4 to 279.1 (25.7)
+     - 131.7 to 148.2 (16.5)
+     - 145.3 to 155.5 (10.1)
+   * - core_clk, largest slew
+     - 136.7
+     - 80.6
+     - 65.8
+     - 57.4
+   * - cfg_clk, registers
+     - 89.5 to 94.3 (4.7)
+     - 79.0 to 86.0 (7.0)
+     - 47.0 to 50.4 (3.4)
+     - 43.9 to 48.2 (4.3)
+   * - cfg_clk, port registers
+     - 92.7 to 94.3
+     - 83.5 to 86.0
+     -
+     - 44.9 to 48.2
+
+The earliest macro at both corners is k_ram1 and the latest s_bank1. The SDC sets no slew limit on
+clock paths, so clock slew is reported as a figure only.
+
+Timing closure. The derivative runs the grade's flow, one corner's views a session, with the aims
+of section Release 1.3 speed grade except those below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - setting
+     - reason
+   * - setup of 30 ps at SS after routing (``ECO_SETUP_MARGIN``), and the Vt recovery keeping
+       25 ps on every path that it slows (``VT_RECOVERY_SETUP_MARGIN``), against the grade's 15
+       and 10 ps
+     - Sign-off's extraction reads the long wires from the stream pins to the input register
+       about 9% heavier than the flow's. With an INVx1 11 ps slower in sign-off's timing and the
+       input delay's reference register 6.8 ps later, sign-off read the worst such path 17.6 ps
+       below the flow, -7.2 ps against +10.4 ps, on a layout closed with the grade's margins
+       (run 32)
+   * - hold of 17 ps at FF and SS after routing (``ECO_REPAIR_HOLD_MARGIN``), against the grade's
+       15 ps
+     - Input port paths count from the register that the constraints pick at the mean clock
+       arrival. On this floorplan the recovery's swaps moved that pick by 3.3 ps, where the grade's
+       aim allowed for about 1 ps, so the aim is 4 ps above the recovery's floor of 13 ps (run 31)
+   * - the Vt recovery takes back swapped registers with indexed names
+       (``LEAKAGE_REVERT_INDEXED_NAMES``)
+     - The timer names a cell with plain brackets and the stage's table holds the database's
+       escaped name, so a swapped register with an indexed name could not go back (run 31). The
+       released levels do not set the hook, so their results stay as they are
+
+On the final layout post-route repair ends with +30.07 ps of setup at SS, +33.61 ps of hold at SS
+and +17.07 ps at FF. The recovery swaps 4,372 cells, takes 66 back and converges in its first
+round, which leaves +25.01 ps of setup at SS, +33.29 ps of hold at SS and +16.96 ps at FF in the
+stage's own timing. The final mix is 1.78% SLVT, 8.99% LVT and 89.23% RVT of 48,396 cells, and the
+standard-cell leakage at TT falls from 34.94 to 19.07 uW, against 42.30 and 17.73 uW in release
+1.4 (run 32). The larger setup margins keep more LVT and SLVT cells. With the grade's margins the
+same floorplan reached 17.35 uW but missed setup in sign-off (runs 31 and 32).
+
+Scripts. Release 1.4's macro, pin and spare stages and the floorplan check assume one macro row
+along the north edge, with every upper macro's top at the core's top, the groups in the order K,
+banks, V, and the stream pins below the lowest macro. The derivative therefore has its own macro,
+pin and spare stages in ``derivative/tall``, which the shared flow runs in place of release 1.4's,
+and its own port buffer step at the end of placement. The placement region is a setting of the
+derivative, which the spare stage writes into the database. The floorplan check reads each level's
+macro table (lower-left corner, orientation and the core edges each macro touches) and pin regions
+from that level's settings. The tables of releases 1.0 to 1.5 state their present rules, so their
+scripts and outputs stay as they are and their checks and planted faults pass and fail as before.
+Two new planted faults, a score bank moved by 10 um (``floorplan_macro_moved``) and the input
+stream's TVALID moved up its edge (``floorplan_stream_pin``), must make the check fail.
+
+Sign-off and checks. Every check of a release runs, as for release 1.4. The project's own checks of
+release 1.4 run on the derivative's layout with its settings: Vt mix, utilization, M7 reservation,
+floorplan and scan targets with the new macro places, orientations and pin regions, scan shift
+through all eight chains, the four-state reset simulation, the LEF and Liberty checks, the spare
+cluster check with an empty list of used spares, and the revision check expecting 3. The 15
+planted faults of the derivative's configuration must each make their check fail. ``make
+signoff`` also runs the clock tree and end-of-job path reports above. CI runs the derivative's flow
+through global placement with its early, equivalence and floorplan checks, and sign-off's design
+checks on its description. Its RTL and testbench are release 1.5's, so CI compares them byte for
+byte and runs the bench once for both.
+
+Sign-off of the final layout passes 29 checks with setup +14.2 ps at SS, hold +33.0 ps at SS and
++12.3 ps at FF (u_regs.score_scale[11] to u_job_ctrl.score_scale[11], a path from cfg_clk to
+core_clk), and shift setup +4.647 ns at SS. The workload takes 523 cycles a row at 16 lanes
+(8,368 against 8,929.28), every own check passes and all 15 planted faults are caught (run 32).
+
+Views. GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, resolved SDC and the Vt and leakage
+report, in ``build/derivative/tall/views``. The LEF has the tall outline, the pins on their edges,
+the M9 power pins and the M7 stripes. The Liberty's arcs are compared with release 1.5's.
+*Integration notes* give the pin positions, the power pins, the M7 stripes, the clock insertion and
+the Liberty changes for the chip's planners, and say that software sees release 1.5's engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - figure
+     - target
+     - basis
+   * - die
+     - 133.10 to 133.12 by 210.38 to 210.39 um, 28,004.0 to 28,004.5 um2
+     - release 1.4's outline turned a quarter
+   * - sign-off setup at SS, hold at SS and FF
+     - not negative; hold at FF at least 10 ps
+     - the block's margins, at the grade's clocks
+   * - Vt mix
+     - SLVT at most 35%, RVT at least 30%
+     - the specification's limits, spares counted
+   * - spare clusters
+     - exactly 65 of 14 cells, none used
+     - the derivative's spare areas
+   * - distance from a logic cell to a cluster
+     - at most 17 um, Manhattan
+     - release 1.4's rule
+   * - loads of a revision pair
+     - within 15 um of the pair
+     - release 1.4's revision check, which the register block's region serves
+   * - M7 left to the chip
+     - one third within half a point, six stripes, the LEF open over them only
+     - the chip's cluster buses
+   * - ID and throughput
+     - 0x41544E03; 523 cycles a row expected, at most 558
+     - release 1.5's RTL
+   * - static IR drop at TT on the workload
+     - at most 3%
+     - the specification's limit, with the assumed macro power of 1.2 GHz
+   * - RTL and testbench
+     - byte for byte release 1.5's patched files
+     - ``make tall-same-as-status``
+
 Floorplan
 ---------
 

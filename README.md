@@ -4,47 +4,50 @@
 inference chip. For each query row of 64 INT8 elements it forms 128 scores against a loaded K
 tile, turns them into probabilities with a table-based exp2, writes them over the scores in four
 single-port SRAM banks, and returns the probability-weighted sum of the V tile as 64 INT8 values.
-It is hardened flat on ASAP7 as one hard macro, which the chip places 32 times, with one outline
-and one set of pins: releases 1.0 to 1.2 at 1.06 GHz, release 1.3 at 1.2 GHz, release 1.4, the
-1.2 GHz engine with spare cells and a metal-programmable revision for the next tape-out, and
-release 1.5, revision 3, which adds the error cause to IRQ_STATUS as a metal-only ECO on
-release 1.4.
+It is hardened flat on ASAP7 as one hard macro, which the chip places 32 times. Releases 1.0 to
+1.5 share one outline, 210.384 by 133.11 um: releases 1.0 to 1.2 at 1.06 GHz, release 1.3 at
+1.2 GHz, release 1.4 with spare cells and a metal-programmable revision, and release 1.5,
+revision 3, a metal-only ECO on release 1.4 that adds the error cause to IRQ_STATUS. Release 1.6
+is release 1.5's engine laid out anew in that outline turned a quarter, 133.11 by 210.384 um, for
+a chip that places its engines in tall slots.
 
-<img src="doc/figures/layout_spares.png" alt="release 1.4 layout" width="480">
+<img src="doc/figures/layout_tall.png" alt="release 1.6 layout" width="300"> <img src="doc/figures/layout_spares.png" alt="release 1.4 layout" width="480">
 
-Release 1.4's final layout (run 21, `make spares-pictures`): the K tile RAMs at the west, the
-four score banks in the centre and the V tile RAMs at the east along the north edge, the logic
-band below them, the 66 spare clusters in green and the revision's tie pairs in orange. Release
-1.5 has the same cells in the same places; `doc/figures/eco_error_status.png` shows its 23 used
-spares and rerouted nets (run 26).
+Release 1.6's final layout (left, run 32, `make tall-pictures`): the K tile RAMs in the
+north-west corner and the V tile RAMs in the north-east corner, the four score banks centred
+below them, the 65 spare clusters in green, the register block's placement region at the south
+centre with the revision's tie pairs in orange. Release 1.4's final layout (right, run 21, `make
+spares-pictures`) has the eight macros in one row along the north edge; release 1.5 has the same
+cells in the same places.
 
-## Releases 1.4 and 1.5
+## Releases 1.5 and 1.6
 
-Release 1.4 is the 1.2 GHz engine rebuilt from RTL with 924 spare cells in 66 clusters and ID[7:0]
-set by eight pairs of tie cells. Release 1.5 is revision 3: IRQ_STATUS[1] reads the OR of the
-ERROR bits, so a handler finds the cause of an error interrupt there, and ID reads 0x41544E03. It
-is made on a copy of release 1.4's signed-off database by a script (`eco/error_status/`) that
-wires 23 spares into D | (load & araddr == 0x01C & |errors) at the s_axil_rdata[1] register and
-moves revision bit 0 to its TIEHI, with no cell added, removed, moved or resized. Release 1.4's
-sign-off figures come from release run 24 (commit ec01935). Release 1.5's come from release run
-29 (`runs/29_release.rst`): a `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit 375ec11 and the release run of release 1.5's configuration on the same build
-at commit 7f43c90; its ECO's figures come from run 26. Releases 1.0 to 1.3 are in
-`doc/release_notes.rst`.
+Release 1.5 is revision 3 (ID 0x41544E03): IRQ_STATUS[1] reads the OR of the ERROR bits. It is
+a script on a copy of release 1.4's signed-off database (`eco/error_status/`) that wires 23
+spares and moves revision bit 0 to its TIEHI, with no cell added, removed, moved or resized.
+Release 1.6 (`derivative/tall/`) is the same RTL and testbench, byte for byte, built from RTL in
+the tall outline with the 1.2 GHz grade's flow, release 1.4's spare cells and metal revision, and
+its own macro, pin and spare stages: K and V groups in the north corners, the score banks below
+them, each stream at the south end of its side edge, 65 spare clusters over eight areas, the
+register block held beside its pins, and every port's buffer fixed beside its pin. Release 1.5's
+figures come from release run 29 (commits 375ec11 and 7f43c90). Release 1.6's come from run 32
+on commit 1bd1d49. Releases 1.0 to 1.4 are in `doc/release_notes.rst`.
 
-| target | specification | release 1.4 | release 1.5 |
+| target | specification | release 1.5 | release 1.6 |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, every check, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty, 0.833 / 1.666 ns; frozen and goals pass | SIGNOFF PASS; release run SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, frozen and goals passed; release run SIGNOFF PASS, 31 checks, record compared; the same ECO with its change off fails equiv, rtl and frozen |
-| setup at SS, hold at SS and FF | not negative; hold at FF at least 10 ps; the changed read paths reported | +10.5 ps; +31.9 ps, +13.2 ps | +10.1 ps (end-of-job path); +31.9 ps, +13.2 ps; s_axil_araddr to s_axil_rdata[1] +90.3 ps (+173.1 in 1.4), the new term +216.1 ps, irq +285.1 ps |
-| cells changed | 0 added, removed, moved, resized; spares used listed | (a new layout) | 0, 0, 0, 0; 23 spares in clusters 03, 04, 15, 02, 16 listed; 52 nets rerouted (51 touched) |
-| Vt mix, leakage at TT | release 1.4's mix; leakage reported | SLVT 1.74%, RVT 89.78%; 17.73 uW | SLVT 1.74%, RVT 89.78%; 17.73 uW |
-| power on the workload at TT, IR drop | reported; IR at most 3% | 72.09 mW, 0.48% (estimates) | 72.09 mW, 0.48% (estimates) |
+| sign-off | SIGNOFF PASS, every check, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty, 0.833 / 1.666 ns; goals pass | SIGNOFF PASS, 30 checks, frozen and goals passed | SIGNOFF PASS, 29 checks, outline goals passed |
+| setup at SS, hold at SS and FF | not negative; hold at FF at least 10 ps | +10.1 ps (end-of-job path); +31.9 ps, +13.2 ps | +14.2 ps (a stream input); +33.0 ps, +12.3 ps; end-of-job path 221.7 um, +28.3 ps at SS in the flow, worst path at TT and FF |
+| outline, utilization | 133.11 x 210.384 um; 54% at the floorplan | 210.384 x 133.11 um; 58.81% | 133.11 x 210.384 um; 54.28% at the floorplan, 59.05% final |
+| Vt mix, leakage at TT | SLVT at most 35%, RVT at least 30%; leakage before and after recovery | SLVT 1.74%, RVT 89.78%; 17.73 uW | SLVT 1.78%, RVT 89.23%; 34.94 uW before, 19.07 uW after |
+| power on the workload at TT, IR drop | reported; at most 3% per rail | 72.09 mW, 0.48% (estimates) | 72.73 mW, 0.58% (estimates) |
 | throughput at 16 lanes | 523 expected; at most 558 cycles a row | 523 | 523 |
-| revision and function | ID 0x41544E03; IRQ_STATUS[1] in the bench on RTL and ECO netlist | ID 0x41544E02 | ID 0x41544E03; bench passes on the RTL and the ECO netlist; 14 of 14 mutants of the change caught |
-| outline, pins, power pins, M7 stripes | release 1.4's; LEF outline, pins and M7 obstructions equal | release 1.3's | abstract LEF byte for byte release 1.4's |
-| scan | release 1.4's chains; shift simulation passes | 1,009 to 1,010, spares on them | release 1.4's chains; shift simulation passes |
+| function | ID 0x41544E03; bench on RTL and netlist | passes on the RTL and the ECO netlist | passes on the RTL and the netlist; RTL and testbench equal release 1.5's |
+| M7 reservation, pins, layers | one third within half a point in six stripes; pins on their edges; signals M1 to M7 | release 1.4's | 33.33% in six stripes of 7.395 um at 22.185 um; streams at the south ends of their edges, handshake lowest; M1 to M7 |
+| spares, scan | about 66 clusters, every logic cell within 17 um; eight chains within 5% | release 1.4's 66 clusters, 23 spares used | 65 clusters, worst 14.42 um, none used; chains of 1,009 and 1,010 |
+| clock trees | skew and insertion reported at SS and FF | release 1.4's: core_clk 249.7 to 301.2 ps at SS | core_clk 248.4 to 286.8 ps at SS, 141.8 to 158.2 ps at FF; cfg_clk 79.0 to 86.0 ps at SS |
 | DRC, LVS, routing, antennas | clean as sign-off judges them | clean; no antenna rules in the kit | clean; no antenna rules in the kit |
-| own checks | each fails on its planted fault | 13 of 13 faults | 14 of 14 faults, with the unlisted-spare fault; own equivalence proof of the ECO netlist passes and fails with the change off |
+| cells | reported against release 1.5's 47,599 | 47,599 | 48,396 |
+| own checks | each fails on its planted fault | 14 of 14 faults | 15 of 15 faults, with a macro moved and a stream pin outside its region |
 | coverage, mutants | 90%; 85% and 70% | 98.6%, 98.2%; 90%, 85% | 98.6%, 98.2%; 90%, 85% |
 
 Power, IR drop and every SRAM timing figure rest on the fakeram macros' typical-only views and
@@ -52,43 +55,41 @@ assumed powers, and are estimates.
 
 ## Status
 
-Closed: releases 1.4 and 1.5 are signed off. `make signoff` from a clean checkout beside the
-project passed on the six configurations with the lock compared, the faults judged and the own
-checks passing on the six layouts (67 of 67), and the release run of sign-off on release 1.5's
-configuration passed with the release bars, the record compared and nothing pending (run 29).
-Release 1.5's ECO is a metal-only change on release 1.4's database: frozen base layers, pins and
-outline, 0 cells changed, its LEF equal to release 1.4's, the bench passing on the RTL and on the
-ECO netlist with every run, the project's own proof of the ECO netlist against the RTL complete,
-and the same script with the change off failing sign-off and the proof (run 27). Releases 1.0 to
-1.4 rebuild byte for byte (`make check-release-sums`, 39 files). The Liberty comparison's 676 ps
-on release 1.4 was an artefact of the comparison, now mended (run 25). CI (`.ci/run` with an empty
-HOME on a clean clone) passed 15 of 15 in 13.8 minutes at commit 7f43c90.
+Closed: release 1.6's configuration passes sign-off on its final layout with every own check
+and all fifteen planted faults (run 32), and releases 1.0 to 1.5 stay as released: their
+scripts' outputs rebuild byte for byte (`make check-release-sums`, 47 files). Release 1.5 is
+signed off (release run 29). CI (`.ci/run` with an empty HOME on a clean clone) passed at commit
+b94a793 with releases 1.0 to 1.5; release 1.6's CI steps (its RTL and testbench equal to release
+1.5's, its design checks and its flow through placement with equivalence, early and floorplan
+checks) passed in the working build.
 
 Open:
 
-- The extracted pin capacitance of 19 AXI4-Lite ports moves by -1.7% to +3.1% at SS through
-  coupling to the rerouted wires beside their nets; their gate loads and wires are release 1.4's
-  (*Integration notes*, section Release 1.5).
-- Sign-off counts a placed cell that was unconnected and gains its first net as an added cell
-  (a probe on release 1.4 that only connected one spare TIEHI read `cells_added: 1`, run 26).
-  Release 1.5 therefore uses no spare input that needs a constant 1 (no OAI22, no TIEHI), which
-  costs a fifth cluster; the probe is the only evidence and the count was not raised as a
-  pending item, since no release fails it.
-- The old read path of s_axil_rdata[1] lost 82.8 ps to the gates at D (+90.3 ps left at SS), and
-  the end-of-job path (design review G1) is the worst setup path at +10.1 ps, 0.5 ps less than
-  in release 1.4, taken to come from coupling to the new wires (run 28).
-- Sign-off's rtl check rests 686 of its 24,885 compare points, in the output stage's
-  multiplier, on 20,000 random cycles rather than a proof, as on release 1.4; the project's own
-  proof of the ECO netlist is complete (run 29).
-- The testbench's model treats a START written within four core cycles after a core reset ends
-  as uncertain for START_BUSY and START_NO_TILE but not for ZERO_ROWS; no run writes such a START
-  with ROW_COUNT 0, and the locked bench was left as it is.
-- The spare flip-flops' internal power is 263 uW at the clock's rate by the Vt report, about twice
-  the plan's estimate (release 1.4).
-- Six mutants survive the locked testbench, within the bars, the same six as on releases 1.3 and
-  1.4; the change's own fourteen mutants are all caught.
-- The open items of releases 1.0 to 1.3 in `doc/release_notes.rst` hold for releases 1.4 and 1.5
-  where they concern the RTL, the testbench, the SRAM views and the views' method.
+- The clean-checkout `make signoff` of the seven releases, release 1.6's release run and CI with
+  release 1.6's steps are run 33.
+- Release 1.6's end-of-job path is 221.7 um, not the plan's 150 um: placement puts the stream
+  input's registers, the s_axis_tready register among them, near the tile RAMs at the north,
+  about 170 um from their pins at the south end of the west edge. The stream inputs' wires
+  therefore run about 170 um from the pin's buffer to the input register, and sign-off's worst
+  setup path at SS is such an input (+14.2 ps); the plan's alternative floorplan was not tried,
+  since the first met timing without overflow (runs 30 and 32).
+- The register block needs a placement region in release 1.6 to keep the ID read gates within
+  15 um of their tie pairs, and the port buffers are fixed beside their pins by a step of the
+  derivative's own; both came from failed checks on earlier layouts (run 31).
+- Release 1.6's larger post-route setup margin, which sign-off's extraction of the long stream
+  wires asks for, leaves 19.07 uW of leakage at TT against release 1.4's 17.73 uW (run 32).
+- The leakage stage could not take back a swapped register with an indexed name; release 1.6
+  sets the hook that mends it, and releases 1.2 to 1.4, built without it, keep their results
+  (run 31).
+- Sign-off counts an unconnected placed cell that gains its first net as an added cell (run 26);
+  no release fails on it.
+- Sign-off's rtl check rests 687 of 24,881 compare points, in the output stage's multiplier, on
+  random cycles rather than a proof, on releases 1.5 and 1.6.
+- The testbench's model treats a START within four core cycles after a core reset as uncertain
+  for START_BUSY and START_NO_TILE but not ZERO_ROWS; no run hits it, and the bench is locked.
+- Six mutants survive the locked testbench on every release since 1.3, within the bars.
+- The open items of releases 1.0 to 1.5 in `doc/release_notes.rst` hold for release 1.6 where
+  they concern the RTL, the testbench, the SRAM views and the views' method.
 
 ## Building and testing
 
@@ -98,24 +99,24 @@ The test command, which CI runs, is
 
 It runs the model's selftest, lint, sign-off's function checks on the RTL of releases 1.0, 1.1,
 1.4 and 1.5, the mutant checks of the changes of releases 1.1, 1.4 and 1.5 with their planted
-faults, and the flows of release 1.0, the grade and release 1.4 through placement with their
-early checks, constraints, equivalence and floorplan checks, two at a time, and ends with
-`N passed, N failed`. Release 1.5's ECO needs release 1.4's routed database, so it runs in
+faults, the flows of release 1.0, the grade, release 1.4 and release 1.6 through placement with
+their early checks, constraints, equivalence and floorplan checks, and shows release 1.6's RTL
+and testbench equal to release 1.5's, so that the bench runs once for both; two at a time, ending
+with `N passed, N failed`. Release 1.5's ECO needs release 1.4's routed database, so it runs in
 `make signoff` and not in CI.
 
-`make signoff` rebuilds the six releases from a clean checkout with their views, signs off
-their six configurations (`signoff/attn_engine*.toml`, the trial's aside), runs the own checks on
-the six layouts, and signs off release 1.5's ECO run with the change switched off, which must
-fail; `make views` builds the hand-off views, release 1.5's into `build/eco/error_status/views`,
-with its LEF compared with release 1.4's and its Liberty arcs with release 1.4's. Release 1.5's
-targets: `status-eco` (the ECO stage, its timing sessions, GDS and the synthesis of its RTL;
-`STATUS_ECO=eco_unchanged` for the run with the change off), `status-used`,
-`status-equivalence`, `status-views`, `status-check-spares`, `status-check-revision`,
-`status-mutants`, `status-map`, `status-picture`, `status-signoff-full` and
-`status-unchanged-signoff`. Release 1.4's are the `spares-` targets, with the metal-only trial
-(`spares-trial`). *Integration notes* (`doc/integration.rst`) say what each view holds and what
-the chip takes over for each release; *Specification*, sections Release 1.3 speed grade, Release
-1.4 spare cells and metal revision and Release 1.5 error status, derive them.
+`make signoff` rebuilds the seven releases from a clean checkout with their views, signs off
+their seven configurations (`signoff/attn_engine*.toml`, the trial's aside), runs the own checks
+on the seven layouts, compares the released outputs of releases 1.0 to 1.5 with their sums, and
+signs off release 1.5's ECO run with the change switched off, which must fail. `make views`
+builds the hand-off views, release 1.6's into `build/derivative/tall/views` with its Liberty
+arcs compared with release 1.5's. Release 1.6's targets: `tall-place`, `tall-final`,
+`tall-gds`, `tall-views`, the own checks as `tall-check-spares`, `tall-check-revision`,
+`tall-check-floorplan` and the rest, `tall-clock-report`, `tall-g1-path`, `tall-unit-slack`,
+`tall-integration-tables`, `tall-pictures` and `tall-signoff-full`. Release 1.5's are the
+`status-` targets and release 1.4's the `spares-` targets. *Integration notes*
+(`doc/integration.rst`) say what each view holds and what the chip takes over for each release;
+*Specification*, sections Release 1.3 speed grade to Release 1.6 tall outline, derive them.
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS counts as signed off),
 OpenROAD, Yosys, Verilator, KLayout and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts
@@ -134,6 +135,7 @@ the step each runs are in `tools/README.rst`.
 | `flow/` | the layout stages, run in OpenROAD's Tcl |
 | `eco/` | release 1.1's error interrupt ECO (`irq_error/`), release 1.2's leakage recovery (`leakage/`) and release 1.5's metal-only ECO (`error_status/`: RTL and testbench patches, description, the ECO stage and its timing script, the list of used spares, make include) |
 | `grade/` | release 1.3, the 1.2 GHz grade (`1200mhz/`: settings, pin list, description, make include), and release 1.4 (`spares/`: settings, RTL patch, description, make include, the list of used spares and the metal-only trial's RTL patch) |
+| `derivative/` | release 1.6, the tall outline (`tall/`: settings, description, macro, pin, spare and port buffer stages, the list of used spares, make include) |
 | `tools/` | the make include, synthesis script and hooks of the team's tools |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | the sign-off configuration of each release, the specification's limits and the pending list |
