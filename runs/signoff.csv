@@ -89,3 +89,18 @@ attn_engine_spares,setup_slack_ns,0.010523
 attn_engine_spares,synth_cells,42542
 attn_engine_spares,timed_endpoints,33954
 attn_engine_spares,wire_length_um,285389
+attn_engine_tall,bench_lanes,16
+attn_engine_tall,bench_row_cycles,523
+attn_engine_tall,cell_area_um2,7101.57
+attn_engine_tall,core_area_um2,26532
+attn_engine_tall,die_area_um2,28004.2
+attn_engine_tall,excepted_endpoints,0
+attn_engine_tall,exceptions,2
+attn_engine_tall,hold_slack_ns,0.012295
+attn_engine_tall,period_ns,0.833
+attn_engine_tall,power_mw,72.7325
+attn_engine_tall,row_cycles_x_lanes,8368
+attn_engine_tall,setup_slack_ns,0.014183
+attn_engine_tall,synth_cells,42841
+attn_engine_tall,timed_endpoints,33948
+attn_engine_tall,wire_length_um,290049
