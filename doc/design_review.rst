@@ -585,8 +585,8 @@ from a clean checkout and CI's time).
        faults ``floorplan_macro_moved`` (a score bank moved by 10 um), ``floorplan_stream_pin``
        (the input stream's TVALID moved up its edge) and ``floorplan_macro_orient`` are caught
        (runs 30 and 32). ``make check-release-sums`` finds the released files of releases 1.0 to
-       1.5 equal to their sums in the working build, 47 files (run 31), and run 33 gives the
-       result from a clean checkout.
+       1.5 equal to their sums in the working build, 47 files (run 31), and so does the clean
+       checkout's ``make signoff`` (run 33).
    * - T4
      - The plan put the end-of-job path (G1) at about 130 um. It runs from m_axis_tready through
        the output FIFO and the job control to the s_axis_tready register, about 240 um in release
@@ -621,7 +621,8 @@ from a clean checkout and CI's time).
      - minor
      - CI shows the files equal byte for byte (``make tall-same-as-status``), runs the bench once
        for both, and gives the derivative only its physical steps and sign-off's design checks.
-     - CI's time with the derivative's steps (run 33)
+     - CI with the derivative's steps passed 18 of 18 in 12.8 minutes, its bench not run again
+       (run 33)
 
 The read also worked through the plan's figures and found them sound: the data flow against the
 macro places, the same-cycle arbiter path in the bank channel, the K and V word lengths to the far

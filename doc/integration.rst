@@ -689,7 +689,7 @@ section Release 1.3. ``make tall-views`` builds the views into ``build/derivativ
 the same file names. The sections above hold for release 1.6 where they concern the function, the
 clocks, the resets, the stream order and the views' method. The outline, pins, M7 stripes, power
 pins, clock insertion, Liberty models and scan chains are the ones this section gives. The figures
-come from run 32 on the working build, and run 33 is the release run from a clean checkout.
+come from run 32 on the working build, which the release run from a clean checkout (run 33) gave again.
 
 .. list-table::
    :header-rows: 1

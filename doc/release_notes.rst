@@ -691,9 +691,11 @@ its files are in ``derivative/tall/`` and its output goes to ``build/derivative/
 module stays ``attn_engine``. *Specification*, section Release 1.6 tall outline, derives its
 floorplan, and *Design review*, section Release 1.6 tall outline, gives T1 to T6. Its sign-off
 figures come from run 32, the sign-off of release 1.6's configuration on the final layout of commit
-1bd1d49 in the working build, and its flow's figures from runs 30 to 32. The release run, a ``make
-signoff`` from a clean checkout of the seven configurations with the release run of release 1.6's
-configuration, is run 33.
+1bd1d49 in the working build, and its flow's figures from runs 30 to 32. The release run, run 33, is
+a ``make signoff`` from a clean checkout of commit 1bd1d49, which passed 80 of 80 with SIGNOFF
+PASS on the seven configurations and the same release 1.6 layout and figures as run 32, and the
+release run of release 1.6's configuration, which passed 30 checks with the record compared. CI
+with release 1.6's steps passed 18 of 18 in 12.8 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -817,8 +819,6 @@ Open
 
 None of these items fails a check.
 
-- The release run from a clean checkout, release 1.6's release run and CI's time with release
-  1.6's steps are run 33, which this entry does not give.
 - The end-of-job path is 221.7 um against the plan's 150 um, because placement puts the stream
   input's registers, the s_axis_tready register among them, near the tile RAMs and not at the west
   pins. The stream inputs' wires run about 170 um from the pin's buffer to the input register, and

@@ -70,3 +70,14 @@ Release run of release 1.6
     SIGNOFF PASS attn_engine_tall: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The release run took 26.1 minutes, compared the recorded figures and found nothing pending.
+
+CI
+--
+
+``.ci/run`` with an empty HOME on a clean clone of commit 99a847c passed 18 of 18 in 12.8 minutes
+(13.2 to 13.8 minutes at releases 1.5's commits), on an otherwise idle machine. Release 1.6 adds
+three steps: its RTL and testbench shown equal to release 1.5's (1 s), sign-off's lock and design
+checks on its description (6 s) and its flow through placement with the constraint checks, the
+equivalence of the placed netlist, sign-off's early check and the floorplan check (103 s), which
+runs beside the other steps two at a time. Its bench is not run again, since its files are release
+1.5's (design review T6).

@@ -304,3 +304,11 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 0
      - 7,102
+   * - 33
+     - clean-checkout make signoff of releases 1.0 to 1.6, 80 of 80, and release 1.6's release run, SIGNOFF PASS with 30 checks; CI 18 of 18 in 12.8 minutes
+     - +14.2
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 7,102

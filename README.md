@@ -30,12 +30,15 @@ the tall outline with the 1.2 GHz grade's flow, release 1.4's spare cells and me
 its own macro, pin and spare stages: K and V groups in the north corners, the score banks below
 them, each stream at the south end of its side edge, 65 spare clusters over eight areas, the
 register block held beside its pins, and every port's buffer fixed beside its pin. Release 1.5's
-figures come from release run 29 (commits 375ec11 and 7f43c90). Release 1.6's come from run 32
-on commit 1bd1d49. Releases 1.0 to 1.4 are in `doc/release_notes.rst`.
+figures come from release run 29 (commits 375ec11 and 7f43c90). Release 1.6's come from release
+run 33 (`runs/33_release.rst`): a `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 1bd1d49, whose release 1.6 layout and figures equal run 32's, and the release
+run of release 1.6's configuration on the same build at commit 2aaeb15. Releases 1.0 to 1.4 are
+in `doc/release_notes.rst`.
 
 | target | specification | release 1.5 | release 1.6 |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, every check, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty, 0.833 / 1.666 ns; goals pass | SIGNOFF PASS, 30 checks, frozen and goals passed | SIGNOFF PASS, 29 checks, outline goals passed |
+| sign-off | SIGNOFF PASS, every check, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty, 0.833 / 1.666 ns; goals pass | SIGNOFF PASS, 30 checks, frozen and goals passed; release run 31 checks | SIGNOFF PASS, 29 checks, outline goals passed; release run SIGNOFF PASS, 30 checks, record compared |
 | setup at SS, hold at SS and FF | not negative; hold at FF at least 10 ps | +10.1 ps (end-of-job path); +31.9 ps, +13.2 ps | +14.2 ps (a stream input); +33.0 ps, +12.3 ps; end-of-job path 221.7 um, +28.3 ps at SS in the flow, worst path at TT and FF |
 | outline, utilization | 133.11 x 210.384 um; 54% at the floorplan | 210.384 x 133.11 um; 58.81% | 133.11 x 210.384 um; 54.28% at the floorplan, 59.05% final |
 | Vt mix, leakage at TT | SLVT at most 35%, RVT at least 30%; leakage before and after recovery | SLVT 1.74%, RVT 89.78%; 17.73 uW | SLVT 1.78%, RVT 89.23%; 34.94 uW before, 19.07 uW after |
@@ -55,18 +58,17 @@ assumed powers, and are estimates.
 
 ## Status
 
-Closed: release 1.6's configuration passes sign-off on its final layout with every own check
-and all fifteen planted faults (run 32), and releases 1.0 to 1.5 stay as released: their
-scripts' outputs rebuild byte for byte (`make check-release-sums`, 47 files). Release 1.5 is
-signed off (release run 29). CI (`.ci/run` with an empty HOME on a clean clone) passed at commit
-b94a793 with releases 1.0 to 1.5; release 1.6's CI steps (its RTL and testbench equal to release
-1.5's, its design checks and its flow through placement with equivalence, early and floorplan
-checks) passed in the working build.
+Closed: releases 1.5 and 1.6 are signed off. `make signoff` from a clean checkout beside the
+project passed 80 of 80: SIGNOFF PASS on the seven configurations with the lock compared, every
+planted fault caught (15 of 15 for release 1.6), the own checks passing on the seven layouts, and
+releases 1.0 to 1.5 rebuilt byte for byte (47 files); the release run of release 1.6's
+configuration passed with the record compared and nothing pending (run 33). Release 1.6's RTL
+and testbench are release 1.5's byte for byte, its layout meets the tall outline, and its views
+are built by `make views`. CI (`.ci/run` with an empty HOME on a
+clean clone) passed 18 of 18 in 12.8 minutes at commit 99a847c, with release 1.6's steps.
 
 Open:
 
-- The clean-checkout `make signoff` of the seven releases, release 1.6's release run and CI with
-  release 1.6's steps are run 33.
 - Release 1.6's end-of-job path is 221.7 um, not the plan's 150 um: placement puts the stream
   input's registers, the s_axis_tready register among them, near the tile RAMs at the north,
   about 170 um from their pins at the south end of the west edge. The stream inputs' wires
@@ -81,6 +83,13 @@ Open:
 - The leakage stage could not take back a swapped register with an indexed name; release 1.6
   sets the hook that mends it, and releases 1.2 to 1.4, built without it, keep their results
   (run 31).
+- The spare stage gives 65 clusters on the tall floorplan against the plan's estimate of about
+  66; the count is the derivative's setting, which its stage and the cluster check hold to.
+- In a working build, the hand-off netlist and GDS under a release's `views/` folder are not
+  copied again when the final layout changes, since the view targets take the final databases
+  as they stand (`-o`); a clean build writes them from the final layout. Release 1.6's stale
+  copies were removed and written again in the working build of run 32; the rule was left as it
+  is.
 - Sign-off counts an unconnected placed cell that gains its first net as an added cell (run 26);
   no release fails on it.
 - Sign-off's rtl check rests 687 of 24,881 compare points, in the output stage's multiplier, on
