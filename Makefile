@@ -450,14 +450,21 @@ vt-report: $(VT_REPORT)
 
 .PHONY: vt-report
 
-# every hand-off view of the final layout
-$(VIEWS)/attn_engine.gds: $(FLOW)/6_final.gds
+# every hand-off view of the final layout; a copy follows the content of the
+# file it copies, through a sum, since a release's views are made with its
+# final layout taken as it stands (-o), which no date can then renew
+$(VIEW_WORK)/copy_%.sum: $(FLOW)/6_final.% FORCE
+	@$(SUM) $@ $<
+
+$(VIEWS)/attn_engine.gds: $(FLOW)/6_final.gds $(VIEW_WORK)/copy_gds.sum
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/attn_engine.v: $(FLOW)/6_final.v
+$(VIEWS)/attn_engine.v: $(FLOW)/6_final.v $(VIEW_WORK)/copy_v.sum
 	@mkdir -p $(@D)
 	cp $< $@
+
+.SECONDARY: $(VIEW_WORK)/copy_gds.sum $(VIEW_WORK)/copy_v.sum
 
 HANDOFF_VIEWS := $(VIEWS)/attn_engine.gds $(ABSTRACT_LEF) $(LIBERTY_VIEWS) $(VIEWS)/attn_engine.v $(SDC_VIEWS) $(VT_REPORT)
 
