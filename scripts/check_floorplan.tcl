@@ -53,7 +53,7 @@ if {$stage eq "floorplan"} {
     }
     set utilization [expr {100 * $used / ([$core dx] * double([$core dy]))}]
     judge utilization [expr {abs($utilization - $CORE_UTILIZATION) <= $CORE_UTILIZATION_TOLERANCE}] \
-        [format "%.2f%% of the core, target %.0f%% within %.1f points" $utilization $CORE_UTILIZATION $CORE_UTILIZATION_TOLERANCE]
+        [format "%.2f%% of the core, target %.1f%% within %.1f points" $utilization $CORE_UTILIZATION $CORE_UTILIZATION_TOLERANCE]
 }
 
 # reserved M7 stripes: full height, equal and even, one third of the width

@@ -13,8 +13,8 @@ import collections
 import re
 import sys
 
-# the plan's area of each unit in the tall floorplan
-PLANNED = {
+# the plan's area of each unit in the tall floorplan (release 1.6)
+TALL = {
     "u_stream_in": "west strip",
     "u_query_buffer": "west strip",
     "u_score_array": "west strip",
@@ -43,6 +43,41 @@ PLANNED = {
     "u_value_gate": "east strip",
     "u_softmax_gate": "south band",
 }
+
+# the plan's column of each unit in the compact floorplan (release 1.7): a
+# group's channel, the band below the group and half of each gap beside it
+COMPACT = {
+    "u_stream_in": "west column",
+    "u_query_buffer": "west column",
+    "u_score_array": "west column",
+    "u_score_writer": "west column",
+    "u_score_gate": "west column",
+    "k_ram0": "west column",
+    "k_ram1": "west column",
+    "u_bank_arbiter": "centre column",
+    "u_slot_table": "centre column",
+    "s_bank0": "centre column",
+    "s_bank1": "centre column",
+    "s_bank2": "centre column",
+    "s_bank3": "centre column",
+    "u_softmax": "centre column",
+    "u_softmax_gate": "centre column",
+    "u_regs": "centre column",
+    "u_job_ctrl": "centre column",
+    "u_row_sequencer": "centre column",
+    "u_core_reset": "centre column",
+    "u_cfg_reset": "centre column",
+    "u_value_array": "east column",
+    "u_value_gate": "east column",
+    "u_output_stage": "east column",
+    "u_out_fifo": "east column",
+    "u_reciprocal": "east column",
+    "v_ram0": "east column",
+    "v_ram1": "east column",
+}
+
+PLANS = {"tall": TALL, "compact": COMPACT}
+PLANNED = TALL
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
@@ -84,7 +119,11 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--area", action="append", default=[], metavar="NAME=UM2",
                         help="a floorplan area and the room it has for cells")
+    parser.add_argument("--plan", choices=sorted(PLANS), default="tall",
+                        help="the floorplan whose areas the units are planned in")
     args = parser.parse_args()
+    global PLANNED
+    PLANNED = PLANS[args.plan]
 
     sizes = lef_sizes(args.lef)
     cells = read_netlist(args.netlist)
