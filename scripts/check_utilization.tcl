@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 set density [expr {$cell_area / $row_area}]
-puts [format "utilization: %.2f%% of the core (%.0f um2 of cells and taps, %.0f um2 of macros), %.0f%% at the start" \
+puts [format "utilization: %.2f%% of the core (%.0f um2 of cells and taps, %.0f um2 of macros), %.1f%% at the start" \
     $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] $CORE_UTILIZATION]
 
 # Repair and the tree may fill the rows up to the density that placement aims at, no further.

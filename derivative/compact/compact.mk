@@ -87,6 +87,17 @@ $(COMPACT_FLOW)/1_synth.v: $(COMPACT)/synth_shared.sum
 
 compact-synth: compact-patch $(COMPACT_FLOW)/1_synth.v
 
+# The first synthesis's cell area by the floorplan column that the plan
+# gives each unit, against the column's room: its group's channel (19.84 by
+# 84.08 um inside the halos), the band below it (29.592 um of rows) out to
+# the middle of each gap beside it, and half of each gap's rows (3.24 by
+# 84.08 um).
+compact-unit-areas: $(COMPACT_FLOW)/1_synth.v scripts/unit_areas.py
+	python3 scripts/unit_areas.py $< --plan compact $(addprefix --lef ,$(filter-out $(PLATFORM)/lef/asap7_tech%,$(GDS_LEFS))) \
+		--area "west column=3708" --area "centre column=4109" --area "east column=3708"
+
+.PHONY: compact-unit-areas
+
 compact-floorplan: compact-synth
 	$(COMPACT_MAKE) floorplan
 
@@ -211,7 +222,15 @@ $(COMPACT_FLOW)/6_final_g1_path.txt: $(COMPACT_FLOW)/6_final.odb $(COMPACT_FLOW)
 compact-g1-path: $(COMPACT_FLOW)/6_final_g1_path.txt $(SPARES_FLOW)/6_final_g1_path.txt $(TALL_FLOW)/6_final_g1_path.txt
 	@grep -H '^path length:' $^
 
-.PHONY: compact-unit-slack compact-g1-path
+# the worst setup path into each macro's inputs with its length, among them
+# the tile writes from the stream input (design review C6)
+$(COMPACT_FLOW)/6_final_macro_paths.txt: $(COMPACT_FLOW)/6_final.odb $(COMPACT_FLOW)/6_final.spef flow/macro_paths.tcl
+	$(call compact_session,flow/macro_paths.tcl,$@,STAGE_CORNER=ss CHECK_DB=$< CHECK_SPEF=$(COMPACT_FLOW)/6_final.spef)
+
+compact-macro-paths: $(COMPACT_FLOW)/6_final_macro_paths.txt
+	@grep -hE '^macro (path|clock):' $<
+
+.PHONY: compact-unit-slack compact-g1-path compact-macro-paths
 
 # skew and insertion delay of both clock trees on the final layout, each
 # corner's views alone in its session, beside release 1.4's and 1.6's

@@ -35,8 +35,16 @@ set SPARE_CLUSTER_COUNT 74
 # pins, so that the long tile write wire lies on the path from that register
 # to the macros, which has the whole period, and not on the input path,
 # which has the period less the 425 ps input budget (design review C6).
+#
+# The register block's registers and tie cells stand in a box of 12 by 8 um
+# centred on the revision pairs, which release 1.4's spare stage lays from
+# x = 49.410 to 53.622 um beside the read port pins. Left free, placement drew
+# the registers 5 to 30 um east towards the job control, and the revision check
+# found the ID read gates of all eight pairs 17 to 21 um from their pairs, over
+# its reach of 15 um (run 34); release 1.6 needed the same box (run 31).
 set PLACEMENT_REGIONS {
     {stream_input {u_stream_in.beat_* u_stream_in.s_axis_tready*} 0.0 14.0 10.0 29.6}
+    {register_block {u_regs.*} 43.356 0.0 55.356 8.0}
 }
 
 # the buffers of the signal and clock ports, fixed beside their pins after
@@ -44,6 +52,13 @@ set PLACEMENT_REGIONS {
 set PLACE_HOOK derivative/tall/port_cells.tcl
 set CLOCK_PORTS {core_clk cfg_clk}
 set CLOCK_PORT_BUFFER BUFx12f_ASAP7_75t_R
+
+# Post-route hold repair aims 4 ps above the grade's 15 ps at FF and SS. Input
+# port paths count from the register that the constraints pick at the mean
+# clock arrival; sign-off picked one 5.8 ps earlier than the flow did, and read
+# the stream inputs, whose registers now stand beside their pins, at +9.9 ps
+# of hold at FF where the flow read +15.75 ps (run 34).
+set ECO_REPAIR_HOLD_MARGIN 19
 
 # the Vt recovery takes back swapped registers with indexed names too
 set LEAKAGE_REVERT_INDEXED_NAMES 1
