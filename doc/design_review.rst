@@ -13,7 +13,9 @@ S6, which section Release 1.4 spare cells and metal revision gives with a review
 The plan of release 1.5, the error cause in IRQ_STATUS made as a metal-only ECO, was reviewed
 before its work and found E1 to E5, which section Release 1.5 error status gives with the change's
 own cases. The plan of release 1.6, release 1.5's engine laid out anew in a tall outline, was
-reviewed before its work and found T1 to T6, which section Release 1.6 tall outline gives.
+reviewed before its work and found T1 to T6, which section Release 1.6 tall outline gives. The plan
+of release 1.7, release 1.5's engine in a compact outline of 79.9% of release 1.4's area, was
+reviewed before its work and found C1 to C11, which section Release 1.7 compact outline gives.
 
 .. list-table::
    :header-rows: 1
@@ -631,3 +633,134 @@ the same core and macro area, and the south edge's 128 pins in 128.79 um. Per-un
 not available to the read, so the logic areas against the units were left to the first synthesis.
 In run 30 the units fill 64% of the west strip's room, 61% of the east strip's, 40% of the south
 band's and 28% of the bank channel's.
+
+Release 1.7 compact outline
+---------------------------
+
+The plan of release 1.7, release 1.5's engine laid out anew in an outline of 79.9% of release 1.4's
+area with release 1.4's core ratio, edge roles and macro row, was reviewed in one read that had the
+requirements and the whole plan and worked its outline, macro, pin, routing, timing, power, spare
+and CI budgets in numbers with the kit's macro views. The read found one serious fault and ten
+minor ones, and the plan was fixed for each except C7, which the flow already handles.
+*Specification*, section Release 1.7 compact outline, holds the resulting rules. The covering runs
+are run 34 (the first floorplan from synthesis to a first sign-off, with the unit areas, the
+placement, the M6 map at global route and the two items it failed) and run 35 (the layout with the
+register block's region and the larger hold aim, its sign-off, the own checks and their planted
+faults, the clock tree, end-of-job and macro path reports).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - C1
+     - The specification fixes 54% utilization at the floorplan, and the compact outline starts at
+       (8,427 + 5,974) / 21,068 = 68.4%. No outline a fifth smaller can meet 54%, and the
+       utilization check in CI holds every level to it.
+     - serious
+     - Utilization is the derivative's own target, fixed with its outline after its RTL was frozen
+       and before its first layout. The floorplan check holds the compact level to 68.4% within 2
+       points (``CORE_UTILIZATION`` in its settings) and releases 1.0 to 1.6 to 54% as before.
+     - The floorplan check in CI on every level that CI places; on the compact floorplan 68.35%
+       against 68.4% within 2 points (runs 34 and 35). Its planted fault
+       ``floorplan_utilization_54``, the compact floorplan cut to 54%, is caught by sign-off on both layouts (runs 34 and 35).
+   * - C2
+     - The plan kept release 1.4's shape but gave a die of 1.600:1, whose core is 1.623:1. Release
+       1.4's core is 1.600:1 (its die 1.581:1).
+     - minor
+     - Core 183.6 um (3,400 sites) by 114.75 um (425 rows), die 187.92 by 119.07 um, 79.9% of
+       release 1.4's area; gaps of 8.64 um and a band of about 30.7 um.
+     - Sign-off's outline goals (die width, height and area) pass, and the floorplan check's
+       outline and aspect items pass at 1.600 (run 35).
+   * - C3
+     - The plan gave nine M7 stripes while stating one stripe per 21.6 um, which gives eight.
+     - minor
+     - The rule is release 1.4's rounding of the die width over 21.6 um: 8.7 gives nine stripes
+       6.96 um wide at 20.88 um.
+     - ``make compact-check-m7-reservation``: 33.33% in nine stripes at 20.880 um, none used by
+       the block, and its planted faults ``m7_grid_via`` and ``m7_signal_wire`` caught;
+       ``make compact-check-lef`` passes and catches ``lef_stripe_obstructed`` and
+       ``lef_pin_moved`` (run 35).
+   * - C4
+     - The plan called the power 20% denser. 73 mW over 21,068 um2 against 72.1 mW over
+       26,539 um2 is about 27% denser, and the drop goes from about 0.5% to about 0.6%.
+     - minor
+     - The figure corrected.
+     - Sign-off's IR drop: 71.9 mW on the workload at TT and 0.52% on each rail, against about 0.6% expected (run 35).
+   * - C5
+     - The plan said the chip's two thirds of M7 are free over the macros. The chip takes one
+       third. Over the macros M4 is obstructed and M5 and M7 are vertical, so M6 is the only
+       east-west layer there.
+     - minor
+     - The sentence corrected.
+     - ``make compact-congestion`` on the first placement's global routes: M6 at 16.4% on average
+       over the macro row, mostly 10 to 40%, and 22.2% over the band; global routing ended
+       without overflow on every layer (run 34), and again on the final layout (run 35).
+   * - C6
+     - The plan put a tile write at 160 to 265 um; the nearest V data pin is about 39 um above the
+       macro's foot, which gives about 205 to 270 um. Release 1.6 missed sign-off setup by 7.2 ps
+       on an input whose register stood 170 um from its pin.
+     - minor
+     - The range corrected, and the stream input's register held in a box beside its pins, so that
+       the long wire lies on the path from that register to the macros, which has the whole
+       period.
+     - Sign-off's timing on the final layout: the stream inputs have +15.9 ps of setup at SS (s_axis_tvalid into the input register) and +24.1 ps of hold at FF, and the worst setup path at SS is a port path of the end-of-job logic (+6.2 ps); the tile writes into v_ram1 have +235.3 ps of setup at SS. ``make compact-macro-paths`` names the
+       worst path into each macro: +224.6 ps into v_ram1 (its write enable, 113.0 um) and
+       +230.4 ps into v_ram0 at SS in the flow (run 35).
+   * - C7
+     - A flipped upper bank cannot abut its lower bank on the M4 grid, and every macro top ends a
+       little below the core top.
+     - minor
+     - None needed: release 1.4's macro stage already moves each macro onto the M4 track grid and
+       keeps 72 nm between the stacked banks; the floorplan check's table holds the placed
+       coordinates.
+     - ``make compact-check-floorplan`` with the compact macro table (5 and 14 checks) and its
+       planted faults ``floorplan_macro_moved`` and ``floorplan_macro_orient`` caught (run 35).
+   * - C8
+     - The plan named two floorplans and called a miss after them a miss after three attempts.
+     - minor
+     - A third is designed from the congestion maps of the first two, and only a miss of three
+       stays pending.
+     - The first floorplan met timing and routed without overflow, so no second or third attempt
+       was made; runs 34 and 35 record the first floorplan's two layouts.
+   * - C9
+     - The plan shared release 1.6's macro, pin and spare stages between the derivatives, which
+       changes release 1.6's scripts, and those stages place the banks below the north row.
+     - minor
+     - Release 1.4's stages serve with the derivative's settings, release 1.6's port buffer step is
+       used as it is, and neither release's files change. The derivative's own stage is the region
+       stage, since release 1.4's spare stage sets no placement region.
+     - ``make check-release-sums``: releases 1.0 to 1.6 equal their sums, 55 files, in the working
+       build (run 35).
+   * - C10
+     - The plan cut the spares in proportion to the area, to about 640 in 46 clusters, so each
+       cluster would serve about 1,050 cells against about 730. The logic does not shrink.
+     - minor
+     - Release 1.4's count of about 66 clusters on a tighter pitch, every logic cell within 17 um.
+       Release 1.4's stage gives 56 clusters at a band pitch of 11.84 um and over and 74 just
+       under it; the derivative takes 74 at 11.8 um, the nearer count and not fewer spares than
+       release 1.4.
+     - ``make compact-check-spares``: 74 clusters of 14 cells, the farthest logic cell 14.34 um
+       from a cluster, the used list empty; its planted faults ``spares_master`` and
+       ``spares_untied`` caught (run 35).
+   * - C11
+     - The plan gave no CI time for a second derivative.
+     - minor
+     - The derivative's RTL, testbench and synthesis inputs equal release 1.6's, so CI synthesizes
+       once (``make compact-synth`` copies release 1.6's netlist after comparing the inputs; a
+       synthesis of release 1.7's own gave the same netlist byte for byte, run 34) and runs the
+       bench once, on release 1.5's.
+     - CI's measured time: ``.ci/run`` with an empty HOME on a clean clone of commit 88bcafc passed 20 of 20 in 12.6
+       minutes on an otherwise idle machine; release 1.7 adds its RTL and testbench compared with
+       release 1.6's (1 s), sign-off's lock and design checks (6 s), and its flow through placement
+       with its checks after release 1.6's in one step of 200 s.
+
+The read also checked and found sound: 3,400 sites by 425 rows; the macro row of 166.32 um; the
+pins on each edge (12.8 um west, 6.4 um east, 12.3 um south); the end-of-job path of about 185 um,
+the K words to the lanes within about 70 um, and the requesters and score bus to the banks within
+about 100 um, all shorter than in release 1.4. The first synthesis fills 60% of the west and east
+columns' room and 37% of the centre column's (run 34).

@@ -5,8 +5,9 @@ attn_engine integration notes
 head group. The outline is fixed at RTL freeze. The die is 210.384 um wide and 133.11 um tall,
 with a core of 206.064 by 128.79 um inside a margin of 2.16 um, sized from the first synthesis
 (run 01, *First synthesis and the lane count*). The ports and registers are specified in
-*Interface*. Every figure below that rests on the SRAM macros' typical-only views is an estimate,
-and section Estimates lists them.
+*Interface*. Releases 1.6 and 1.7 have outlines of their own, which sections Release 1.6 and
+Release 1.7 give. Every figure below that rests on the SRAM macros' typical-only views is an
+estimate, and section Estimates lists them.
 
 Hand-off views
 --------------
@@ -885,6 +886,212 @@ The comparison reads 328 pins, and 1,006 of their pin capacitances and limits ch
    Release 1.6's final layout, with the 65 spare clusters in green and the register block's
    placement region with the revision's tie pairs (orange) at the south centre. Drawn by ``make
    tall-pictures`` from the layout of run 32.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.5's engine laid out anew in a compact outline for a chip that wants its
+engines smaller. Its outline is 187.92 um wide by 119.07 um tall, 22,375.6 um2 against release
+1.4's 210.384 by 133.11 um (28,004.2 um2), so each engine takes 79.9% of release 1.4's area and a
+chip of 32 engines saves 0.18 mm2. The core keeps release 1.4's shape, 1.6 times as wide as tall,
+and the block keeps release 1.4's edge roles and pin order and its row of macros along the north
+edge, so a chip that plans its rows for release 1.4 takes release 1.7 in a smaller slot of the same
+shape. The top module stays ``attn_engine``, so a chip takes one outline or another. Software sees
+release 1.5's engine: revision 3 of *Interface*, ID 0x41544E03, and every register, transfer,
+latency and CYCLES as release 1.5. The clocks, the 20 ps bound on the skew between the two clock
+ports, the scan shift at 10 ns and the port delays are the grade's, as in section Release 1.3.
+``make compact-views`` builds the views into ``build/derivative/compact/views`` under the same file
+names. The sections above hold for release 1.7 where they concern the function, the clocks, the
+resets, the stream order and the views' method. The outline, pins, M7 stripes, power pins, clock
+insertion, Liberty models and scan chains are the ones this section gives. The figures come from
+run 35 on the working build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - release 1.7 against release 1.5
+   * - abstract LEF
+     - MACRO attn_engine of CLASS BLOCK, 187.92 by 119.07 um, with its origin at the lower left
+       corner and SYMMETRY X Y. M1 to M6, M8 and V1 to V7 are obstructed over the whole block,
+       with a window around each signal pin, M7 everywhere except the nine stripes below, and M9
+       carries only the power pins. The stripes lie symmetrically about the block's vertical centre
+       line, so either mirror puts every stripe on a stripe. ``make compact-check-lef`` compares
+       the LEF with the final DEF.
+   * - Liberty models
+     - New models at the grade's clocks, written one corner a session. Every port changes, as the
+       table below gives by class with ``make compact-views``. Chip timing of release 1.7 must use
+       its own models.
+   * - netlist, SPEF, GDS
+     - A new layout of 48,941 standard cells against release 1.5's 47,599, with the macros in
+       release 1.4's north row. The netlist holds 1,036 spare cells in 74 clusters
+       (``spare_NN_ROLE``), none used, and the revision's tie cells.
+   * - SDC views
+     - The grade's constraints, resolved on this layout.
+   * - timing
+     - Sign-off gives setup +6.2 ps at SS (m_axis_tready to the job control), +116.6 ps at TT and
+       +174.1 ps at FF, hold +37.2 ps at SS, +25.3 ps at TT and +15.9 ps at FF, and shift setup
+       +4,668 ps at SS (run 35). The block keeps its 10 ps of hold at FF.
+   * - power and IR drop at TT on the workload
+     - 71.9 mW against 72.09 mW. Static IR drop is 0.52% on each rail, as the table below
+       gives. All are estimates, as in section Estimates.
+   * - leakage
+     - The Vt report gives 16.96 uW for the standard cells after recovery (31.59 uW before),
+       against release 1.5's 17.73 uW, with SLVT 1.54% and RVT 91.05% of the cells.
+   * - scan
+     - Eight chains of 1,011 and 1,012 flip-flops with one lockup latch, stitched anew, so the
+       table at the end of this section replaces release 1.4's.
+   * - spare cells and revision
+     - 74 clusters of 14 cells, every logic cell within 14.34 um, Manhattan, of a cluster.
+       ``derivative/compact/spares_used.txt`` lists the spares that later changes take, none in
+       release 1.7. ID[7:0] comes from the eight tie pairs in one row from (49.410, 5.940) um,
+       beside the AXI4-Lite read port pins, with bit 0 on its TIEHI as in release 1.5.
+
+The pins keep release 1.4's edges and order. The input stream enters on the west edge below the K
+group and the output stream leaves on the east edge below the V group. The AXI4-Lite ports and irq,
+the clocks and resets, and the scan ports are on the south edge, in release 1.4's three groups
+with the clocks and resets 5.7 um west of the edge's centre. The north edge has no pins. Pins are
+on M4 on the side edges and on M5 on the south edge, and the table gives the span of pin centres
+along the edge for each port, x for the south edge and y for the west and east edges, from the
+lower left corner of the block. Against release 1.4 each west pin stands 14.016 um lower, each east
+pin at the same height, and each south pin 11.232 um further west. The 309 buffers and inverters
+that stand alone on a port's net are fixed beside their pins, the farthest 16.26 um away, and each
+clock pin drives one BUFx12f beside it.
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+One third of the M7 tracks over the block are reserved for the chip's cluster buses, in nine
+vertical stripes 6.96 um wide at a pitch of 20.88 um, each centred in its pitch, over the whole
+height of the block. The abstract LEF leaves the stripes open and obstructs the rest of M7, which
+holds the engine's own M7 wiring and its power vias between M6 and M8, so the chip's router may
+route M7 over the block only inside the stripes. Release 1.4 has ten stripes of 7.013 um at
+21.038 um, so a chip's bus plan for release 1.4 does not carry over to release 1.7 stripe for
+stripe.
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin stripes
+   :end-before: .. end stripes
+
+The power pins are seventeen M9 straps, 1.6 um wide, with 21.6 um between the straps of one net and
+each VDD strap 10.8 um east of a VSS strap, as in release 1.4, over the block's height. The straps
+are not symmetric about the centre line, so an instance mirrored about the vertical axis has them
+at 187.92 um minus the x of the table.
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin straps
+   :end-before: .. end straps
+
+The static IR drop inside the block is computed at the workload's power at TT and fed from the
+block's own M9 pins. The limit is 3% of each rail. The drop of the chip's grid down to the M9 pins
+is not included and comes on top of these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - rail
+     - static IR drop, estimate
+     - source
+   * - VDD
+     - 0.52% (3.67 mV), worst at (177.4, 74.8) um on v_ram1
+     - run 35
+   * - VSS
+     - 0.52% (3.65 mV)
+     - run 35
+
+Each clock pin drives only a BUFx12f placed beside it, from which its tree is built, so the pin
+capacitance is 2.46 fF on core_clk and 2.43 fF on cfg_clk, against 8.61 and 6.37 fF in release
+1.5. The table gives the clock insertion on the final layout, measured by ``make
+compact-clock-report`` as the late arrival from the clock port under the constraints' derates, with
+the constraints' driver on the port. The Liberty views carry each clock's insertion as
+clock-tree-path arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - clock, corner
+     - registers (ps)
+     - macros (ps)
+     - port registers (ps)
+   * - core_clk, SS
+     - 237.5 to 259.3, mean 244.5
+     - 243.7 to 271.2
+     - 241.2 to 250.4
+   * - core_clk, FF
+     - 129.7 to 151.1, mean 138.0
+     - 140.4 to 152.2
+     - 133.3 to 141.6
+   * - cfg_clk, SS
+     - 82.9 to 88.5
+     -
+     - 86.1 to 88.5
+   * - cfg_clk, FF
+     - 46.0 to 51.7
+     -
+     - 48.4 to 51.7
+
+.. list-table:: Liberty changes of release 1.7 against release 1.5 by class, largest change over the tables at SS, TT and FF in parentheses
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - pins
+     - arcs
+     - change
+     - reason
+   * - s_axis_tdata, s_axis_tlast, s_axis_tuser, s_axis_tvalid, s_axis_tready
+     - setup and hold on core_clk, and s_axis_tready's clock-to-output
+     - up to 147.9 ps on tdata (101.8, 70.7 at TT and FF), 53.6 ps on tlast, 29.4 ps on tuser,
+       10.3 ps on tvalid, 53.0 ps on tready
+     - The input register is held in a box beside the west pins and each input is buffered at its
+       pin; the stream inputs' hold paths carry the buffers of the larger post-route hold aim.
+   * - m_axis_tdata, m_axis_tready, m_axis_tvalid, m_axis_tlast
+     - clock-to-output on core_clk, and m_axis_tready's setup and hold
+     - up to 64.2 ps on tdata, 62.3 ps on tvalid, 25.9 ps on tready, 13.8 ps on tlast
+     - The output FIFO and the job control are placed anew in the band, and the end-of-job path
+       from m_axis_tready runs along it.
+   * - s_axil_araddr, s_axil_arvalid, s_axil_rvalid, the other AXI4-Lite ports, irq
+     - setup and hold and clock-to-output on cfg_clk
+     - up to 88.6 ps on araddr, 85.5 ps on arvalid, 107.2 ps on rvalid, 9 to 77 ps on the
+       others, 26.1 ps on irq
+     - The register block is placed anew in its box beside the revision pairs. Release 1.5's
+       spares on the read path from araddr to rdata[1] are synthesized logic here.
+   * - cfg_clk
+     - minimum period
+     - 642.2 ps against 759.8 ps at SS
+     - Release 1.5's path through its ECO spares set cfg_clk's minimum period in its model, and
+       the derivative has no such path.
+   * - core_clk, cfg_clk
+     - pin capacitance, clock-tree-path arcs, core_clk's minimum period
+     - Capacitance as above; clock-tree-path arcs up to 18.1 ps on core_clk and 117.6 ps on
+       cfg_clk (81.1, 52.0) with its minimum period; core_clk's minimum period 823.0 ps against
+       823.2 ps
+     - Each clock pin drives its own port buffer, and the trees are built anew from them.
+   * - core_rst_n, cfg_rst_n
+     - setup and hold on their clock
+     - up to 25.3 ps on core_rst_n, 23.0 ps on cfg_rst_n
+     - The path from each reset pin to its first register is placed anew.
+   * - scan_in[7:0]
+     - setup and hold
+     - up to 40.6 ps, and the arcs of one chain head refer to core_clk instead of cfg_clk
+     - The chain heads are placed anew, so a chain that began on cfg_clk registers in release
+       1.5 begins on core_clk registers.
+
+The comparison reads 328 pins, and 1,063 of their pin capacitances and limits change at SS.
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
+
+.. figure:: figures/layout_compact.png
+   :width: 60%
+
+   Release 1.7's final layout, with the 74 spare clusters in green, the band along the south edge
+   below the macro row, and the register block's placement region with the revision's tie pairs
+   (orange) at the south centre. Drawn by ``make compact-pictures`` from the layout of run 35.
 
 Estimates
 ---------

@@ -7,11 +7,11 @@ inference chip, hardened flat on ASAP7 as one hard macro, which the chip places 
 interrupt, and release 1.2 swaps Vt on release 1.1's layout to lower leakage. Release 1.3 is the
 1.2 GHz grade built anew from release 1.1's RTL, and release 1.4 the same grade rebuilt with spare
 cells and a metal-programmable revision. Release 1.5 adds the error cause to IRQ_STATUS as a
-metal-only ECO on release 1.4, and release 1.6 is release 1.5's engine laid out anew in release
-1.4's outline turned a quarter. Each release keeps its own scripts and settings, and ``make
-signoff`` rebuilds and signs off all of them from a clean checkout. This document gives releases
-1.0 to 1.4 and release 1.6, the README gives the figures of the latest releases, release 1.5's
-among them, and the runs named in each entry hold their records.
+metal-only ECO on release 1.4, release 1.6 is release 1.5's engine laid out anew in release
+1.4's outline turned a quarter, and release 1.7 the same engine in a compact outline of 79.9% of
+release 1.4's area. Each release keeps its own scripts and settings, and ``make signoff`` rebuilds
+and signs off all of them from a clean checkout. This document gives every release, the README
+the figures of the latest two, and the runs named in each entry hold their records.
 Figures that rest on the fakeram macros' typical-only views and assumed powers are estimates,
 and the tables mark them.
 
@@ -681,6 +681,70 @@ None of these items fails a check.
 - The open items of releases 1.0 to 1.3 hold for release 1.4 where they concern the RTL, the
   testbench, the SRAM views and the views' method.
 
+Release 1.5
+-----------
+
+Release 1.5 is revision 3 (ID 0x41544E03): IRQ_STATUS[1] reads the OR of the ERROR bits. It is a
+script on a copy of release 1.4's signed-off database (``eco/error_status/``) that wires 23 spares
+and moves revision bit 0 to its TIEHI, with no cell added, removed, moved or resized. Its figures
+come from release run 29 (commits 375ec11 and 7f43c90), and the table is the README's release 1.5
+column as it stood until release 1.7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - target
+     - specification
+     - release 1.5
+   * - sign-off
+     - SIGNOFF PASS, every check, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty,
+       0.833 / 1.666 ns; goals pass
+     - SIGNOFF PASS, 30 checks, frozen and goals passed; release run 31 checks
+   * - setup at SS, hold at SS and FF
+     - not negative; hold at FF at least 10 ps
+     - +10.1 ps (end-of-job path); +31.9 ps, +13.2 ps
+   * - outline, utilization
+     - release 1.4's outline; 54% at the floorplan
+     - 210.384 x 133.11 um; 58.81%
+   * - Vt mix, leakage at TT
+     - SLVT at most 35%, RVT at least 30%; leakage before and after recovery
+     - SLVT 1.74%, RVT 89.78%; 17.73 uW
+   * - power on the workload at TT, IR drop
+     - reported; at most 3% per rail
+     - 72.09 mW, 0.48% (estimates)
+   * - throughput at 16 lanes
+     - 523 expected; at most 558 cycles a row
+     - 523
+   * - function
+     - ID 0x41544E03; bench on RTL and netlist
+     - passes on the RTL and the ECO netlist
+   * - M7 reservation, pins, layers
+     - one third within half a point; pins on their edges; signals M1 to M7
+     - release 1.4's
+   * - spares, scan
+     - about 66 clusters, every logic cell within 17 um; eight chains within 5%
+     - release 1.4's 66 clusters, 23 spares used
+   * - clock trees
+     - skew and insertion reported at SS and FF
+     - release 1.4's: core_clk 249.7 to 301.2 ps at SS
+   * - DRC, LVS, routing, antennas
+     - clean as sign-off judges them
+     - clean; no antenna rules in the kit
+   * - cells
+     - reported
+     - 47,599
+   * - own checks
+     - each fails on its planted fault
+     - 14 of 14 faults
+   * - coverage, mutants
+     - 90%; 85% and 70%
+     - 98.6%, 98.2%; 90%, 85%
+
+The change, its mutants, its equivalence proof and its sign-off are described in *Specification*,
+section Release 1.5 error status, a metal-only ECO, and *Design review*, section Release 1.5 error
+status.
+
 Release 1.6
 -----------
 
@@ -840,6 +904,155 @@ None of these items fails a check.
 - The open items of releases 1.0 to 1.5 hold for release 1.6 where they concern the RTL, the
   testbench, the SRAM views and the views' method.
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.5's engine, revision 3 at 1.2 GHz with release 1.4's spare cells and
+metal revision, laid out anew in a compact outline of 187.92 by 119.07 um, 79.9% of release 1.4's
+area with release 1.4's core ratio of 1.6, edge roles and macro row. Its level is
+``attn_engine_compact``, its files are in ``derivative/compact/`` and its output goes to
+``build/derivative/compact/``. The top module stays ``attn_engine``. *Specification*, section
+Release 1.7 compact outline, derives its floorplan, and *Design review*, section Release 1.7
+compact outline, gives C1 to C11. Its figures come from run 35, the sign-off of release 1.7's
+configuration on the final layout of commit 8e13805 in the working build, and its flow's from runs
+34 and 35. CI with release 1.7's steps passed 20 of 20 in 12.6 minutes at commit 88bcafc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 22 30
+
+   * - target
+     - specification
+     - release 1.4
+     - release 1.7
+   * - sign-off verdict
+     - SIGNOFF PASS, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty, 0.833 / 1.666 ns
+     - SIGNOFF PASS (release run 24)
+     - 29 checks passed, all but the record, which a first sign-off cannot pass before ``--record``
+   * - setup slack at SS
+     - not negative
+     - release 1.5's +10.1 ps (end-of-job path)
+     - +6.2 ps (m_axis_tready to u_job_ctrl.cycles[18]); +116.6 ps at TT, +174.1 ps at FF
+   * - hold slack at SS, FF
+     - not negative; at least 10 ps at FF
+     - release 1.5's +31.9 ps, +13.2 ps
+     - +37.2 ps, +15.9 ps (the tile write data into v_ram0)
+   * - end-of-job path (design review G1), flow's extraction at SS
+     - reported with its length
+     - 182.8 um, +10.35 ps
+     - 187.1 um, +23.18 ps
+   * - stream inputs in sign-off
+     - reported
+     - not reported
+     - setup +15.9 ps at SS, hold +24.1 ps at FF, the register beside the pins
+   * - Vt mix
+     - SLVT at most 35%, RVT at least 30%
+     - SLVT 1.74%, RVT 89.78%
+     - SLVT 1.54%, LVT 7.41%, RVT 91.05%
+   * - standard-cell leakage at TT, before and after recovery
+     - reported
+     - 42.30 uW, 17.73 uW
+     - 31.59 uW, 16.96 uW
+   * - power on the workload at TT, IR drop
+     - reported; IR at most 3% per rail
+     - release 1.5's 72.09 mW, 0.48% (estimates)
+     - 71.9 mW, 0.52% on each rail (estimates)
+   * - throughput at 16 lanes
+     - at most 558 cycles a row
+     - 523
+     - 523
+   * - outline
+     - 187.91 to 187.93 by 119.06 to 119.08 um, 22,375.3 to 22,375.9 um2
+     - 210.384 x 133.11 um, 28,004.2 um2
+     - 187.92 x 119.07 um, 22,375.6 um2
+   * - utilization, cells
+     - 68.4% within 2 points at the floorplan, the derivative's own target; at most 100,000 cells
+     - 54.2%, 58.81%; 47,599 final
+     - 68.35%, 74.47%; 42,841 synthesized, 48,941 final
+   * - M7 left to the chip
+     - one third within half a point, the LEF open over it only
+     - ten stripes, 33.3%
+     - nine stripes of 6.96 um at 20.88 um, 33.33%
+   * - spares
+     - about 66 clusters, every logic cell within 17 um
+     - 66 clusters, none used
+     - 74 clusters, 1,036 spares, worst distance 14.34 um, none used
+   * - revision
+     - ID 0x41544E03
+     - revision 2
+     - revision 3 from the eight pairs
+   * - scan
+     - eight chains within 5%
+     - 1,009 to 1,010
+     - 1,011 to 1,012, one lockup latch
+   * - DRC, LVS, routing, antennas
+     - clean as sign-off judges them
+     - clean; no antenna rules in the kit
+     - clean, no overflow at the end of global routing; no antenna rules in the kit
+   * - own checks
+     - each fails on its planted fault
+     - 13 of 13 faults
+     - every own check passes, 16 of 16 faults
+
+Power, IR drop and every SRAM timing figure rest on the fakeram macros' typical-only views and
+assumed powers, and are estimates.
+
+What stays. The RTL and testbench are release 1.6's patched files byte for byte, and so is the
+synthesized netlist, so ID reads 0x41544E03 and every register, port transfer, latency and CYCLES
+is release 1.5's. The clocks and port budgets are the grade's, and the limits the grade's with the
+compact outline. The macro row, the pin edges and order, the spare clusters' cells and ties, the
+revision pairs' place beside the read port, the power grid's straps and pitches and the M7 rule are
+release 1.4's, and release 1.4's macro, pin and spare stages and release 1.6's port buffer step
+build it with the derivative's settings. Releases 1.0 to 1.6 keep their RTL, scripts, settings and
+outputs.
+
+What changed. The core is 183.6 by 114.75 um, the gaps between the groups 8.64 um and the band
+30.67 um. Utilization at the floorplan is 68.4%, the derivative's own target, and placement aims
+at a row density of 0.66. The pins move with the edges by a generated list. The spare pitch is
+11.8 um and gives 74 clusters. A region stage holds the stream input's register beside its pins and
+the register block beside the revision pairs, and post-route hold repair aims at 19 ps. No RTL
+change of the derivative's own was needed. The view rules now copy the final GDS and netlist
+whenever their content changes.
+
+The Liberty views differ from release 1.5's on every port. *Integration notes*, section Release
+1.7, list the changes by class with the reason for each.
+
+Closed
+~~~~~~
+
+Release 1.7's layout passes every check of its sign-off but the record, which a first sign-off
+cannot pass before ``--record``, with every own check passing and all 16 planted faults caught (run
+35). The flow closes 0.833 ns in the compact outline at 68.4% utilization with the grade's
+one-corner sessions and release 1.4's setup margins, meets the Vt mix, leaks less than release 1.4
+and needs no RTL change. Releases 1.0 to 1.6 rebuild byte for byte with release 1.7's scripts in
+the working build (``make check-release-sums``, 55 files, run 35).
+
+Open
+~~~~
+
+None of these items fails a check.
+
+- The spare stage gives 74 clusters (1,036 spares) against the plan's about 66. With one pitch for
+  the band's rows and columns, release 1.4's stage gives 56 or 74 on this floorplan, and 74 keeps
+  at least release 1.4's spares.
+- The register block's region and the hold aim of 19 ps came from a failed revision check and a
+  stream input hold of +9.9 ps at FF on the first layout (run 34). The larger hold aim added 1,853
+  hold buffers at FF, against 915 on the first layout.
+- Sign-off picks the input delay's reference register with its own delays, 5.8 ps earlier at FF
+  than the flow's session on the first layout; the flow's port paths therefore read a few ps away
+  from sign-off's, and the worst setup path at SS (+6.2 ps) is a port path that the flow read at
+  +10.03 ps.
+- Release 1.6's input register stands about 170 um from its pins and its end-of-job path is
+  221.7 um (runs 30 and 32); release 1.7 holds the register beside the pins, and release 1.6 stays
+  as released.
+- The M6 map counts the global routes' guide boxes, which overstate at a net's bends, so single
+  gcells read over 100% where the router found no overflow.
+- Sign-off's rtl check rests 687 of 24,881 compare points, in the output stage, on random cycles
+  rather than a proof, as on releases 1.5 and 1.6.
+- Six mutants survive the locked testbench, the same as on releases 1.3 to 1.6.
+- The open items of releases 1.0 to 1.6 hold for release 1.7 where they concern the RTL, the
+  testbench, the SRAM views and the views' method.
+
 Building the releases
 ---------------------
 
@@ -848,32 +1061,39 @@ final database (``make eco-layout``, ``make eco-gds``, ``make eco-views``), rele
 release 1.1's (``make leakage-layout``, ``make leakage-gds``, ``make leakage-views``), releases
 1.3 and 1.4 from RTL (``make grade-final``, ``make grade-views``, ``make spares-final``, ``make
 spares-views``), release 1.5 as a metal-only ECO on release 1.4's final database (``make
-status-eco``, ``make status-views``), and release 1.6 from release 1.5's RTL in the tall outline
-(``make tall-final``, ``make tall-gds``, ``make tall-views``), and runs the sign-off and the own
+status-eco``, ``make status-views``), release 1.6 from release 1.5's RTL in the tall outline
+(``make tall-final``, ``make tall-gds``, ``make tall-views``) and release 1.7 from the same RTL in
+the compact outline (``make compact-final``, ``make compact-gds``, ``make compact-views``), and
+runs the sign-off and the own
 checks of each, with the mutant checks of the changes of releases 1.1, 1.4 and 1.5, the project's
 own equivalence proof of release 1.5's ECO netlist, and the sign-off of release 1.5's ECO run with
 its change switched off, which must fail. For release 1.6 it also compares the RTL and testbench
 with release 1.5's (``make tall-same-as-status``) and writes the clock tree and end-of-job path
-reports (``make tall-clock-report``, ``make tall-g1-path``). Release 1.1's output goes to
+reports (``make tall-clock-report``, ``make tall-g1-path``); for release 1.7 it compares the RTL
+and testbench with release 1.6's (``make compact-same-as-tall``) and writes the clock tree and
+end-of-job path reports beside releases 1.4's and 1.6's (``make compact-clock-report``, ``make
+compact-g1-path``). Release 1.1's output goes to
 ``build/eco/irq_error/``, release 1.2's to ``build/eco/leakage/``, release 1.3's to
 ``build/grade/1200mhz/``, release 1.4's to ``build/grade/spares/``, release 1.5's to
-``build/eco/error_status/`` and release 1.6's to ``build/derivative/tall/``. ``make
-check-release-sums`` compares the released files of releases 1.0 to 1.5 with the sums of their
-release builds.
+``build/eco/error_status/``, release 1.6's to ``build/derivative/tall/`` and release 1.7's to
+``build/derivative/compact/``. ``make check-release-sums`` compares the released files of
+releases 1.0 to 1.6 with the sums of their release builds.
 
 ``make views`` builds release 1.0's views into ``build/views`` and each later release's into the
 ``views`` folder of its output, under the same file names. It compares the abstract LEF of each
 release with the one before (release 1.3's with release 1.2's, release 1.4's with release 1.3's,
-release 1.5's with release 1.4's), and lists the Liberty arcs that changed, release 1.6's against
-release 1.5's. The comparison pairs arcs by what they time since run 25.
+release 1.5's with release 1.4's), and lists the Liberty arcs that changed, release 1.6's and
+release 1.7's against release 1.5's. The comparison pairs arcs by what they time since run 25.
 
 ``make test`` runs the sign-off command's function checks (lock, design, testbench, coverage,
 mutants) on the RTL of release 1.0 and on the patched RTL of releases 1.1, 1.4 and 1.5, the mutant
 checks of the changes of releases 1.1, 1.4 and 1.5 with their planted faults (``make
 eco-mutants``, ``make spares-mutants``, ``make status-mutants`` and their ``-fault`` targets),
-and the flows of releases 1.0, 1.3, 1.4 and 1.6 through placement. For release 1.6 it also
-compares the RTL and testbench with release 1.5's, whose bench it runs once for both, and runs
-sign-off's design checks on release 1.6's description. Release 1.5's ECO needs release 1.4's
+and the flows of releases 1.0, 1.3, 1.4, 1.6 and 1.7 through placement. For releases 1.6 and
+1.7 it also compares the RTL and testbench with release 1.5's and 1.6's, whose bench it runs once
+for all three, runs sign-off's design checks on their descriptions, and synthesizes once for both,
+release 1.7 taking release 1.6's netlist where the inputs are equal. Release 1.5's ECO needs
+release 1.4's
 routed database, so it runs in ``make signoff`` and not in ``make test``. ``make
 eco-picture`` and ``make eco-integration-tables`` rewrite release 1.1's picture and integration
 tables in ``doc/``, ``make spares-map`` and ``make status-map`` the spare maps of releases 1.4 and

@@ -1623,6 +1623,428 @@ the Liberty changes for the chip's planners, and say that software sees release 
      - byte for byte release 1.5's patched files
      - ``make tall-same-as-status``
 
+Release 1.7 compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip places 32 engines, and release 1.4's outline gives each 28,004 um2, of which the macros
+take 8,427 um2 and the final standard cells about 7,240 um2, so about 40% of its core is empty.
+Release 1.7 is an area-recovery derivative: release 1.5's engine, revision 3 at the 1.2 GHz grade
+with release 1.4's spare cells and metal revision, laid out from RTL in an outline of 79.9% of
+release 1.4's area, in release 1.4's shape (a core 1.6 times as wide as tall) and with release
+1.4's edge roles and macro row. A chip that plans its rows for release 1.4 takes it in a smaller
+slot of the same shape and saves 5,629 um2 an engine, 0.18 mm2 a chip. Its level is
+``attn_engine_compact``, signed off against limits of its own, which hold the grade's clocks, port
+budgets, macro powers, cell ceiling, IR drop, layers and throughput together with the compact
+outline. Its files are in ``derivative/compact`` and its build is ``build/derivative/compact``.
+The top module stays ``attn_engine``. Releases 1.0 to 1.6 keep their RTL, scripts, settings and
+outputs, and rebuild byte for byte.
+
+Function. Release 1.6's rule holds: the RTL is ``rtl/`` with the patches of releases 1.1, 1.4 and
+1.5, and the testbench the locked one with the patches of releases 1.1 and 1.5, both byte for byte
+release 1.6's patched files, which ``make compact-same-as-tall`` compares. ID reads 0x41544E03 and
+a row of the workload takes 523 cycles at 16 lanes. A patch of the derivative's own is allowed only
+where a placed path shows that its logic cannot meet 0.833 ns in this floorplan, and it may then
+add pipeline registers only, with the latency stated here. The derivative has no such patch, since
+every path of the final layout meets the period in sign-off (run 35).
+
+Outline and utilization. The core keeps release 1.4's ratio of 1.6 and its margin of 2.16 um. It is
+183.6 um (3,400 sites of 0.054 um) wide and 114.75 um (425 whole rows of 0.27 um) tall, 21,068 um2,
+and the die is 187.92 by 119.07 um, 22,375.6 um2 or 79.9% of release 1.4's 28,004.2 um2. Release
+1.4's die is 1.581 times as wide as tall and its core 1.600; the ratio holds for the core, as it
+does in section Floorplan (design review C2). The macros (8,427 um2) and release 1.6's synthesized
+cells (5,974 um2, the same netlist) fill 68.35% of the core at the floorplan. Utilization is this
+derivative's own target, fixed with its outline after its RTL was frozen and before its first
+layout: the utilization check at the floorplan holds the compact level to 68.4% with the
+specification's tolerance of 2 points, and holds releases 1.0 to 1.6 to 54% as before (design
+review C1). A planted fault that cuts the compact floorplan's cells to 54% must make it fail. The
+final layout of 48,941 cells fills 74.47% of the core, against 58.81% and 47,599 cells in release
+1.4, and its rows outside the macros' halos to 62.8% (run 35).
+
+Macros. The floorplan is release 1.4's, narrower and lower, placed by release 1.4's macro stage with
+the derivative's core. The three groups stand in one row along the north edge, each 55.44 um wide
+and 84 um tall, so the row is 166.32 um wide and a gap of 8.64 um (6.48 um of rows) stands between
+neighbouring groups, against 19.87 um in release 1.4. Each macro is moved down onto the M4 track
+grid, so the K and V tops end 30 nm and the banks' 6 nm below the core's top edge, and the lower
+banks stand 72 nm below the upper ones (design review C7). The band along the south edge is
+30.67 um of core below the lowest macro, 29.59 um of rows below the halos, against 44.8 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 17 9 12 36
+
+   * - wrapper
+     - macro
+     - lower-left corner (um)
+     - orientation
+     - core edges touched
+     - its channel holds
+   * - k_ram0
+     - fakeram_256x128
+     - 2.160, 32.880
+     - MY
+     - west, north
+     - K channel (x 18.88 to 40.88 um), with the K read registers and the score array's lanes
+   * - k_ram1
+     - fakeram_256x128
+     - 40.880, 32.880
+     - R0
+     - north
+     - K channel
+   * - s_bank0
+     - fakeram_256x64
+     - 66.240, 74.904
+     - R180
+     - north
+     - bank channel (x 82.96 to 104.96 um), with the bank arbiter, the slot table and the bank read
+       registers
+   * - s_bank1
+     - fakeram_256x64
+     - 66.240, 32.832
+     - MY
+     - none
+     - bank channel
+   * - s_bank2
+     - fakeram_256x64
+     - 104.960, 74.904
+     - MX
+     - north
+     - bank channel
+   * - s_bank3
+     - fakeram_256x64
+     - 104.960, 32.832
+     - R0
+     - none
+     - bank channel
+   * - v_ram0
+     - fakeram_256x128
+     - 130.320, 32.880
+     - MY
+     - north
+     - V channel (x 147.04 to 169.04 um), with the V read registers and the value array's lanes
+   * - v_ram1
+     - fakeram_256x128
+     - 169.040, 32.880
+     - R0
+     - east, north
+     - V channel
+
+Logic areas. The plan gives each unit a column: the west column (the K channel, the band below
+the K group and half of the gap beside it) takes the stream input, the query buffer, the score
+array and the score scaler and writer; the centre column (the bank channel, the band below the
+banks and half of each gap) the arbiter, the slot table, the softmax, the register block, the job
+control and the row sequencer; the east column the value array, the output stage, the reciprocal
+and the output FIFO. ``make compact-unit-areas`` sums the first synthesis's cells by column against
+the rows each column has inside the halos (run 34).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - column
+     - units
+     - cell area of the first synthesis, of the column's room
+   * - west
+     - stream input, query buffer, score array, score writer
+     - 2,243 of 3,708 um2 (60%)
+   * - centre
+     - softmax, slot table, job control, register block, row sequencer, arbiter
+     - 1,501 of 4,109 um2 (37%)
+   * - east
+     - value array, output FIFO, output stage, reciprocal
+     - 2,229 of 3,708 um2 (60%)
+
+Scan flops, port buffers, the tree, repair and the spares add about a fifth, which puts the side
+columns at about 73% of their room, and the columns were taken as big enough. Placement puts the
+query buffer and the tile write registers in the K channel, the value array in the V channel and
+the band below it, and the softmax and the slot table in the bank channel and the band below it.
+
+Placement regions. Two groups of cells are held in boxes by a stage of the derivative's own
+(``derivative/compact/regions.tcl``), which runs after release 1.4's spare stage, since that stage
+sets no region, and from which placement starts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 20 32
+
+   * - region
+     - cells
+     - box (um)
+     - reason
+   * - stream_input
+     - the stream input's register, ``u_stream_in.beat_*`` and ``s_axis_tready``, 133 cells
+     - 2.160, 16.160 to 12.160, 31.752
+     - The register stands beside the west pins, so the long tile write wire lies on the path from
+       it to the macros, which has the whole period, and not on the input path, which has the
+       period less the 425 ps input budget (design review C6; release 1.6 missed setup by 7.2 ps at
+       sign-off on such an input, run 32)
+   * - register_block
+     - the register block's registers and the revision's tie cells, ``u_regs.*``, 125 cells
+     - 45.516, 2.160 to 57.516, 10.160
+     - Left free, placement drew the registers 5 to 30 um east of the revision pairs towards the
+       job control, and the ID read gates of all eight pairs lay 17.4 to 21.1 um from their pairs,
+       over the revision check's reach of 15 um (run 34). The box is 12 by 8 um centred on the pairs,
+       as in release 1.6
+
+Floorplan attempts. The first floorplan met timing at placement (+16.25 ps of setup at SS on ideal
+clocks) and global routing ended without overflow on any layer, after 502 tracks over on 207 gcell
+edges in its first routes. M6 is the only east-west layer over the macros, since M4 lies inside the
+macros' obstruction and M5 and M7 run north to south (design review C5). ``make
+compact-congestion`` maps M6 from the global routes: it is mostly at 10 to 40% over the macros, 16.4%
+on average, and up to 70 to 80% in the band beside the west pins, 22.2% on average over the band
+(run 34). With the register block's region the global routes first left 568 tracks over on 446
+edges and again ended with none, and detailed routing ended with no violation (run 35). The plan's
+second floorplan (the banks against the K group with one gap of 17.28 um on the V side) and a third
+were therefore not needed, and release 1.4's macro stage places only the first (design review C8).
+
+Pins. The edges keep release 1.4's roles and order: the input stream on the west edge below the K
+group, the output stream on the east edge below the V group, and AXI4-Lite and irq, the clocks and
+resets, and scan on the south edge, on M4 on the side edges and M5 on the south edge. Release 1.4's
+pin stage places every pin from ``derivative/compact/pins.txt``, which
+``derivative/compact/pin_list.py`` writes from the grade's list: each west pin 14.016 um lower (the
+height lost rounded down to the M4 track pitch), each east pin at its height on the new east edge,
+and each south pin 11.232 um further west (half the width lost, a whole number of M5 tracks). The
+floorplan check holds each group to the region in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 7 7 27 34
+
+   * - group
+     - pins
+     - edge
+     - layer
+     - placed span (um)
+     - region checked (um)
+   * - input stream
+     - 133
+     - west
+     - M4
+     - y 19.980 to 32.748
+     - y 16.0 to 32.88, below the K group
+   * - output stream
+     - 67
+     - east
+     - M4
+     - y 6.348 to 25.356
+     - y 2.16 to 32.832, below the V group
+   * - AXI4-Lite and irq
+     - 107
+     - south
+     - M5
+     - x 28.044 to 87.948
+     - x 2.16 to 88.0
+   * - clocks and resets
+     - 4
+     - south
+     - M5
+     - x 88.044 to 88.620
+     - x 88.0 to 89.0, 5.7 um west of the edge's centre as in release 1.4
+   * - scan
+     - 17
+     - south
+     - M5
+     - x 100.044 to 159.948
+     - x 89.0 to 185.76
+
+Release 1.6's port buffer step (``derivative/tall/port_cells.tcl``) runs unchanged as the placement
+hook with the derivative's settings. It fixes the 309 buffers and inverters that stand alone on a
+port's net beside their pins, the farthest 16.26 um away, and places a BUFx12f beside each clock
+pin, from which its tree is built (runs 34 and 35).
+
+M7 stripes. Exactly one third of M7, within half a point, belongs to the chip in vertical stripes.
+Release 1.4's rule takes the die width over 21.6 um, rounded to the nearest whole number, as the
+count: 187.92 / 21.6 = 8.7 gives nine stripes 6.96 um wide at a pitch of 20.88 um, each centred in
+its pitch, so they lie symmetrically about the centre line (design review C3). The block's own M7
+wires and power vias stay out of them, and the abstract LEF obstructs M7 outside them.
+*Integration notes* give each stripe's x position.
+
+Power grid. The grid keeps release 1.4's layers, widths and pitches over the new core. Static IR
+drop must stay at most 3% on each rail at the workload's power at TT with the assumed macro powers
+of 1.2 GHz. The power is about 73 mW over 21,068 um2 of core, about 27% denser than release 1.4's,
+so the drop was expected at about 0.6% (design review C4). Sign-off gives 71.9 mW and
+0.52% on VDD and 0.52% on VSS (run 35). Both rest on the SRAMs' typical-only views and
+assumed powers and are estimates.
+
+Spare cells and scan. The logic does not shrink with the outline, so the spare count stays near
+release 1.4's 66 clusters of fourteen cells (design review C10). Release 1.4's spare stage serves
+with a pitch of its own: it puts a grid at one pitch over the band and one column in each of the
+three channels and the two gaps, as many clusters as keep the column within 17 um. The channels and
+gaps take 6, 4, 6, 4 and 6 clusters. With one pitch for the band's rows and columns the band takes
+15 by 2 clusters at 11.84 um and over (56 in all) and 16 by 3 just under it (74). The derivative's
+pitch is 11.8 um and its count 74 (``SPARE_CLUSTER_COUNT``), 1,036 spares, the nearer to release
+1.4's count and not fewer spares than it; the stage stops and the cluster check fails unless exactly
+74 are found. Every logic cell lies within 14.34 um, Manhattan, of a cluster on the final layout,
+against the limit of 17 um (run 35). The eight revision pairs stand side by side from (49.410,
+5.940) um, beside the AXI4-Lite read port pins, and the list of used spares,
+``derivative/compact/spares_used.txt``, is empty. The eight scan chains hold 1,011 or 1,012
+flip-flops each with one lockup latch (run 35).
+
+Paths that change length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 24 30
+
+   * - path
+     - release 1.4
+     - release 1.7, plan
+     - release 1.7, final layout (run 35)
+   * - end-of-job path (design review G1), m_axis_tready through the output FIFO and the job
+       control to the s_axis_tready register, with 833 - 425 - 28 = 380 ps less setup
+     - 182.8 um, +10.35 ps at SS in the flow's extraction
+     - about 180 um along the band
+     - 187.1 um over 22 pins, +23.18 ps at SS in the flow's extraction
+   * - stream inputs, from the pin's buffer to the input register
+     - short, the pins below the K group
+     - short, the register held beside its pins
+     - the register in its box beside the pins; worst stream input path +11.44 ps at SS in the
+       flow (s_axis_tvalid to beat_data[94]), +15.9 ps in sign-off; their worst hold at FF +24.1 ps
+   * - tile writes from the input register to the macros' pins
+     - 180 to 290 um to the V macros
+     - 205 to 270 um, on the path from the input register to the macros with the whole period
+     - the tile write registers stand in the K channel; the worst setup path into v_ram1 is its
+       write enable, 113.0 um, +224.6 ps at SS, and into v_ram0 +230.4 ps (``make
+       compact-macro-paths``)
+   * - clock tree from the core_clk pin to the macros' clock pins, Manhattan
+     - K and V 189.1 to 222.5 um, banks 93.8 to 105.9 um
+     - about 75 to 190 um
+     - K and V 163.8 to 197.2 um, banks 79.8 to 91.9 um (``make compact-macro-paths``)
+
+Clock trees. ``make compact-clock-report`` measures the late arrival under the constraints'
+derates at every register, macro and port register of both trees on the final layout, one corner a
+session, beside releases 1.4 and 1.6 (run 35).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - clock arrival (ps), spread in brackets
+     - release 1.4, SS
+     - release 1.7, SS
+     - release 1.4, FF
+     - release 1.7, FF
+   * - core_clk, registers
+     - 249.7 to 301.2 (51.5)
+     - 237.5 to 259.3 (21.8)
+     - 131.0 to 150.5 (19.5)
+     - 129.7 to 151.1 (21.4)
+   * - core_clk, macros
+     - 272.7 to 302.3 (29.6)
+     - 243.7 to 271.2 (27.5)
+     - 145.3 to 152.3 (7.0)
+     - 140.4 to 152.2 (11.8)
+   * - core_clk, port registers
+     - 250.9 to 275.9 (25.0)
+     - 241.2 to 250.4 (9.2)
+     - 131.7 to 148.2 (16.5)
+     - 133.3 to 141.6 (8.3)
+   * - core_clk, largest slew
+     - 136.7
+     - 98.7
+     - 65.8
+     - 74.8
+   * - cfg_clk, registers
+     - 89.5 to 94.3 (4.7)
+     - 82.9 to 88.5 (5.7)
+     - 47.0 to 50.4 (3.4)
+     - 46.0 to 51.7 (5.8)
+
+Timing closure. The derivative runs the grade's flow, one corner's views a session, with the aims of
+section Release 1.3 speed grade and release 1.4's post-route setup margins (15 ps after repair,
+10 ps kept by the Vt recovery), except those below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - setting
+     - reason
+   * - placement density 0.66 (``PLACE_DENSITY``), against 0.62
+     - The utilization check holds the final row density to the placement's aim. At 0.62 the rows
+       held 60.6% after placement and 62.2% on the final layout, where the plan expected about
+       63% (run 34)
+   * - hold of 19 ps at FF and SS after routing (``ECO_REPAIR_HOLD_MARGIN``), against the grade's
+       15 ps
+     - Input port paths count from the register that the constraints pick at the mean clock
+       arrival. Sign-off picked one 5.8 ps earlier than the flow's session and read the stream
+       inputs, whose register now stands beside the pins, at +9.9 ps of hold at FF where the flow
+       read +15.75 ps (run 34)
+   * - the Vt recovery takes back swapped registers with indexed names
+       (``LEAKAGE_REVERT_INDEXED_NAMES``)
+     - as in release 1.6 (run 31)
+
+On the final layout post-route repair ends with +15.18 ps of setup at SS, +39.67 ps of hold at SS
+and +18.96 ps at FF, after 1,853 hold buffers at FF. The Vt recovery swaps 4,088 cells, takes 74
+back at SS and converges in its first round, which leaves +10.03 ps of setup at SS and +18.05 ps
+of hold at FF in the stage's own timing.
+The final mix is 1.54% SLVT and 91.05% RVT of 48,941 cells, and the standard-cell leakage at TT
+falls from 31.59 to 16.96 uW, against 17.73 uW in release 1.4 (run 35).
+
+Scripts. Release 1.4's macro, pin and spare stages and release 1.6's port buffer step serve with
+the derivative's settings, and no file of either release changes (design review C9). The
+derivative adds its settings, its pin list with its generator, the region stage and its make
+include. The floorplan check reads the compact level's macro table and pin regions from its
+settings, and the utilization check its target.
+
+Sign-off, checks and CI. Every check of a release runs, as for release 1.6. The project's own checks
+of release 1.4 run on the derivative's layout with its settings, and the 16 planted faults of its
+configuration, release 1.6's fifteen and ``floorplan_utilization_54``, must each make their check
+fail. ``make signoff`` also runs the clock tree, end-of-job path and macro path reports. CI runs the
+derivative's flow through global placement with its early, equivalence and floorplan checks, and
+sign-off's design checks on its description. Its RTL, testbench and synthesis inputs equal release
+1.6's, so CI runs the bench once, on release 1.5's, and synthesizes once for both derivatives
+(design review C11).
+
+Sign-off of the final layout passes 29 checks with setup +6.2 ps at SS (m_axis_tready to
+u_job_ctrl.cycles[18], a port path of the end-of-job logic), hold +37.2 ps at SS and +15.9 ps at FF
+(the tile write data into v_ram0), and shift setup +4.668 ns at SS. The stream inputs have +15.9 ps
+of setup at SS and +24.1 ps of hold at FF. The workload takes 523 cycles a row at 16 lanes, every
+own check passes and all 16 planted faults are caught (run 35).
+
+Views. GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, resolved SDC and the Vt and leakage
+report, in ``build/derivative/compact/views``. The LEF has the compact outline, the pins on their
+edges, the M9 power pins and the nine M7 stripes. The Liberty's arcs are compared with release
+1.5's. A view that is a copy of the final layout follows its content, so a changed final layout
+rewrites every view made from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - figure
+     - target
+     - basis
+   * - die
+     - 187.91 to 187.93 by 119.06 to 119.08 um, 22,375.3 to 22,375.9 um2
+     - 79.9% of release 1.4's area, the core 1.6:1
+   * - utilization at the floorplan
+     - 68.4% within 2 points
+     - the derivative's own target
+   * - sign-off setup at SS, hold at SS and FF
+     - not negative; hold at FF at least 10 ps
+     - the block's margins, at the grade's clocks
+   * - Vt mix
+     - SLVT at most 35%, RVT at least 30%
+     - the specification's limits, spares counted
+   * - spare clusters
+     - exactly 74 of 14 cells, none used
+     - release 1.4's spare stage at a pitch of 11.8 um
+   * - distance from a logic cell to a cluster
+     - at most 17 um, Manhattan
+     - release 1.4's rule
+   * - M7 left to the chip
+     - one third within half a point, nine stripes, the LEF open over them only
+     - the chip's cluster buses
+   * - ID and throughput
+     - 0x41544E03; 523 cycles a row expected, at most 558
+     - release 1.5's RTL
+   * - static IR drop at TT on the workload
+     - at most 3%
+     - the specification's limit
+   * - RTL and testbench
+     - byte for byte release 1.6's patched files
+     - ``make compact-same-as-tall``
+
 Floorplan
 ---------
 
@@ -1635,7 +2057,9 @@ synthesis gave 42,297 cells of 5,919 um2 (run 01, *First synthesis and the lane 
 core must therefore hold (8,427 + 5,919) / 0.54 = 26,567 um2. 477 rows of 3,816 sites give a core
 of 206.064 by 128.79 um, which is 54.06% full at the floorplan. With a margin of 2.16 um on each
 side the die is 210.384 by 133.11 um. The final layout of release run 09 holds 48,012 cells of
-6,987 um2, which fill 58.54% of the core with the taps and macros.
+6,987 um2, which fill 58.54% of the core with the taps and macros. The 54% holds for releases 1.0
+to 1.6. Release 1.7 has an outline of its own with its own utilization target of 68.4%, as section
+Release 1.7 compact outline gives.
 
 Macros
 ~~~~~~
