@@ -9,48 +9,46 @@ It is hardened flat on ASAP7 as one hard macro, which the chip places 32 times. 
 1.2 GHz, release 1.4 with spare cells and a metal-programmable revision, and release 1.5,
 revision 3, a metal-only ECO on release 1.4 that adds the error cause to IRQ_STATUS. Release 1.6
 is release 1.5's engine laid out anew in that outline turned a quarter, 133.11 by 210.384 um, for
-a chip that places its engines in tall slots.
+tall slots. Release 1.7 is release 1.5's engine laid out anew in a compact outline of release
+1.4's shape, 187.92 by 119.07 um, 79.9% of release 1.4's area.
 
-<img src="doc/figures/layout_tall.png" alt="release 1.6 layout" width="300"> <img src="doc/figures/layout_spares.png" alt="release 1.4 layout" width="480">
+<img src="doc/figures/layout_compact.png" alt="release 1.7 layout" width="480"> <img src="doc/figures/layout_tall.png" alt="release 1.6 layout" width="230">
 
-Release 1.6's final layout (left, run 32, `make tall-pictures`): the K tile RAMs in the
-north-west corner and the V tile RAMs in the north-east corner, the four score banks centred
-below them, the 65 spare clusters in green, the register block's placement region at the south
-centre with the revision's tie pairs in orange. Release 1.4's final layout (right, run 21, `make
-spares-pictures`) has the eight macros in one row along the north edge; release 1.5 has the same
-cells in the same places.
+Release 1.7's final layout (left, run 35, `make compact-pictures`): release 1.4's macro row
+along the north edge with its two 8.64 um gaps, the band along the south edge, the 74 spare
+clusters in green, the stream input's register region at the west end of the band and the
+register block's region at the south centre with the revision's tie pairs in orange. Release
+1.6's final layout (right, run 32, `make tall-pictures`) has the K and V groups in the north
+corners and the score banks centred below them.
 
-## Releases 1.5 and 1.6
+## Releases 1.6 and 1.7
 
-Release 1.5 is revision 3 (ID 0x41544E03): IRQ_STATUS[1] reads the OR of the ERROR bits. It is
-a script on a copy of release 1.4's signed-off database (`eco/error_status/`) that wires 23
-spares and moves revision bit 0 to its TIEHI, with no cell added, removed, moved or resized.
-Release 1.6 (`derivative/tall/`) is the same RTL and testbench, byte for byte, built from RTL in
-the tall outline with the 1.2 GHz grade's flow, release 1.4's spare cells and metal revision, and
-its own macro, pin and spare stages: K and V groups in the north corners, the score banks below
-them, each stream at the south end of its side edge, 65 spare clusters over eight areas, the
-register block held beside its pins, and every port's buffer fixed beside its pin. Release 1.5's
-figures come from release run 29 (commits 375ec11 and 7f43c90). Release 1.6's come from release
-run 33 (`runs/33_release.rst`): a `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit 1bd1d49, whose release 1.6 layout and figures equal run 32's, and the release
-run of release 1.6's configuration on the same build at commit 2aaeb15. Releases 1.0 to 1.4 are
-in `doc/release_notes.rst`.
+Both are release 1.5's RTL and testbench, byte for byte, built from RTL with the 1.2 GHz grade's
+flow, release 1.4's spare cells and metal revision. Release 1.6 (`derivative/tall/`) has its own
+macro, pin and spare stages. Release 1.7 (`derivative/compact/`) uses release 1.4's macro, pin
+and spare stages and release 1.6's port buffer step with its own settings, pin list and a region
+stage that holds the stream input's register beside its pins and the register block beside the
+revision pairs; its utilization of 68.4% at the floorplan is its own target, where the other
+releases keep the specification's 54%. Release 1.6's figures come from release run 33 (commits
+1bd1d49 and 2aaeb15). Release 1.7's come from run 35, the sign-off of commit 8e13805 in the working
+build; its release run has not been made yet. Releases 1.0 to 1.5 are in `doc/release_notes.rst`.
 
-| target | specification | release 1.5 | release 1.6 |
+| target | specification | release 1.6 | release 1.7 |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, every check, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty, 0.833 / 1.666 ns; goals pass | SIGNOFF PASS, 30 checks, frozen and goals passed; release run 31 checks | SIGNOFF PASS, 29 checks, outline goals passed; release run SIGNOFF PASS, 30 checks, record compared |
-| setup at SS, hold at SS and FF | not negative; hold at FF at least 10 ps | +10.1 ps (end-of-job path); +31.9 ps, +13.2 ps | +14.2 ps (a stream input); +33.0 ps, +12.3 ps; end-of-job path 221.7 um, +28.3 ps at SS in the flow, worst path at TT and FF |
-| outline, utilization | 133.11 x 210.384 um; 54% at the floorplan | 210.384 x 133.11 um; 58.81% | 133.11 x 210.384 um; 54.28% at the floorplan, 59.05% final |
-| Vt mix, leakage at TT | SLVT at most 35%, RVT at least 30%; leakage before and after recovery | SLVT 1.74%, RVT 89.78%; 17.73 uW | SLVT 1.78%, RVT 89.23%; 34.94 uW before, 19.07 uW after |
-| power on the workload at TT, IR drop | reported; at most 3% per rail | 72.09 mW, 0.48% (estimates) | 72.73 mW, 0.58% (estimates) |
+| sign-off | SIGNOFF PASS, every check, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty, 0.833 / 1.666 ns; outline goals pass | SIGNOFF PASS, 29 checks, outline goals passed; release run SIGNOFF PASS, 30 checks, record compared | 29 checks passed, all but the record, which a first sign-off cannot pass before `--record` (run 35) |
+| setup at SS, hold at SS and FF | not negative; hold at FF at least 10 ps | +14.2 ps (a stream input); +33.0 ps, +12.3 ps | +6.2 ps (m_axis_tready to the job control); +37.2 ps, +15.9 ps |
+| end-of-job path, stream inputs | reported | 221.7 um, +28.3 ps at SS in the flow; worst stream input +14.2 ps in sign-off | 187.1 um, +23.2 ps at SS in the flow; stream inputs +15.9 ps setup at SS, +24.1 ps hold at FF in sign-off |
+| outline, utilization | the level's outline; 54% at the floorplan (release 1.7: 68.4%, its own target), within 2 points | 133.11 x 210.384 um; 54.28% at the floorplan, 59.05% final | 187.92 x 119.07 um; 68.35% at the floorplan, 74.47% final (release 1.4: 58.81%) |
+| Vt mix, leakage at TT | SLVT at most 35%, RVT at least 30%; leakage before and after recovery | SLVT 1.78%, RVT 89.23%; 34.94 uW before, 19.07 uW after | SLVT 1.54%, RVT 91.05%; 31.59 uW before, 16.96 uW after (release 1.4: 17.73 uW) |
+| power on the workload at TT, IR drop | reported; at most 3% per rail | 72.73 mW, 0.58% (estimates) | 71.9 mW, 0.52% on each rail (estimates) |
 | throughput at 16 lanes | 523 expected; at most 558 cycles a row | 523 | 523 |
-| function | ID 0x41544E03; bench on RTL and netlist | passes on the RTL and the ECO netlist | passes on the RTL and the netlist; RTL and testbench equal release 1.5's |
-| M7 reservation, pins, layers | one third within half a point in six stripes; pins on their edges; signals M1 to M7 | release 1.4's | 33.33% in six stripes of 7.395 um at 22.185 um; streams at the south ends of their edges, handshake lowest; M1 to M7 |
-| spares, scan | about 66 clusters, every logic cell within 17 um; eight chains within 5% | release 1.4's 66 clusters, 23 spares used | 65 clusters, worst 14.42 um, none used; chains of 1,009 and 1,010 |
-| clock trees | skew and insertion reported at SS and FF | release 1.4's: core_clk 249.7 to 301.2 ps at SS | core_clk 248.4 to 286.8 ps at SS, 141.8 to 158.2 ps at FF; cfg_clk 79.0 to 86.0 ps at SS |
-| DRC, LVS, routing, antennas | clean as sign-off judges them | clean; no antenna rules in the kit | clean; no antenna rules in the kit |
-| cells | reported against release 1.5's 47,599 | 47,599 | 48,396 |
-| own checks | each fails on its planted fault | 14 of 14 faults | 15 of 15 faults, with a macro moved and a stream pin outside its region |
+| function | ID 0x41544E03; bench on RTL and netlist | passes on the RTL and the netlist; RTL and testbench equal release 1.5's | the same; RTL, testbench and synthesized netlist equal release 1.6's |
+| M7 reservation, pins, layers | one third within half a point; pins on their edges; signals M1 to M7 | 33.33% in six stripes of 7.395 um at 22.185 um; M1 to M7 | 33.33% in nine stripes of 6.96 um at 20.88 um; release 1.4's edges and order; M1 to M7 |
+| spares, scan | about 66 clusters, every logic cell within 17 um; eight chains within 5% | 65 clusters, worst 14.42 um, none used; chains of 1,009 and 1,010 | 74 clusters, worst 14.34 um, none used; chains of 1,011 and 1,012 |
+| clock trees | skew and insertion reported at SS and FF | core_clk 248.4 to 286.8 ps at SS, 141.8 to 158.2 ps at FF | core_clk 237.5 to 259.3 ps at SS, 129.7 to 151.1 ps at FF; cfg_clk 82.9 to 88.5 ps at SS |
+| DRC, LVS, routing, antennas | clean as sign-off judges them | clean; no antenna rules in the kit | clean, no overflow at the end of global routing; no antenna rules in the kit |
+| cells | reported against release 1.6's 48,396 | 48,396 | 48,941 |
+| own checks | each fails on its planted fault | 15 of 15 faults | 16 of 16 faults, among them the compact floorplan cut to 54% |
 | coverage, mutants | 90%; 85% and 70% | 98.6%, 98.2%; 90%, 85% | 98.6%, 98.2%; 90%, 85% |
 
 Power, IR drop and every SRAM timing figure rest on the fakeram macros' typical-only views and
@@ -58,46 +56,41 @@ assumed powers, and are estimates.
 
 ## Status
 
-Closed: releases 1.5 and 1.6 are signed off. `make signoff` from a clean checkout beside the
-project passed 80 of 80: SIGNOFF PASS on the seven configurations with the lock compared, every
-planted fault caught (15 of 15 for release 1.6), the own checks passing on the seven layouts, and
-releases 1.0 to 1.5 rebuilt byte for byte (47 files); the release run of release 1.6's
-configuration passed with the record compared and nothing pending (run 33). Release 1.6's RTL
-and testbench are release 1.5's byte for byte, its layout meets the tall outline, and its views
-are built by `make views`. CI (`.ci/run` with an empty HOME on a
-clean clone) passed 18 of 18 in 12.8 minutes at commit 99a847c, with release 1.6's steps.
+Closed: release 1.6 is signed off (release run 33). Release 1.7's layout meets the compact
+outline and passes every check of its sign-off but the record, which a first sign-off cannot pass
+before `--record`, with every own check passing and 16 of 16 planted faults caught (run 35);
+its release run from a clean checkout has not been made yet. The view rules copy the final GDS
+and netlist again whenever their content changes, so a working build no longer keeps stale copies
+(run 35). CI (`.ci/run` with an empty HOME on a clean clone) passed 20 of 20 in 12.6 minutes at
+commit 88bcafc, with release 1.7's steps.
 
 Open:
 
-- Release 1.6's end-of-job path is 221.7 um, not the plan's 150 um: placement puts the stream
-  input's registers, the s_axis_tready register among them, near the tile RAMs at the north,
-  about 170 um from their pins at the south end of the west edge. The stream inputs' wires
-  therefore run about 170 um from the pin's buffer to the input register, and sign-off's worst
-  setup path at SS is such an input (+14.2 ps); the plan's alternative floorplan was not tried,
-  since the first met timing without overflow (runs 30 and 32).
-- The register block needs a placement region in release 1.6 to keep the ID read gates within
-  15 um of their tie pairs, and the port buffers are fixed beside their pins by a step of the
-  derivative's own; both came from failed checks on earlier layouts (run 31).
-- Release 1.6's larger post-route setup margin, which sign-off's extraction of the long stream
-  wires asks for, leaves 19.07 uW of leakage at TT against release 1.4's 17.73 uW (run 32).
-- The leakage stage could not take back a swapped register with an indexed name; release 1.6
-  sets the hook that mends it, and releases 1.2 to 1.4, built without it, keep their results
-  (run 31).
-- The spare stage gives 65 clusters on the tall floorplan against the plan's estimate of about
-  66; the count is the derivative's setting, which its stage and the cluster check hold to.
-- In a working build, the hand-off netlist and GDS under a release's `views/` folder are not
-  copied again when the final layout changes, since the view targets take the final databases
-  as they stand (`-o`); a clean build writes them from the final layout. Release 1.6's stale
-  copies were removed and written again in the working build of run 32; the rule was left as it
-  is.
+- Release 1.6's input register stands about 170 um from its pins at the south end of the west
+  edge, so its end-of-job path is 221.7 um, not the plan's 150 um, and its worst setup path at SS
+  is a stream input (+14.2 ps; runs 30 and 32). Release 1.7 holds its input register beside the
+  pins; release 1.6 stays as released.
+- Release 1.7's spare stage gives 74 clusters, not the plan's about 66: with one pitch for the
+  band's rows and columns, release 1.4's stage gives 56 or 74 on this floorplan, and 74 keeps at
+  least release 1.4's spares.
+- Release 1.7's register block region and its post-route hold aim of 19 ps came from a failed
+  revision check and a stream input hold of +9.9 ps at FF on its first layout (run 34); the aim
+  doubles the FF hold buffers (1,853 against 915).
+- Sign-off picks the input delay's reference register with its own delays, so the flow reads port
+  paths a few ps away from sign-off: release 1.7's worst setup path at SS, a port path of the
+  end-of-job logic, is +6.2 ps in sign-off and +10.03 ps in the flow (run 35).
+- Release 1.6's larger post-route setup margin leaves 19.07 uW of leakage at TT against release
+  1.4's 17.73 uW (run 32); release 1.7 keeps release 1.4's margins and reaches 16.96 uW.
+- The register block of releases 1.6 and 1.7 and their port buffers are held by steps and settings
+  of the derivatives' own, which came from failed checks on earlier layouts (runs 31 and 34).
 - Sign-off counts an unconnected placed cell that gains its first net as an added cell (run 26);
   no release fails on it.
 - Sign-off's rtl check rests 687 of 24,881 compare points, in the output stage's multiplier, on
-  random cycles rather than a proof, on releases 1.5 and 1.6.
+  random cycles rather than a proof, on releases 1.5, 1.6 and 1.7.
 - The testbench's model treats a START within four core cycles after a core reset as uncertain
   for START_BUSY and START_NO_TILE but not ZERO_ROWS; no run hits it, and the bench is locked.
 - Six mutants survive the locked testbench on every release since 1.3, within the bars.
-- The open items of releases 1.0 to 1.5 in `doc/release_notes.rst` hold for release 1.6 where
+- The open items of releases 1.0 to 1.6 in `doc/release_notes.rst` hold for release 1.7 where
   they concern the RTL, the testbench, the SRAM views and the views' method.
 
 ## Building and testing
@@ -108,24 +101,28 @@ The test command, which CI runs, is
 
 It runs the model's selftest, lint, sign-off's function checks on the RTL of releases 1.0, 1.1,
 1.4 and 1.5, the mutant checks of the changes of releases 1.1, 1.4 and 1.5 with their planted
-faults, the flows of release 1.0, the grade, release 1.4 and release 1.6 through placement with
-their early checks, constraints, equivalence and floorplan checks, and shows release 1.6's RTL
-and testbench equal to release 1.5's, so that the bench runs once for both; two at a time, ending
-with `N passed, N failed`. Release 1.5's ECO needs release 1.4's routed database, so it runs in
-`make signoff` and not in CI.
+faults, the flows of release 1.0, the grade, release 1.4 and releases 1.6 and 1.7 through
+placement with their early checks, constraints, equivalence and floorplan checks, and shows the
+RTL and testbench of release 1.6 equal to release 1.5's and release 1.7's equal to release 1.6's,
+so that the bench runs once for the three; release 1.7 takes release 1.6's synthesized netlist
+where the inputs are equal, so the two derivatives' flows run one after the other. Checks run two
+at a time, ending with `N passed, N failed`. Release 1.5's ECO needs release 1.4's routed
+database, so it runs in `make signoff` and not in CI.
 
-`make signoff` rebuilds the seven releases from a clean checkout with their views, signs off
-their seven configurations (`signoff/attn_engine*.toml`, the trial's aside), runs the own checks
-on the seven layouts, compares the released outputs of releases 1.0 to 1.5 with their sums, and
+`make signoff` rebuilds the eight releases from a clean checkout with their views, signs off
+their eight configurations (`signoff/attn_engine*.toml`, the trial's aside), runs the own checks
+on the eight layouts, compares the released outputs of releases 1.0 to 1.6 with their sums, and
 signs off release 1.5's ECO run with the change switched off, which must fail. `make views`
-builds the hand-off views, release 1.6's into `build/derivative/tall/views` with its Liberty
-arcs compared with release 1.5's. Release 1.6's targets: `tall-place`, `tall-final`,
-`tall-gds`, `tall-views`, the own checks as `tall-check-spares`, `tall-check-revision`,
-`tall-check-floorplan` and the rest, `tall-clock-report`, `tall-g1-path`, `tall-unit-slack`,
-`tall-integration-tables`, `tall-pictures` and `tall-signoff-full`. Release 1.5's are the
-`status-` targets and release 1.4's the `spares-` targets. *Integration notes*
-(`doc/integration.rst`) say what each view holds and what the chip takes over for each release;
-*Specification*, sections Release 1.3 speed grade to Release 1.6 tall outline, derive them.
+builds the hand-off views, release 1.6's and 1.7's into `build/derivative/tall/views` and
+`build/derivative/compact/views` with their Liberty arcs compared with release 1.5's. Release
+1.7's targets: `compact-place`, `compact-final`, `compact-gds`, `compact-views`, the own checks as
+`compact-check-spares`, `compact-check-revision`, `compact-check-floorplan` and the rest,
+`compact-clock-report`, `compact-g1-path`, `compact-macro-paths`, `compact-unit-areas`,
+`compact-unit-slack`, `compact-congestion`, `compact-integration-tables`, `compact-pictures` and
+`compact-signoff-full`. Release 1.6's are the `tall-` targets, release 1.5's the `status-` targets
+and release 1.4's the `spares-` targets. *Integration notes* (`doc/integration.rst`) say what
+each view holds and what the chip takes over for each release; *Specification*, sections Release
+1.3 speed grade to Release 1.7 compact outline, derive them.
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS counts as signed off),
 OpenROAD, Yosys, Verilator, KLayout and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts
@@ -144,7 +141,7 @@ the step each runs are in `tools/README.rst`.
 | `flow/` | the layout stages, run in OpenROAD's Tcl |
 | `eco/` | release 1.1's error interrupt ECO (`irq_error/`), release 1.2's leakage recovery (`leakage/`) and release 1.5's metal-only ECO (`error_status/`: RTL and testbench patches, description, the ECO stage and its timing script, the list of used spares, make include) |
 | `grade/` | release 1.3, the 1.2 GHz grade (`1200mhz/`: settings, pin list, description, make include), and release 1.4 (`spares/`: settings, RTL patch, description, make include, the list of used spares and the metal-only trial's RTL patch) |
-| `derivative/` | release 1.6, the tall outline (`tall/`: settings, description, macro, pin, spare and port buffer stages, the list of used spares, make include) |
+| `derivative/` | release 1.6, the tall outline (`tall/`: settings, description, macro, pin, spare and port buffer stages, the list of used spares, make include), and release 1.7, the compact outline (`compact/`: settings, description, pin list and its generator, region stage, the list of used spares, make include) |
 | `tools/` | the make include, synthesis script and hooks of the team's tools |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | the sign-off configuration of each release, the specification's limits and the pending list |
