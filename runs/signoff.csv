@@ -29,6 +29,21 @@ attn_engine_1200mhz,setup_slack_ns,0.014677
 attn_engine_1200mhz,synth_cells,42774
 attn_engine_1200mhz,timed_endpoints,33688
 attn_engine_1200mhz,wire_length_um,281425
+attn_engine_compact,bench_lanes,16
+attn_engine_compact,bench_row_cycles,523
+attn_engine_compact,cell_area_um2,7152.98
+attn_engine_compact,core_area_um2,21068.1
+attn_engine_compact,die_area_um2,22375.6
+attn_engine_compact,excepted_endpoints,0
+attn_engine_compact,exceptions,2
+attn_engine_compact,hold_slack_ns,0.015898
+attn_engine_compact,period_ns,0.833
+attn_engine_compact,power_mw,71.8975
+attn_engine_compact,row_cycles_x_lanes,8368
+attn_engine_compact,setup_slack_ns,0.006234
+attn_engine_compact,synth_cells,42841
+attn_engine_compact,timed_endpoints,33982
+attn_engine_compact,wire_length_um,280120
 attn_engine_error_status,bench_lanes,16
 attn_engine_error_status,bench_row_cycles,523
 attn_engine_error_status,cell_area_um2,7059.8
