@@ -313,7 +313,7 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 7,102
    * - 34
-     - release 1.7's first compact floorplan from synthesis (shared with release 1.6) to a first sign-off; no overflow at the end of global route, detailed route clean; sign-off failed on the revision check (register block 17 to 21 um from its pairs), hold at FF +9.9 ps on the stream inputs
+     - release 1.7's first compact floorplan from synthesis (shared with release 1.6) to a first sign-off; no overflow at the end of global route, detailed route clean; sign-off failed on the revision check (register block 17 to 21 um from its pairs), hold at FF +9.9 ps on the stream inputs; cell area with the taps, from the utilization check
      - +9.2
      - 0
      - +9.9
@@ -321,10 +321,18 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 7,195
    * - 35
-     - release 1.7 with the register block's region and a post-route hold aim of 19 ps; own checks passing, sign-off below
+     - release 1.7 with the register block's region and a post-route hold aim of 19 ps; own checks passing, sign-off 29 checks passed, all but the record
      - +6.2
      - 0
      - +15.9
      - 0
      - 0
-     - 7,263
+     - 7,153
+   * - 36
+     - clean-checkout make signoff of releases 1.0 to 1.7, 93 of 93, and release 1.7's release run; CI 20 of 20 in 12.6 minutes
+     - +6.2
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 7,153
