@@ -646,7 +646,8 @@ minor ones, and the plan was fixed for each except C7, which the flow already ha
 are run 34 (the first floorplan from synthesis to a first sign-off, with the unit areas, the
 placement, the M6 map at global route and the two items it failed) and run 35 (the layout with the
 register block's region and the larger hold aim, its sign-off, the own checks and their planted
-faults, the clock tree, end-of-job and macro path reports).
+faults, the clock tree, end-of-job and macro path reports) and run 36 (CI's time and the release run
+from a clean checkout).
 
 .. list-table::
    :header-rows: 1
@@ -735,7 +736,7 @@ faults, the clock tree, end-of-job and macro path reports).
        used as it is, and neither release's files change. The derivative's own stage is the region
        stage, since release 1.4's spare stage sets no placement region.
      - ``make check-release-sums``: releases 1.0 to 1.6 equal their sums, 55 files, in the working
-       build (run 35).
+       build (run 35) and in the release run's clean checkout (run 36).
    * - C10
      - The plan cut the spares in proportion to the area, to about 640 in 46 clusters, so each
        cluster would serve about 1,050 cells against about 730. The logic does not shrink.
@@ -757,7 +758,7 @@ faults, the clock tree, end-of-job and macro path reports).
      - CI's measured time: ``.ci/run`` with an empty HOME on a clean clone of commit 88bcafc passed 20 of 20 in 12.6
        minutes on an otherwise idle machine; release 1.7 adds its RTL and testbench compared with
        release 1.6's (1 s), sign-off's lock and design checks (6 s), and its flow through placement
-       with its checks after release 1.6's in one step of 200 s.
+       with its checks after release 1.6's in one step of 200 s (run 36).
 
 The read also checked and found sound: 3,400 sites by 425 rows; the macro row of 166.32 um; the
 pins on each edge (12.8 um west, 6.4 um east, 12.3 um south); the end-of-job path of about 185 um,

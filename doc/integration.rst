@@ -904,7 +904,7 @@ ports, the scan shift at 10 ns and the port delays are the grade's, as in sectio
 names. The sections above hold for release 1.7 where they concern the function, the clocks, the
 resets, the stream order and the views' method. The outline, pins, M7 stripes, power pins, clock
 insertion, Liberty models and scan chains are the ones this section gives. The figures come from
-run 35 on the working build.
+run 35 on the working build, which the release run from a clean checkout (run 36) gave again.
 
 .. list-table::
    :header-rows: 1

@@ -915,7 +915,11 @@ area with release 1.4's core ratio of 1.6, edge roles and macro row. Its level i
 Release 1.7 compact outline, derives its floorplan, and *Design review*, section Release 1.7
 compact outline, gives C1 to C11. Its figures come from run 35, the sign-off of release 1.7's
 configuration on the final layout of commit 8e13805 in the working build, and its flow's from runs
-34 and 35. CI with release 1.7's steps passed 20 of 20 in 12.6 minutes at commit 88bcafc.
+34 and 35. The release run, run 36, is a ``make signoff`` from a clean checkout of commit 88bcafc,
+which passed 93 of 93 with SIGNOFF PASS on the eight configurations and the same release 1.7
+layout and figures as run 35, and the release run of release 1.7's configuration, which passed 30
+checks with the record compared. CI with release 1.7's steps passed 20 of 20 in 12.6 minutes at
+commit 88bcafc.
 
 .. list-table::
    :header-rows: 1
@@ -928,7 +932,7 @@ configuration on the final layout of commit 8e13805 in the working build, and it
    * - sign-off verdict
      - SIGNOFF PASS, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty, 0.833 / 1.666 ns
      - SIGNOFF PASS (release run 24)
-     - 29 checks passed, all but the record, which a first sign-off cannot pass before ``--record``
+     - SIGNOFF PASS, 29 checks, the outline goals met; release run 30 checks, record compared
    * - setup slack at SS
      - not negative
      - release 1.5's +10.1 ps (end-of-job path)
@@ -1020,12 +1024,14 @@ The Liberty views differ from release 1.5's on every port. *Integration notes*, 
 Closed
 ~~~~~~
 
-Release 1.7's layout passes every check of its sign-off but the record, which a first sign-off
-cannot pass before ``--record``, with every own check passing and all 16 planted faults caught (run
-35). The flow closes 0.833 ns in the compact outline at 68.4% utilization with the grade's
+Release 1.7 is signed off. Its configuration passes sign-off on its final layout with every own
+check passing and all 16 planted faults caught (run 35), and ``make signoff`` from a clean
+checkout beside the project passed 93 of 93, with the release run of release 1.7's configuration
+passing with the record compared and nothing pending (run 36). The flow closes 0.833 ns in the compact outline at 68.4% utilization with the grade's
 one-corner sessions and release 1.4's setup margins, meets the Vt mix, leaks less than release 1.4
 and needs no RTL change. Releases 1.0 to 1.6 rebuild byte for byte with release 1.7's scripts in
-the working build (``make check-release-sums``, 55 files, run 35).
+the working build and in the clean checkout (``make check-release-sums``, 55 files, runs 35 and
+36).
 
 Open
 ~~~~

@@ -1999,7 +1999,9 @@ Sign-off of the final layout passes 29 checks with setup +6.2 ps at SS (m_axis_t
 u_job_ctrl.cycles[18], a port path of the end-of-job logic), hold +37.2 ps at SS and +15.9 ps at FF
 (the tile write data into v_ram0), and shift setup +4.668 ns at SS. The stream inputs have +15.9 ps
 of setup at SS and +24.1 ps of hold at FF. The workload takes 523 cycles a row at 16 lanes, every
-own check passes and all 16 planted faults are caught (run 35).
+own check passes and all 16 planted faults are caught (run 35). The clean checkout's ``make
+signoff`` rebuilt the same layout byte for byte, and the release run of the configuration passed
+30 checks with the record compared (run 36).
 
 Views. GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, resolved SDC and the Vt and leakage
 report, in ``build/derivative/compact/views``. The LEF has the compact outline, the pins on their

@@ -30,12 +30,15 @@ and spare stages and release 1.6's port buffer step with its own settings, pin l
 stage that holds the stream input's register beside its pins and the register block beside the
 revision pairs; its utilization of 68.4% at the floorplan is its own target, where the other
 releases keep the specification's 54%. Release 1.6's figures come from release run 33 (commits
-1bd1d49 and 2aaeb15). Release 1.7's come from run 35, the sign-off of commit 8e13805 in the working
-build; its release run has not been made yet. Releases 1.0 to 1.5 are in `doc/release_notes.rst`.
+1bd1d49 and 2aaeb15). Release 1.7's come from release run 36
+(`runs/36_release.rst`): a `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 88bcafc, whose release 1.7 layout and figures equal run 35's, and the release
+run of release 1.7's configuration on the same build at commit 7873540. Releases 1.0 to 1.5 are
+in `doc/release_notes.rst`.
 
 | target | specification | release 1.6 | release 1.7 |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, every check, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty, 0.833 / 1.666 ns; outline goals pass | SIGNOFF PASS, 29 checks, outline goals passed; release run SIGNOFF PASS, 30 checks, record compared | 29 checks passed, all but the record, which a first sign-off cannot pass before `--record` (run 35) |
+| sign-off | SIGNOFF PASS, every check, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty, 0.833 / 1.666 ns; outline goals pass | SIGNOFF PASS, 29 checks, outline goals passed; release run SIGNOFF PASS, 30 checks, record compared | SIGNOFF PASS, 29 checks, outline goals passed; release run SIGNOFF PASS, 30 checks, record compared |
 | setup at SS, hold at SS and FF | not negative; hold at FF at least 10 ps | +14.2 ps (a stream input); +33.0 ps, +12.3 ps | +6.2 ps (m_axis_tready to the job control); +37.2 ps, +15.9 ps |
 | end-of-job path, stream inputs | reported | 221.7 um, +28.3 ps at SS in the flow; worst stream input +14.2 ps in sign-off | 187.1 um, +23.2 ps at SS in the flow; stream inputs +15.9 ps setup at SS, +24.1 ps hold at FF in sign-off |
 | outline, utilization | the level's outline; 54% at the floorplan (release 1.7: 68.4%, its own target), within 2 points | 133.11 x 210.384 um; 54.28% at the floorplan, 59.05% final | 187.92 x 119.07 um; 68.35% at the floorplan, 74.47% final (release 1.4: 58.81%) |
@@ -56,13 +59,17 @@ assumed powers, and are estimates.
 
 ## Status
 
-Closed: release 1.6 is signed off (release run 33). Release 1.7's layout meets the compact
-outline and passes every check of its sign-off but the record, which a first sign-off cannot pass
-before `--record`, with every own check passing and 16 of 16 planted faults caught (run 35);
-its release run from a clean checkout has not been made yet. The view rules copy the final GDS
-and netlist again whenever their content changes, so a working build no longer keeps stale copies
-(run 35). CI (`.ci/run` with an empty HOME on a clean clone) passed 20 of 20 in 12.6 minutes at
-commit 88bcafc, with release 1.7's steps.
+Closed: releases 1.6 and 1.7 are signed off. `make signoff` from a clean checkout beside the
+project passed 93 of 93: SIGNOFF PASS on the eight configurations with the lock compared, every
+planted fault caught (16 of 16 for release 1.7, among them its floorplan cut to 54%), the own
+checks passing on the eight layouts, and releases 1.0 to 1.6 rebuilt byte for byte (55 files);
+the release run of release 1.7's configuration passed with the record compared and nothing
+pending (run 36). Release 1.7's RTL, testbench and synthesized netlist are release 1.6's byte for
+byte, its layout meets the compact outline at its own utilization target, and its views are built
+by `make views`. The view rules copy the final GDS and netlist again whenever their content
+changes, so a working build no longer keeps stale copies (run 35). CI (`.ci/run` with an empty
+HOME on a clean clone) passed 20 of 20 in 12.6 minutes at commit 88bcafc, with release 1.7's
+steps (run 36).
 
 Open:
 
