@@ -278,7 +278,7 @@ signoff:
 		status-equivalence status-unchanged-signoff $(TALL_OWN_CHECKS) tall-same-as-status tall-clock-report tall-g1-path \
 		$(COMPACT_OWN_CHECKS) compact-same-as-tall compact-clock-report compact-g1-path
 
-# releases 1.0 to 1.6 as built from the commits that runs/release_sums.txt names
+# releases 1.0 to 1.7 as built from the commits that runs/release_sums.txt names
 check-release-sums:
 	python3 scripts/release_sums.py --check runs/release_sums.txt build
 
