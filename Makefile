@@ -25,7 +25,7 @@ export PLACE_START ?= 2_5_scan_swap
 # run two at a time and several of them read the same copies
 test:
 	$(MAKE) --no-print-directory eco-patch grade-patch spares-patch status-patch tall-patch compact-patch
-	scripts/run_checks.sh -j 2 model-selftest lint signoff-ci eco-signoff-ci eco-mutants eco-mutants-fault ci-flow \
+	scripts/run_checks.sh -j 2 model-selftest lint signoff-ci eco-signoff-ci eco-mutants eco-mutants-fault eco-bench-fault ci-flow \
 		grade-ci-flow spares-signoff-ci spares-mutants spares-mutants-fault spares-ci-flow \
 		status-signoff-ci status-mutants status-mutants-fault tall-same-as-status tall-signoff-ci \
 		compact-same-as-tall compact-signoff-ci derivatives-ci-flow
@@ -274,7 +274,7 @@ signoff-runs:
 signoff:
 	scripts/run_checks.sh views signoff-runs $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(LEAK_OWN_CHECKS) $(GRADE_OWN_CHECKS) \
 		$(SPARES_OWN_CHECKS) $(STATUS_OWN_CHECKS) grade-compare-lef spares-compare-lef status-compare-lef check-release-sums \
-		eco-mutants eco-mutants-fault spares-mutants spares-mutants-fault status-mutants status-mutants-fault status-used \
+		eco-mutants eco-mutants-fault eco-bench-fault spares-mutants spares-mutants-fault status-mutants status-mutants-fault status-used \
 		status-equivalence status-unchanged-signoff $(TALL_OWN_CHECKS) tall-same-as-status tall-clock-report tall-g1-path \
 		$(COMPACT_OWN_CHECKS) compact-same-as-tall compact-clock-report compact-g1-path
 

@@ -261,8 +261,10 @@ Tile state
 ~~~~~~~~~~
 
 K valid (V valid) clears when the first beat of a K (V) tile leaves the input register, and sets
-in the cycle that tile completes. The same cycle increments K_TILES (V_TILES) in TILE_COUNT,
-which counts completed tiles since the last core reset and wraps at 16 bits. A tile beat that
+at the core edge at which the tile's last beat leaves it. The same edge increments K_TILES
+(V_TILES) in TILE_COUNT, which counts completed tiles since the last core reset and wraps at 16
+bits. A read of STATUS or TILE_COUNT accepted at that edge returns the valid bit and the count
+from before it, and a read accepted at the next cfg edge returns the new ones. A tile beat that
 waits during a job changes neither. A core reset clears both valid bits and both counts.
 
 Output stream
@@ -649,6 +651,17 @@ When both resets are asserted, each domain behaves as in its own column. After b
 every register holds its reset value, unless a write took effect or an event set a bit after the
 cfg reset ended. The two resets may be released in either order, and the
 domain still in reset behaves as its column says until it is released.
+
+In revision 2, both resets together with an ERROR bit set and IRQ_ENABLE.ERROR at 1 take irq low
+from the edge at which the cfg logic enters reset, as the cfg reset alone does. IRQ_ENABLE reads 0
+after the cfg reset, so irq stays low until software writes an enable and a set bit meets it. A job
+that the core reset finds running, or that a START passed on just before it started, is aborted
+with no done event. The first START after the core reset is handled by the rule of section
+Starting a job. If CORE_RESET reads 0 when its write takes effect, the core checks it at its next
+edge, by which time the core logic is out of reset. The reset has cleared both tiles, so the START
+is refused with START_NO_TILE, and with ZERO_ROWS as well while ROW_COUNT holds the 0 that the
+cfg reset left in it. Query beats taken after the core reset are dropped with QUERY_DROPPED until
+both tiles are loaded again.
 
 After a core reset the stream may still carry the rest of an aborted job. While both tiles are
 invalid its query beats are dropped with QUERY_DROPPED, and a unit cut by the reset is dropped

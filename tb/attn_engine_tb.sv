@@ -138,6 +138,7 @@ module attn_engine_tb;
   int reg_writes_done = 0;
   int reset_cycles_checked = 0;
   int rows_planned = 0;
+  int reads_at_tile_edge = 0;
 
   function automatic int unsigned rnd(int unsigned n);
     return next_random(rng) % n;
@@ -151,8 +152,8 @@ module attn_engine_tb;
              out_beats_compared, out_rows_compared, rows_planned, out_beats_flushed);
     $display("input beats accepted %0d, tready probes %0d, held-off cycles %0d, output stall cycles %0d",
              in_beats_accepted, tready_probes, held_off_cycles, stall_cycles_checked);
-    $display("register reads checked %0d, writes %0d, reset cycles checked %0d",
-             reg_reads_checked, reg_writes_done, reset_cycles_checked);
+    $display("register reads checked %0d, writes %0d, reset cycles checked %0d, STATUS or TILE_COUNT reads at an edge that changes them %0d",
+             reg_reads_checked, reg_writes_done, reset_cycles_checked, reads_at_tile_edge);
     if (test_name == "vectors")
       $display("vector beats compared %0d, model rows against vector files %0d",
                file_beats_compared, model_rows_against_file);
@@ -567,6 +568,15 @@ module attn_engine_tb;
     expected_beats.delete();
   endfunction
 
+  // core state as it stood before the latest core edge; a read accepted at
+  // that edge returns it, whichever monitor runs first
+  longint tile_state_cycle = -1;
+  logic [15:0] k_tiles_before = '0;
+  logic [15:0] v_tiles_before = '0;
+  bit k_valid_before = 1'b0;
+  bit v_valid_before = 1'b0;
+  bit job_running_before = 1'b0;
+
   bit prev_out_valid = 1'b0;
   bit prev_out_ready = 1'b0;
   logic [63:0] prev_out_data = '0;
@@ -578,6 +588,12 @@ module attn_engine_tb;
     bit out_handshake;
     in_handshake = (s_axis_tvalid && s_axis_tready) === 1'b1;
     out_handshake = (m_axis_tvalid && m_axis_tready) === 1'b1;
+    tile_state_cycle = core_cycle;
+    k_tiles_before = 16'(k_tiles);
+    v_tiles_before = 16'(v_tiles);
+    k_valid_before = k_valid;
+    v_valid_before = v_valid;
+    job_running_before = job_running;
     resolve_events();
     if (known_outputs) begin
       if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid))
@@ -649,6 +665,8 @@ module attn_engine_tb;
       else begin
         m_error_dc[err_start_busy] = 1'b1;
         m_error_dc[err_start_no_tile] = 1'b1;
+        if (m_row_count == 16'd0)
+          m_error_dc[err_zero_rows] = 1'b1;
       end
       return;
     end
@@ -750,7 +768,13 @@ module attn_engine_tb;
     case (addr)
       reg_id: e.value = id_value;
       reg_capability: e.value = capability_value;
-      reg_status: e.value = {28'd0, core_status_reset, v_valid, k_valid, job_running};
+      reg_status:
+        if (tile_state_cycle == core_cycle) begin
+          e.value = {28'd0, core_status_reset, v_valid_before, k_valid_before, job_running_before};
+          if ({v_valid_before, k_valid_before, job_running_before} != {v_valid, k_valid, job_running})
+            reads_at_tile_edge++;
+        end else
+          e.value = {28'd0, core_status_reset, v_valid, k_valid, job_running};
       reg_row_count: e.value = {16'd0, m_row_count};
       reg_score_scale: e.value = {16'd0, m_scale};
       reg_irq_enable: e.value = {31'd0, m_irq_enable};
@@ -768,7 +792,13 @@ module attn_engine_tb;
         if (done_pending)
           e.mask = '0;
       end
-      reg_tile_count: e.value = {16'(v_tiles), 16'(k_tiles)};
+      reg_tile_count:
+        if (tile_state_cycle == core_cycle) begin
+          e.value = {v_tiles_before, k_tiles_before};
+          if (e.value != {16'(v_tiles), 16'(k_tiles)})
+            reads_at_tile_edge++;
+        end else
+          e.value = {16'(v_tiles), 16'(k_tiles)};
       default: e.value = '0;
     endcase
     if (reads_unchecked)
@@ -970,6 +1000,12 @@ module attn_engine_tb;
   event write_kick;
   event read_kick;
 
+  // the callers wait on these two events rather than on their own tickets,
+  // since each wait on a caller's variable costs every time step an
+  // evaluation of its own in the simulator
+  event write_done;
+  event read_done;
+
   // order 0: address and data together, 1: address first, 2: data first
   initial begin
     write_request_t r;
@@ -1013,6 +1049,7 @@ module attn_engine_tb;
         reg_writes_done++;
       write_last_ok = ok;
       writes_finished++;
+      ->write_done;
     end
   end
 
@@ -1044,6 +1081,7 @@ module attn_engine_tb;
         read_last_data = s_axil_rdata;
       end
       reads_finished++;
+      ->read_done;
     end
   end
 
@@ -1060,7 +1098,8 @@ module attn_engine_tb;
     writes_issued++;
     ticket = writes_issued;
     ->write_kick;
-    wait (writes_finished >= ticket);
+    while (writes_finished < ticket)
+      @(write_done);
     ok = write_last_ok;
   endtask
 
@@ -1070,7 +1109,8 @@ module attn_engine_tb;
     reads_issued++;
     ticket = reads_issued;
     ->read_kick;
-    wait (reads_finished >= ticket);
+    while (reads_finished < ticket)
+      @(read_done);
     ok = read_last_ok;
     data = read_last_data;
   endtask

@@ -1,10 +1,10 @@
 diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
 --- a/tb/attn_engine_tb.sv
 +++ b/tb/attn_engine_tb.sv
-@@ -138,6 +138,11 @@
-   int reg_writes_done = 0;
+@@ -139,6 +139,11 @@
    int reset_cycles_checked = 0;
    int rows_planned = 0;
+   int reads_at_tile_edge = 0;
 +  int status_error_bits_compared = 0;
 +  int status_reads_checked = 0;
 +  int status_reads_error_set = 0;
@@ -13,7 +13,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
  
    function automatic int unsigned rnd(int unsigned n);
      return next_random(rng) % n;
-@@ -158,6 +163,9 @@
+@@ -159,6 +164,9 @@
      if (test_name == "vectors")
        $display("vector beats compared %0d, model rows against vector files %0d",
                 file_beats_compared, model_rows_against_file);
@@ -23,7 +23,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
      if (out_rows_compared != rows_planned) begin
        $display("check failed: %0d rows compared, %0d planned", out_rows_compared, rows_planned);
        failures++;
-@@ -788,9 +796,11 @@
+@@ -812,9 +820,11 @@
        reg_score_scale: e.value = {16'd0, m_scale};
        reg_irq_enable: e.value = {30'd0, m_irq_enable};
        reg_irq_status: begin
@@ -36,15 +36,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
        end
        reg_error: begin
          e.value = {26'd0, m_error};
-@@ -819,6 +829,7 @@
-   int cfg_reset_edges = 0;
-   bit cfg_powered_up = 1'b0;
-   longint last_write_cycle = -1;
-+  longint last_read_cycle = -1;
-   int reads_beside_write = 0;
-   bit prev_b_valid = 1'b0;
-   bit prev_b_ready = 1'b0;
-@@ -842,12 +853,19 @@
+@@ -873,12 +883,19 @@
      if ((s_axil_rdata & e.mask) !== (e.value & e.mask))
        fail($sformatf("read of %h: %h, expected %h (mask %h)", e.addr, s_axil_rdata, e.value, e.mask));
  
@@ -70,15 +62,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
        irq_reads_checked++;
        if (e.irq_seen !== (own || e.other_term))
          fail($sformatf("irq %b at the edge that accepted a read of %h returning %h, with IRQ_ENABLE %b",
-@@ -885,6 +903,7 @@
-     if (r_handshake)
-       check_read_data();
-     if (ar_handshake) begin
-+      last_read_cycle = core_cycle;
-       e = expected_read(s_axil_araddr);
-       irq_terms(done_term, done_known, error_term, error_known);
-       e.irq_seen = irq;
-@@ -1022,10 +1041,11 @@
+@@ -1054,10 +1071,11 @@
  
    // register master: one write and one read at a time, each channel held until ready
    bit axil_backpressure = 1'b0;
@@ -91,7 +75,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
    end
  
    // requests are driven 1 ps after an edge and sampled at the edge
-@@ -2856,10 +2876,10 @@
+@@ -3127,10 +3145,10 @@
      random_tile(tv2);
      measure_write_latency();
      reg_read(reg_id, data);
@@ -104,7 +88,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
  
      // IRQ_ENABLE fields
      reg_write(reg_irq_enable, enable_error);
-@@ -3058,6 +3078,519 @@
+@@ -3378,6 +3396,495 @@
                           irq_edges_checked, irq_reads_checked));
    endtask
  
@@ -117,30 +101,6 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
 +      status_reads_error_set++;
 +    if (data !== {30'd0, bits})
 +      fail($sformatf("%s: IRQ_STATUS reads %h, expected %h", label, data, {30'd0, bits}));
-+  endtask
-+
-+  // cycles from a cfg edge to the edge that accepts a read issued there
-+  int read_latency = 0;
-+
-+  task automatic measure_read_latency();
-+    longint begin_cycle;
-+    logic [31:0] data;
-+    @(posedge cfg_clk);
-+    begin_cycle = core_cycle;
-+    reg_read(reg_capability, data);
-+    read_latency = int'(last_read_cycle - begin_cycle);
-+    $display("a read is accepted %0d core cycles after it is issued", read_latency);
-+  endtask
-+
-+  // a read whose address is accepted at a given cfg edge
-+  task automatic read_at(longint target, logic [11:0] addr, output logic [31:0] data);
-+    if (target - read_latency < core_cycle)
-+      fail("read planned too late");
-+    while (core_cycle < target - read_latency)
-+      @(posedge core_clk);
-+    reg_read(addr, data);
-+    if (last_read_cycle != target)
-+      fail($sformatf("read of %h accepted at cycle %0d, planned for %0d", addr, last_read_cycle, target));
 +  endtask
 +
 +  // one cause with both enables clear: IRQ_STATUS.ERROR follows the bit,
@@ -624,7 +584,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
    // run selection
    initial begin
      $timeformat(-9, 3, " ns", 0);
-@@ -3088,6 +3621,15 @@
+@@ -3408,6 +3915,15 @@
        "registers": test_registers();
        "slots": test_slots();
        "irq_error": test_irq_error();

@@ -159,3 +159,20 @@ doc/figures/eco_irq_error.png: $(ECO_FLOW)/6_final.def $(FLOW)/6_final.def flow/
 eco-picture: doc/figures/eco_irq_error.png
 
 .PHONY: eco-picture
+
+# The bench model's rule for ZERO_ROWS after a core reset, as it stood before
+# the testbench revision, must fail release 1.1's RTL in the irq_error run.
+BENCH_FAULT := $(ECO)/bench_fault
+
+eco-bench-fault: $(ECO)/patched
+	@rm -rf $(BENCH_FAULT) && mkdir -p $(BENCH_FAULT) $(ECO_LOGS)
+	@cp -r $(ECO)/tb $(BENCH_FAULT)/tb
+	@patch -p1 -s -d $(BENCH_FAULT) --no-backup-if-mismatch < tests/faults/bench_zero_rows_model.patch
+	@$(BENCH_SIM) --top attn_engine_tb $(ECO_RTL) $(BENCH_FAULT)/tb/attn_tb_pkg.sv $(BENCH_FAULT)/tb/attn_tb_stim_pkg.sv \
+		$(BENCH_FAULT)/tb/attn_engine_tb.sv $(MEMORY_MODELS) $(addprefix -v ,$(CELL_MODELS)) +test=irq_error \
+		> $(ECO_LOGS)/bench_fault.log 2>&1; \
+	if grep -q '^BENCH FAIL' $(ECO_LOGS)/bench_fault.log && grep -q 'check failed.*read of 020: ' $(ECO_LOGS)/bench_fault.log; \
+	then echo "eco-bench-fault: the old ZERO_ROWS rule fails release 1.1's RTL"; grep -m 2 'check failed' $(ECO_LOGS)/bench_fault.log; \
+	else echo "eco-bench-fault: the old ZERO_ROWS rule did not fail"; tail -n 5 $(ECO_LOGS)/bench_fault.log; exit 1; fi
+
+.PHONY: eco-bench-fault

@@ -1,16 +1,16 @@
 diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
 --- a/tb/attn_engine_tb.sv
 +++ b/tb/attn_engine_tb.sv
-@@ -153,6 +153,8 @@
+@@ -154,6 +154,8 @@
               in_beats_accepted, tready_probes, held_off_cycles, stall_cycles_checked);
-     $display("register reads checked %0d, writes %0d, reset cycles checked %0d",
-              reg_reads_checked, reg_writes_done, reset_cycles_checked);
+     $display("register reads checked %0d, writes %0d, reset cycles checked %0d, STATUS or TILE_COUNT reads at an edge that changes them %0d",
+              reg_reads_checked, reg_writes_done, reset_cycles_checked, reads_at_tile_edge);
 +    $display("irq compared with the model at %0d cfg edges and with the bits of %0d register reads",
 +             irq_edges_checked, irq_reads_checked);
      if (test_name == "vectors")
        $display("vector beats compared %0d, model rows against vector files %0d",
                 file_beats_compared, model_rows_against_file);
-@@ -360,7 +362,7 @@
+@@ -361,7 +363,7 @@
    // reference model, register side
    logic [15:0] m_row_count = 16'h0000;
    logic [15:0] m_scale = 16'h0100;
@@ -19,7 +19,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
    bit m_irq_done = 1'b0;
    bit m_irq_done_dc = 1'b0;
    logic [5:0] m_error = '0;
-@@ -680,7 +682,7 @@
+@@ -698,7 +700,7 @@
    function automatic void registers_to_defaults();
      m_row_count = 16'h0000;
      m_scale = 16'h0100;
@@ -28,7 +28,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
      m_irq_done = 1'b0;
      m_irq_done_dc = 1'b0;
      m_error = '0;
-@@ -707,7 +709,7 @@
+@@ -725,7 +727,7 @@
        end
        reg_irq_enable:
          if (strb[0])
@@ -37,7 +37,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
        reg_irq_status:
          if (strb[0] && data[0]) begin
            m_irq_done = 1'b0;
-@@ -728,15 +730,16 @@
+@@ -746,15 +748,16 @@
      logic [11:0] addr;
      logic [31:0] value;
      logic [31:0] mask;
@@ -58,7 +58,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
      errors_pending = '0;
      done_pending = 1'b0;
      foreach (pending_events[i])
-@@ -744,6 +747,36 @@
+@@ -762,6 +765,36 @@
          done_pending = 1'b1;
        else
          errors_pending[pending_events[i].cause] = 1'b1;
@@ -95,8 +95,8 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
      e.addr = addr;
      e.value = '0;
      e.mask = '1;
-@@ -753,7 +786,7 @@
-       reg_status: e.value = {28'd0, core_status_reset, v_valid, k_valid, job_running};
+@@ -777,7 +810,7 @@
+           e.value = {28'd0, core_status_reset, v_valid, k_valid, job_running};
        reg_row_count: e.value = {16'd0, m_row_count};
        reg_score_scale: e.value = {16'd0, m_scale};
 -      reg_irq_enable: e.value = {31'd0, m_irq_enable};
@@ -104,7 +104,15 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
        reg_irq_status: begin
          e.value = {31'd0, m_irq_done};
          if (m_irq_done_dc || done_pending)
-@@ -797,6 +830,7 @@
+@@ -816,6 +849,7 @@
+   int cfg_reset_edges = 0;
+   bit cfg_powered_up = 1'b0;
+   longint last_write_cycle = -1;
++  longint last_read_cycle = -1;
+   int reads_beside_write = 0;
+   bit prev_b_valid = 1'b0;
+   bit prev_b_ready = 1'b0;
+@@ -827,6 +861,7 @@
  
    function automatic void check_read_data();
      read_expect_t e;
@@ -112,7 +120,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
      if (read_expects.size() == 0) begin
        fail("read data returned with no read outstanding");
        return;
-@@ -807,6 +841,18 @@
+@@ -837,6 +872,18 @@
        fail($sformatf("read of %h: rresp %b", e.addr, s_axil_rresp));
      if ((s_axil_rdata & e.mask) !== (e.value & e.mask))
        fail($sformatf("read of %h: %h, expected %h (mask %h)", e.addr, s_axil_rdata, e.value, e.mask));
@@ -131,7 +139,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
    endfunction
  
    // handshakes of one cfg edge: reads see the state before a write of the same edge
-@@ -816,6 +862,11 @@
+@@ -846,6 +893,11 @@
      bit ar_handshake;
      bit b_handshake;
      bit r_handshake;
@@ -143,13 +151,14 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
      aw_handshake = (s_axil_awvalid && s_axil_awready) === 1'b1;
      w_handshake = (s_axil_wvalid && s_axil_wready) === 1'b1;
      ar_handshake = (s_axil_arvalid && s_axil_arready) === 1'b1;
-@@ -833,8 +884,15 @@
+@@ -863,8 +915,16 @@
      end
      if (r_handshake)
        check_read_data();
 -    if (ar_handshake)
 -      read_expects.push_back(expected_read(s_axil_araddr));
 +    if (ar_handshake) begin
++      last_read_cycle = core_cycle;
 +      e = expected_read(s_axil_araddr);
 +      irq_terms(done_term, done_known, error_term, error_known);
 +      e.irq_seen = irq;
@@ -161,7 +170,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
      if (b_handshake) begin
        if (writes_waiting_b == 0)
          fail("write response with no write done");
-@@ -876,10 +934,61 @@
+@@ -906,10 +966,61 @@
      prev_r_resp = s_axil_rresp;
    endfunction
  
@@ -223,7 +232,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
      if (cfg_rst_n !== 1'b1) begin
        cfg_reset_edges++;
        last_cfg_low_cycle = core_cycle;
-@@ -1162,8 +1271,8 @@
+@@ -1202,8 +1313,8 @@
          m_irq_done_dc = 1'b0;
        end
      end
@@ -234,7 +243,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
    endtask
  
    // the error bits that the model expects, for a test to state its outcome
-@@ -2396,7 +2505,7 @@
+@@ -2436,7 +2547,7 @@
      reg_check(reg_irq_enable);
      reg_write(reg_irq_enable, 32'h0000_0000);
      check_quiet();
@@ -243,7 +252,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
  
      // a read and a write together
      reg_write(reg_row_count, 32'h1111);
-@@ -2471,6 +2580,484 @@
+@@ -2511,6 +2622,762 @@
      note_check("register write and read issued in the first cycle after a cfg reset");
    endtask
  
@@ -290,12 +299,43 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
 +      fail($sformatf("write of %h took effect at cycle %0d, planned for %0d", addr, last_write_cycle, target));
 +  endtask
 +
++  // cycles from a cfg edge to the edge that accepts a read issued there
++  int read_latency = 0;
++
++  task automatic measure_read_latency();
++    longint begin_cycle;
++    logic [31:0] data;
++    @(posedge cfg_clk);
++    begin_cycle = core_cycle;
++    reg_read(reg_capability, data);
++    read_latency = int'(last_read_cycle - begin_cycle);
++    $display("a read is accepted %0d core cycles after it is issued", read_latency);
++  endtask
++
++  // a read whose address is accepted at a given cfg edge
++  task automatic read_at(longint target, logic [11:0] addr, output logic [31:0] data);
++    if (target - read_latency < core_cycle)
++      fail("read planned too late");
++    while (core_cycle < target - read_latency)
++      @(posedge core_clk);
++    reg_read(addr, data);
++    if (last_read_cycle != target)
++      fail($sformatf("read of %h accepted at cycle %0d, planned for %0d", addr, last_read_cycle, target));
++  endtask
++
 +  // a beat taken at a given core edge, with the input register empty
 +  task automatic beat_at(longint target, logic [1:0] user);
 +    if (target - 1 <= core_cycle)
 +      fail("beat planned too late");
 +    input_pause = 1'b1;
 +    push_beat(random_word(), user, 1'b0);
++    queued_beat_at(target);
++  endtask
++
++  // the beat at the head of the paused queue taken at a given core edge
++  task automatic queued_beat_at(longint target);
++    if (target - 1 <= core_cycle)
++      fail("beat planned too late");
 +    while (core_cycle < target - 1)
 +      @(posedge core_clk);
 +    watched_in_cycle = -1;
@@ -504,6 +544,203 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
 +    note_check($sformatf("core reset alone with RESERVED_TUSER set: the bit, IRQ_ENABLE and irq kept through it, %s read and IRQ_ENABLE written in the first cycle after it", name));
 +  endtask
 +
++  // both resets: the access and the beat issued in the first cycle after each
++  // reset ends, with the port that is still in reset waiting for its own end
++  int both_reset_cases = 0;
++  int both_reset_start_writes = 0;
++
++  task automatic after_both_resets(longint core_first, longint cfg_first);
++    longint core_release;
++    longint cfg_release;
++    longint beat_cycle;
++    logic [31:0] data;
++    core_release = core_first - 1 + core_reset_min;
++    cfg_release = cfg_first - 2 + 2 * cfg_reset_min;
++    input_pause = 1'b1;
++    push_random_rows(1);
++    fork
++      begin
++        while (core_cycle < core_release)
++          @(posedge core_clk);
++        watched_in_cycle = -1;
++        watch_in = 1'b1;
++        input_pause = 1'b0;
++        while (watched_in_cycle < 0 && core_cycle < core_release + 40)
++          @(posedge core_clk);
++        watch_in = 1'b0;
++        beat_cycle = watched_in_cycle;
++        if (beat_cycle < 0 || beat_cycle > core_release + 3)
++          fail($sformatf("query row offered at the end of the core reset: first beat taken at cycle %0d, the reset ended at %0d",
++                         beat_cycle, core_release + 2));
++      end
++      begin
++        while (core_cycle < cfg_release)
++          @(posedge core_clk);
++        fork
++          reg_write(reg_irq_enable, enable_error);
++          reg_check(reg_error);
++        join
++        if (last_write_cycle > cfg_release + 8)
++          fail($sformatf("first IRQ_ENABLE write after the cfg reset took effect at cycle %0d, the reset ended at %0d",
++                         last_write_cycle, cfg_release + 4));
++        if (core_release > cfg_release) begin
++          while (core_cycle < core_release)
++            @(posedge core_clk);
++        end
++        fork
++          reg_write(reg_ctrl, 32'h1);
++          reg_check(reg_status);
++        join
++      end
++    join
++  endtask
++
++  // the state before the resets: both enables, at least one ERROR bit and irq
++  // high, random parameters; with tiles to keep, only reserved beats, since
++  // the other causes clear K valid or leave a query row waiting
++  task automatic random_error_state(bit keep_tiles);
++    int causes;
++    reg_write(reg_row_count, (rnd(4) == 0) ? 32'd0 : 32'(1 + rnd(300)));
++    reg_write(reg_score_scale, 32'(rnd(65536)));
++    reg_write(reg_irq_enable, enable_both);
++    causes = 1 + int'(rnd(3));
++    for (int c = 0; c < causes; c++)
++      case (keep_tiles ? 0 : rnd(3))
++        0: raise_cause(err_reserved_tuser);
++        1: raise_cause(err_bad_tlast);
++        default: raise_cause(err_query_dropped);
++      endcase
++    cfg_wait(8);
++    if (irq !== 1'b1 || m_error == '0)
++      fail("test construction: irq low or no ERROR bit before both resets");
++  endtask
++
++  // the cfg reset's first low edge at or after a core cycle
++  function automatic longint cfg_edge_at(longint cycle);
++    return (cycle % 2 == 1) ? cycle : cycle + 1;
++  endfunction
++
++  // both resets at their minimum length, the core reset first seen at a given
++  // cycle of a START transfer; the cfg reset starts at the write's edge, so
++  // that it ends first from offset 5 on, or with the core reset
++  task automatic both_resets_in_start(int offset, bit cfg_at_write);
++    longint begin_cycle;
++    longint write_cycle;
++    longint core_first;
++    longint cfg_first;
++    longint first_low;
++    longint start_effect;
++    bit ok;
++    random_error_state(1'b0);
++    start_uncertain = 1'b1;
++    @(posedge cfg_clk);
++    begin_cycle = core_cycle;
++    write_cycle = begin_cycle + 8 + start_write_latency;
++    core_first = write_cycle + offset;
++    cfg_first = cfg_at_write ? write_cycle : cfg_edge_at((core_first > write_cycle) ? core_first : write_cycle);
++    first_low = cfg_first;
++    fork
++      begin
++        cfg_wait(4);
++        reg_write_ok(reg_ctrl, 32'h1, 4'hF, 0, 0, ok);
++        start_effect = last_write_cycle;
++        start_uncertain = 1'b0;
++      end
++      core_reset_at(core_first, core_reset_min);
++      cfg_reset_at(cfg_first, cfg_reset_min);
++      after_both_resets(core_first, cfg_first);
++    join
++    start_uncertain = 1'b0;
++    if (ok && start_effect != write_cycle)
++      fail($sformatf("START write at offset %0d did not take effect where measured", offset));
++    if (irq_at(first_low) !== 1'b1 || irq_at(first_low + 2) !== 1'b1 || irq_at(first_low + 4) !== 1'b0)
++      fail($sformatf("both resets, START offset %0d: irq %b %b %b at the first three edges that sample cfg_rst_n low, expected 1 1 0",
++                     offset, irq_at(first_low), irq_at(first_low + 2), irq_at(first_low + 4)));
++    both_reset_start_writes += ok;
++    both_reset_cases++;
++    wait_input_drained();
++    check_quiet();
++    clear_sticky();
++  endtask
++
++  // both resets at their minimum length, the core reset first seen at a given
++  // cycle from a job's last output beat
++  task automatic both_resets_in_done(int offset, int skew);
++    longint hold;
++    longint last_beat;
++    longint core_first;
++    longint cfg_first;
++    longint first_low;
++    int base;
++    reload_if_needed();
++    clear_sticky();
++    random_error_state(1'b1);
++    base = out_rows_compared;
++    out_hold_until = core_cycle + 1000000;
++    reg_write(reg_row_count, 32'd1);
++    reg_write(reg_ctrl, 32'h1);
++    push_random_rows(1);
++    rows_planned += 1;
++    while (m_axis_tvalid !== 1'b1)
++      @(posedge core_clk);
++    core_wait(700);
++    @(posedge cfg_clk);
++    hold = core_cycle + 20 + (offset % 2);
++    out_hold_until = hold;
++    last_beat = hold + 8;
++    core_first = last_beat + offset;
++    cfg_first = cfg_edge_at(core_first - skew);
++    first_low = cfg_first;
++    fork
++      core_reset_at(core_first, core_reset_min);
++      cfg_reset_at(cfg_first, cfg_reset_min);
++      after_both_resets(core_first, cfg_first);
++    join
++    wait_rows_compared(base + 1, 2000);
++    if (last_out_cycle != last_beat)
++      fail($sformatf("last beat taken at cycle %0d, planned for %0d", last_out_cycle, last_beat));
++    if (irq_at(first_low) !== 1'b1 || irq_at(first_low + 2) !== 1'b1 || irq_at(first_low + 4) !== 1'b0)
++      fail($sformatf("both resets, done offset %0d: irq %b %b %b at the first three edges that sample cfg_rst_n low, expected 1 1 0",
++                     offset, irq_at(first_low), irq_at(first_low + 2), irq_at(first_low + 4)));
++    both_reset_cases++;
++    wait_input_drained();
++    check_quiet();
++    clear_sticky();
++  endtask
++
++  // a START whose write takes effect at one of the first cfg edges after a
++  // core reset that a cfg reset overlapped, so that ROW_COUNT is back at 0
++  task automatic start_after_both_resets(int core_cycles, int after);
++    longint core_first;
++    longint last_low;
++    logic [31:0] data;
++    logic [5:0] expected;
++    random_error_state(1'b0);
++    @(posedge cfg_clk);
++    core_first = core_cycle + 4;
++    last_low = core_first - 1 + core_cycles;
++    fork
++      core_reset_at(core_first, core_cycles);
++      cfg_reset_at(core_first + 2, cfg_reset_min);
++      begin
++        while (core_cycle < core_first + 12)
++          @(posedge core_clk);
++        reg_write(reg_irq_enable, enable_error);
++        write_at(last_low + after, reg_ctrl, 32'h1);
++      end
++    join
++    cfg_wait(8);
++    reg_read(reg_error, data);
++    expected = (after == 1) ? e_busy : (e_no_tile | e_zero);
++    if (data[5:0] !== expected)
++      fail($sformatf("START taking effect %0d cycles after the last edge that samples core_rst_n low, ROW_COUNT 0 after a cfg reset: ERROR %b, expected %b",
++                     after, data[5:0], expected));
++    if (irq !== 1'b1)
++      fail("irq low after the START's errors with IRQ_ENABLE.ERROR set");
++    check_quiet();
++    clear_sticky();
++  endtask
++
 +  task automatic test_irq_error();
 +    logic [31:0] data;
 +    longint target;
@@ -516,6 +753,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
 +    longint stop;
 +    int shifts [3] = '{0, -2, 2};
 +    int base;
++    int polls;
 +    watchdog_cycles = 80000;
 +    random_tile(tk1);
 +    random_tile(tv1);
@@ -671,6 +909,20 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
 +    core_reset_with_error(reg_error, "ERROR");
 +    check_quiet();
 +
++    // both resets together with an ERROR bit, both enables and irq high
++    for (int offset = -2; offset <= 7; offset++)
++      both_resets_in_start(offset, offset % 2 != 0);
++    note_check($sformatf("both resets at their minimum length with an ERROR bit set, both enables set and irq high, the core reset first seen at each of 10 cycles around a START (-2 to +7), either reset released first, from random parameters and ERROR bits (%0d START write responses before the cfg reset): irq low from the edge at which the cfg logic enters reset, no job, no done, IRQ_ENABLE and ERROR cleared, a query beat, a read and an IRQ_ENABLE write in the first cycle after each reset, then a START and a STATUS read",
++                         both_reset_start_writes));
++    for (int offset = 0; offset <= 7; offset++)
++      both_resets_in_done(offset, (offset % 2 == 0) ? 6 : 0);
++    note_check("both resets at their minimum length with an ERROR bit set, both enables set and irq high, the core reset first seen at each of 8 cycles from a job's last beat, either reset released first: the beats complete, DONE only where the model allows it, irq low from the cfg reset until a new error meets the enable written after it");
++    start_after_both_resets(24, 1);
++    start_after_both_resets(24, 3);
++    start_after_both_resets(25, 2);
++    start_after_both_resets(25, 4);
++    note_check("START written to take effect 1 to 4 core cycles after the last edge that samples core_rst_n low, a cfg reset inside the core reset having left ROW_COUNT at 0: START_BUSY at the first cycle, START_NO_TILE and ZERO_ROWS from the second");
++
 +    // stream drain after a core reset, with the driver sleeping on irq
 +    load_tiles(tk1, tv1);
 +    clear_sticky();
@@ -693,14 +945,13 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
 +    push_k(tk2);
 +    push_v(tv2);
 +
-+    // the model counts a tile at the edge that completes it, ahead of a read
-+    // accepted at that same edge, so the polls themselves are not judged
++    // every poll is compared with the model
 +    stop = core_cycle + 20000;
-+    reads_unchecked = 1'b1;
-+    do
++    polls = 0;
++    do begin
 +      reg_read(reg_tile_count, data);
-+    while ((data[15:0] == 16'd0 || data[31:16] == 16'd0) && core_cycle < stop);
-+    reads_unchecked = 1'b0;
++      polls++;
++    end while ((data[15:0] == 16'd0 || data[31:16] == 16'd0) && core_cycle < stop);
 +    reg_check(reg_tile_count);
 +    reg_read(reg_error, data);
 +    if (data[err_query_dropped] !== 1'b1)
@@ -718,9 +969,45 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
 +    if (irq !== 1'b1)
 +      fail("irq not raised by the done of the job after the drain");
 +    check_quiet();
-+    note_check("core reset in a job with the error enable set, IRQ_ENABLE.ERROR written 0 during it, the stream drained by new tiles, ERROR and IRQ_STATUS cleared, both enables set: irq low until the new job's done");
++    note_check($sformatf("core reset in a job with the error enable set, IRQ_ENABLE.ERROR written 0 during it, the stream drained by new tiles with TILE_COUNT polled and every poll compared (%0d polls), ERROR and IRQ_STATUS cleared, both enables set: irq low until the new job's done",
++                         polls));
 +    clear_sticky();
 +    check_quiet();
++
++    // TILE_COUNT and STATUS read at the edge at which a tile completes, and a cfg cycle later
++    measure_read_latency();
++    for (int i = 0; i < 3; i++) begin
++      logic [15:0] count_before;
++      logic [31:0] expected;
++      count_before = (i == 1) ? 16'(v_tiles) : 16'(k_tiles);
++      if (i == 1)
++        push_v_part(tv1, 0, 511, -1);
++      else
++        push_k_part(tk1, 0, 511, -1);
++      wait_input_drained();
++      input_pause = 1'b1;
++      if (i == 1)
++        push_v_part(tv1, 511, 1, 511);
++      else
++        push_k_part(tk1, 511, 1, 511);
++      @(posedge cfg_clk);
++      target = core_cycle + 30;
++      fork
++        queued_beat_at(target - 1);
++        read_at(target + 2 * (i / 2), (i == 1) ? reg_status : reg_tile_count, data);
++      join
++      case (i)
++        0: expected = {16'(v_tiles), count_before};
++        1: expected = {28'd0, 1'b0, 1'b0, 1'b1, 1'b0};
++        default: expected = {16'(v_tiles), count_before + 16'd1};
++      endcase
++      if (data !== expected)
++        fail($sformatf("%s read %0d cycles after the edge at which a tile completes: %h, expected %h",
++                       (i == 1) ? "STATUS" : "TILE_COUNT", 2 * (i / 2), data, expected));
++      wait_input_drained();
++    end
++    check_quiet();
++    note_check("TILE_COUNT and STATUS read at the core edge at which a tile's last beat leaves the input register return the count and valid bit from before it, and a cfg cycle later the new ones");
 +    note_check($sformatf("irq equal to the model at every cfg edge at which the model knows it (%0d edges), and to the bits read at the edge of every ERROR and IRQ_STATUS read (%0d reads)",
 +                         irq_edges_checked, irq_reads_checked));
 +  endtask
@@ -728,7 +1015,7 @@ diff -ru a/tb/attn_engine_tb.sv b/tb/attn_engine_tb.sv
    // run selection
    initial begin
      $timeformat(-9, 3, " ns", 0);
-@@ -2500,6 +3087,7 @@
+@@ -2540,6 +3407,7 @@
        "vectors": test_vectors();
        "registers": test_registers();
        "slots": test_slots();
