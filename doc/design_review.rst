@@ -765,3 +765,71 @@ pins on each edge (12.8 um west, 6.4 um east, 12.3 um south); the end-of-job pat
 the K words to the lanes within about 70 um, and the requesters and score bus to the banks within
 about 100 um, all shorter than in release 1.4. The first synthesis fills 60% of the west and east
 columns' room and 37% of the centre column's (run 34).
+
+Testbench revision
+------------------
+
+The testbench was locked from release 1.2 to release 1.7, and the release notes listed the gaps
+that the locked bench left. They are kept here as findings of the testbench, with the fix and the
+runs that cover them. The revision changed no RTL, RTL patch or layout. Run 37 records the bench's
+times, the new cases and the mutant evidence, and run 38 the clean-checkout sign-off of the eight
+releases with the revised bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - B1
+     - Both resets together ran only without IRQ_ENABLE.ERROR, so irq and the sticky bits were not
+       judged across a reset of both domains with an error pending, in revision 2 and later.
+     - serious
+     - Release 1.1's testbench patch, which release 1.5's carries, runs both resets at their
+       minimum length with an ERROR bit set, both enables set and irq high, from random
+       parameters and error causes, at each of 10 cycles of a START transfer and 8 of a done
+       transfer, either reset released first, with a query row, a read and an IRQ_ENABLE write in
+       the first cycle after each reset. *Interface*, section Resets, states the combined outcome.
+     - The irq_error run on releases 1.1, 1.3 and 1.4 and the irq_status run on releases 1.5 to
+       1.7, in sign-off's testbench check (runs 37 and 38).
+   * - B2
+     - For a START within four core cycles of a core reset the bench model left START_BUSY and
+       START_NO_TILE open but expected ZERO_ROWS clear, so correct RTL that sets ZERO_ROWS after
+       a cfg reset has cleared ROW_COUNT would fail.
+     - minor
+     - The model leaves ZERO_ROWS open there too while ROW_COUNT is 0, and a START timed 1 to 4
+       cycles after a core reset that a cfg reset overlapped checks *Interface*'s outcome:
+       START_BUSY at the first cycle, START_NO_TILE and ZERO_ROWS from the second.
+     - ``make eco-bench-fault``: the old rule fails release 1.1's RTL with ERROR 0x14 where it
+       expected 0 (run 37); the revised bench passes on every release (run 38).
+   * - B3
+     - The drain procedure's polls of TILE_COUNT were not compared, because the model counted a
+       tile one edge ahead of a read accepted at the completing edge.
+     - minor
+     - The model answers reads of STATUS and TILE_COUNT at a core edge with the state from before
+       that edge. *Interface*, section Tile state, gives the edge and what a read there returns.
+       All polls are compared, and reads at the completing edge of a K and a V tile and one cfg
+       cycle after it are checked.
+     - 261 polls compared and 4 reads at a changing edge in the irq_error run (run 37).
+   * - B4
+     - Release 1.1's twelve runs took 37.4 s of the bench's 40 s in sign-off's simulator (release
+       run 11), and release 1.6's 40.4 s (release run 36), so the cases of B1 did not fit.
+     - minor
+     - Each call of the register master waited on its own ticket, which the simulator evaluated at
+       every time step (1,236 call sites in release 1.5's bench). The callers wait on two shared
+       events instead. No case, check or port activity was dropped.
+     - Release 1.5's twelve runs with the new cases in 1.12 s, release 1.0's in 1.01 s (run 37);
+       every release's time in run 38.
+   * - B5
+     - Six sampled mutants survive (8, 17, 28, 93, 104 and 107).
+     - minor
+     - None of them changes a port under legal stimulus, so no test was added and the RTL stays.
+       The reasons: the minimum reset length for the two lost valid resets, a clock gate whose
+       registers change only under its enable, the exhaustive sweep of the exp2 mask bit, and the
+       bank schedule's bound on refusals of the score writer for the capture flag and the product
+       register.
+     - A twin comparison of every output port in a scratch copy, 17.7 million comparisons a
+       mutant with no difference, and the sweep of all 65,536 score differences (run 37).

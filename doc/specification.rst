@@ -2271,6 +2271,15 @@ vectors in ``tests/cases``. Its runs are listed below.
      - a job of 64 rows or more with the output held until all 32 slots are full and the input
        stops, then released a few rows at a time, checked bit for bit; the input must stop only
        with at least 32 rows accepted and not yet returned
+   * - irq_error (releases 1.1 to 1.4)
+     - every error cause with the error enable clear and set, irq at the edges where writes,
+       clears and errors meet, each reset alone with an ERROR bit set, both resets at their
+       minimum length with an ERROR bit, both enables and irq high around each cycle of a START
+       and of a done transfer, a START in the first cycles after a core reset that a cfg reset
+       overlapped, and the drain procedure with every TILE_COUNT poll compared
+   * - irq_status (releases 1.5 to 1.7)
+     - the irq_error run first, then IRQ_STATUS.ERROR for every cause, reads at the edges where
+       an error sets or clears it, and read data held while a read of IRQ_STATUS waits
 
 The project's own scripts add a scan shift simulation through all eight chains, a four-state
 reset simulation in which no control output is unknown after reset, and the floorplan check,
@@ -2281,6 +2290,37 @@ other part of M7 is open, or a pin, a power strap or the outline differs from th
 the check of the Liberty views compares each model with the flat block at ports of every
 interface. Each own check has a planted fault in the sign-off configuration, which must make it
 fail with its own message.
+
+The bench's model and every new case of the testbench revision follow *Interface*. A read of
+STATUS or TILE_COUNT at the core edge that changes them is judged against the state from before
+that edge, and a START in the first four core cycles after a core reset leaves START_BUSY,
+START_NO_TILE and, while ROW_COUNT is 0, ZERO_ROWS to the RTL, the START sequence of the irq_error
+run then checking the exact outcome. The register master's callers wait on two shared events, so
+the simulator evaluates no trigger of their own at each time step. Release 1.5's twelve runs take
+1.12 s together in sign-off's simulator and release 1.0's eleven 1.01 s, against the bench's 40 s
+(run 37). ``make eco-bench-fault`` shows the model's old ZERO_ROWS rule failing release 1.1's RTL.
+
+Six sampled mutants survive on every release and none of them changes a port under stimulus that
+*Interface* allows, so they stay listed rather than tested (run 37).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - mutant
+     - reason
+   * - 8, 107
+     - lost resets of the score writer's b_valid and the value array's s2_valid, which take 0 from
+       the cleared stage in front before a reset of the minimum four cycles ends
+   * - 17
+     - the softmax clock gate held open; its registers change only under conditions inside the
+       gate's enable
+   * - 28
+     - a bit of lane 1's exp2 rounding mask; none of the 65,536 score differences reaches a
+       mantissa that rounds differently
+   * - 93, 104
+     - the score array's capture flag and the writer's product register during a stall; the bank
+       schedule refuses the score writer at most one cycle in a row, so it never stalls
 
 Risks
 -----
