@@ -10,7 +10,9 @@ cells and a metal-programmable revision. Release 1.5 adds the error cause to IRQ
 metal-only ECO on release 1.4, release 1.6 is release 1.5's engine laid out anew in release
 1.4's outline turned a quarter, and release 1.7 the same engine in a compact outline of 79.9% of
 release 1.4's area. Each release keeps its own scripts and settings, and ``make signoff`` rebuilds
-and signs off all of them from a clean checkout. This document gives every release, the README
+and signs off all of them from a clean checkout. The testbench revision after release 1.7 changed
+no release's RTL or layout, and since run 38 every release is signed off with the revised
+testbench. This document gives every release, the README
 the figures of the latest two, and the runs named in each entry hold their records.
 Figures that rest on the fakeram macros' typical-only views and assumed powers are estimates,
 and the tables mark them.
@@ -287,7 +289,8 @@ None of these items fails a check.
   ZERO_ROWS as clear for a START just after a core reset even when a cfg reset in the same overlap
   has cleared ROW_COUNT, so it would flag correct RTL in a sequence that no run makes. Release
   1.0's bench has the same model. Eleven of the cases with the model's fix took the twelve runs
-  from 37.4 s to 51.9 s, over the bench's 40 s, and were not landed.
+  from 37.4 s to 51.9 s, over the bench's 40 s, and were not landed. The testbench revision
+  closes this item (section Testbench revision).
 - The reference model has no register model, so the change has no model of its own. The testbench
   checks irq and the registers against its own expectations.
 - The copied cones repeat the address and write decode that release 1.0's cells already hold,
@@ -1059,6 +1062,95 @@ None of these items fails a check.
 - The open items of releases 1.0 to 1.6 hold for release 1.7 where they concern the RTL, the
   testbench, the SRAM views and the views' method.
 
+Testbench revision
+------------------
+
+The testbench, locked from release 1.2 on, was revised to close the gaps that these notes listed
+for it. No RTL, RTL patch, layout or view changed, and releases 1.0 to 1.7 rebuild byte for byte
+(run 38). The revision is in the base testbench (``tb/``), which release 1.0 runs, and in release
+1.1's testbench patch (``eco/irq_error/tb.patch``), which releases 1.1 to 1.4 run and on which
+release 1.5's patch builds for releases 1.5 to 1.7. *Design review*, section Testbench revision,
+gives the gaps as B1 to B5, and run 37 records the times, the cases and the mutant evidence.
+
+- Both resets together with IRQ_ENABLE.ERROR set, an ERROR bit set and irq high, at their minimum
+  length, from random parameters and error causes, at each cycle of a START and of a done
+  transfer, either reset released first, with a query row, a read and an IRQ_ENABLE write in the
+  first cycle after each reset (releases 1.1 to 1.7, in the irq_error and irq_status runs).
+- The bench model leaves ZERO_ROWS open for a START in the first four core cycles after a core
+  reset while ROW_COUNT is 0, and a START timed 1 to 4 cycles after a core reset that a cfg reset
+  overlapped checks the outcome exactly. ``make eco-bench-fault`` shows the old rule failing
+  release 1.1's RTL (every release).
+- Reads of STATUS and TILE_COUNT at the core edge that changes them are judged against the state
+  from before that edge, and all 261 TILE_COUNT polls of the drain procedure are compared
+  (releases 1.1 to 1.7; the model's rule applies to every release).
+- The register master's callers wait on two shared events rather than each on its own ticket,
+  which the simulator had evaluated at every time step. Release 1.5's twelve runs take 1.12 s
+  together in sign-off's simulator, against 34.8 s in release run 36, and no case, check or port
+  activity was dropped (every release).
+- The six surviving mutants keep their reasons, now with evidence: a twin comparison of every
+  output port found no difference for any of them, and none can be shown at the ports.
+
+*Interface* states the edge at which the tile state changes and what a read at that edge returns
+(section Tile state), and the outcome of both resets with the error enable set and of the first
+START after a core reset (section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - release
+     - testbench
+     - all runs in sign-off's simulator, run 36 and run 38 (s)
+     - coverage, mutants with the revised bench (locked bench: the same)
+   * - 1.0
+     - base (``tb/``)
+     - 10.23, 1.01
+     - 98.6%, 98.2%; 90%, 85%; six survivors
+   * - 1.1
+     - release 1.1's patch
+     - 16.44, 1.08
+     - 98.6%, 98.2%; 90%, 85%; six survivors
+   * - 1.2
+     - release 1.1's patch
+     - 15.32, 1.11
+     - 98.6%, 98.2%; 90%, 85%; six survivors
+   * - 1.3
+     - release 1.1's patch
+     - 15.24, 1.15
+     - 98.6%, 98.2%; 90%, 85%; six survivors
+   * - 1.4
+     - release 1.1's patch
+     - 14.48, 1.24
+     - 98.6%, 98.2%; 90%, 85%; six survivors
+   * - 1.5
+     - release 1.5's patch
+     - 34.83, 1.15
+     - 98.6%, 98.2%; 90%, 85%; six survivors
+   * - 1.6
+     - release 1.5's patch
+     - 40.44, 1.13
+     - 98.6%, 98.2%; 90%, 85%; six survivors
+   * - 1.7
+     - release 1.5's patch
+     - 36.45, 1.24
+     - 98.6%, 98.2%; 90%, 85%; six survivors
+
+Closed
+~~~~~~
+
+Every gap of the locked testbench listed in these notes is closed. ``make signoff`` from a clean
+checkout of commit 28c3d80 beside the project gave SIGNOFF PASS on the eight configurations with
+the revised testbench and the record renewed, caught every planted fault, passed the own checks on
+the eight layouts and rebuilt releases 1.0 to 1.7 byte for byte against their sums (62 files, run
+38). CI with the revised bench passed 21 of 21 in 10.6 minutes at commit c451097.
+
+Open
+~~~~
+
+- The six mutants survive, within the bars, and stay listed with their reasons (run 37).
+- The twin comparison and the stress run behind that evidence ran in a scratch copy and are not
+  part of the project's checks.
+
 Building the releases
 ---------------------
 
@@ -1083,7 +1175,7 @@ compact-g1-path``). Release 1.1's output goes to
 ``build/grade/1200mhz/``, release 1.4's to ``build/grade/spares/``, release 1.5's to
 ``build/eco/error_status/``, release 1.6's to ``build/derivative/tall/`` and release 1.7's to
 ``build/derivative/compact/``. ``make check-release-sums`` compares the released files of
-releases 1.0 to 1.6 with the sums of their release builds.
+releases 1.0 to 1.7 with the sums of their release builds.
 
 ``make views`` builds release 1.0's views into ``build/views`` and each later release's into the
 ``views`` folder of its output, under the same file names. It compares the abstract LEF of each
@@ -1094,7 +1186,8 @@ release 1.7's against release 1.5's. The comparison pairs arcs by what they time
 ``make test`` runs the sign-off command's function checks (lock, design, testbench, coverage,
 mutants) on the RTL of release 1.0 and on the patched RTL of releases 1.1, 1.4 and 1.5, the mutant
 checks of the changes of releases 1.1, 1.4 and 1.5 with their planted faults (``make
-eco-mutants``, ``make spares-mutants``, ``make status-mutants`` and their ``-fault`` targets),
+eco-mutants``, ``make spares-mutants``, ``make status-mutants`` and their ``-fault`` targets), the
+bench model's old ZERO_ROWS rule on release 1.1's RTL, which must fail (``make eco-bench-fault``),
 and the flows of releases 1.0, 1.3, 1.4, 1.6 and 1.7 through placement. For releases 1.6 and
 1.7 it also compares the RTL and testbench with release 1.5's and 1.6's, whose bench it runs once
 for all three, runs sign-off's design checks on their descriptions, and synthesizes once for both,

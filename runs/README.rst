@@ -336,3 +336,19 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 0
      - 7,153
+   * - 37
+     - testbench revision: sign-off's function checks on releases 1.0, 1.1 and 1.5 with the revised bench (release 1.5's twelve runs in 1.12 s, from 34.8 s), the old ZERO_ROWS rule failing on release 1.1's RTL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 38
+     - clean-checkout make signoff of releases 1.0 to 1.7 with the revised testbench, 94 of 94, SIGNOFF PASS on the eight configurations; CI 21 of 21 in 10.6 minutes
+     - +6.2
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 7,153

@@ -33,8 +33,9 @@ releases keep the specification's 54%. Release 1.6's figures come from release r
 1bd1d49 and 2aaeb15). Release 1.7's come from release run 36
 (`runs/36_release.rst`): a `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` from a clean
 checkout of commit 88bcafc, whose release 1.7 layout and figures equal run 35's, and the release
-run of release 1.7's configuration on the same build at commit 7873540. Releases 1.0 to 1.5 are
-in `doc/release_notes.rst`.
+run of release 1.7's configuration on the same build at commit 7873540. Release run 38 rebuilt
+both byte for byte with the revised testbench and left every recorded figure unchanged. Releases
+1.0 to 1.5 are in `doc/release_notes.rst`.
 
 | target | specification | release 1.6 | release 1.7 |
 |---|---|---|---|
@@ -57,19 +58,49 @@ in `doc/release_notes.rst`.
 Power, IR drop and every SRAM timing figure rest on the fakeram macros' typical-only views and
 assumed powers, and are estimates.
 
+## Testbench revision
+
+The testbench, locked from release 1.2 to release 1.7, was revised without any change to RTL,
+layout or views: both resets together with the error enable, the model's ZERO_ROWS rule after a
+core reset, every TILE_COUNT poll of the drain procedure compared, and the register master's
+waits, whose per-call triggers had taken release 1.5's twelve runs to 34.8 s of the bench's 40 s
+(`runs/37_testbench_revision.rst`, *Design review* B1 to B5). Release 1.0 runs the base
+testbench (`tb/`), releases 1.1 to 1.4 release 1.1's patch of it and releases 1.5 to 1.7 release
+1.5's patch on top. All eight releases are signed off with the revised testbench in release run 38
+(`runs/38_release.rst`), a `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` from a clean checkout
+of commit 28c3d80; their earlier sign-off with the locked testbench is release run 36 at commit
+88bcafc.
+
+| release | configuration | testbench | run 36, locked testbench (88bcafc) | run 38, revised testbench (28c3d80) |
+|---|---|---|---|---|
+| 1.0 | `attn_engine` | base | SIGNOFF PASS, bench runs 10.23 s | SIGNOFF PASS, bench runs 1.01 s |
+| 1.1 | `attn_engine_irq_error` | release 1.1's patch | SIGNOFF PASS, bench runs 16.44 s | SIGNOFF PASS, bench runs 1.08 s |
+| 1.2 | `attn_engine_leakage` | release 1.1's patch | SIGNOFF PASS, bench runs 15.32 s | SIGNOFF PASS, bench runs 1.11 s |
+| 1.3 | `attn_engine_1200mhz` | release 1.1's patch | SIGNOFF PASS, bench runs 15.24 s | SIGNOFF PASS, bench runs 1.15 s |
+| 1.4 | `attn_engine_spares` | release 1.1's patch | SIGNOFF PASS, bench runs 14.48 s | SIGNOFF PASS, bench runs 1.24 s |
+| 1.5 | `attn_engine_error_status` | release 1.5's patch | SIGNOFF PASS, bench runs 34.83 s | SIGNOFF PASS, bench runs 1.15 s |
+| 1.6 | `attn_engine_tall` | release 1.5's patch | SIGNOFF PASS, bench runs 40.44 s | SIGNOFF PASS, bench runs 1.13 s |
+| 1.7 | `attn_engine_compact` | release 1.5's patch | SIGNOFF PASS, bench runs 36.45 s | SIGNOFF PASS, bench runs 1.24 s |
+
+Bench runs are the sum of the runs' times in sign-off's simulator. Coverage (98.6% of lines, 98.2% of
+branches) and mutants (90% of all, 85% of control, the same six survivors) are the same with
+both testbenches on every release.
+
 ## Status
 
-Closed: releases 1.6 and 1.7 are signed off. `make signoff` from a clean checkout beside the
-project passed 93 of 93: SIGNOFF PASS on the eight configurations with the lock compared, every
-planted fault caught (16 of 16 for release 1.7, among them its floorplan cut to 54%), the own
-checks passing on the eight layouts, and releases 1.0 to 1.6 rebuilt byte for byte (55 files);
-the release run of release 1.7's configuration passed with the record compared and nothing
-pending (run 36). Release 1.7's RTL, testbench and synthesized netlist are release 1.6's byte for
+Closed: releases 1.0 to 1.7 are signed off with the revised testbench. `make signoff` from a
+clean checkout of commit 28c3d80 beside the project passed 94 of 94 in 93.8 minutes: SIGNOFF PASS
+on the eight configurations with the lock compared and the record renewed (no figure moved), every
+planted fault caught, the own checks passing on the eight layouts, the bench model's old ZERO_ROWS
+rule failing release 1.1's RTL as it must, and releases 1.0 to 1.7 rebuilt byte for byte (62
+files; run 38). Every gap of the locked testbench is closed (B1 to B5, run 37). Releases 1.6 and
+1.7 were first signed off with the locked testbench in run 36, where the release run of release
+1.7's configuration passed with the record compared and nothing pending. Release 1.7's RTL, testbench and synthesized netlist are release 1.6's byte for
 byte, its layout meets the compact outline at its own utilization target, and its views are built
 by `make views`. The view rules copy the final GDS and netlist again whenever their content
 changes, so a working build no longer keeps stale copies (run 35). CI (`.ci/run` with an empty
-HOME on a clean clone) passed 20 of 20 in 12.6 minutes at commit 88bcafc, with release 1.7's
-steps (run 36).
+HOME on a clean clone) passed 21 of 21 in 10.6 minutes at commit c451097, with the revised
+testbench and beside the clean-checkout run (run 38).
 
 Open:
 
@@ -94,9 +125,12 @@ Open:
   no release fails on it.
 - Sign-off's rtl check rests 687 of 24,881 compare points, in the output stage's multiplier, on
   random cycles rather than a proof, on releases 1.5, 1.6 and 1.7.
-- The testbench's model treats a START within four core cycles after a core reset as uncertain
-  for START_BUSY and START_NO_TILE but not ZERO_ROWS; no run hits it, and the bench is locked.
-- Six mutants survive the locked testbench on every release since 1.3, within the bars.
+- Six mutants survive the revised testbench on every release since 1.3, within the bars. None of
+  them changes a port under stimulus that *Interface* allows, so they stay listed with their
+  reasons (run 37): the minimum reset length for two lost resets, a clock gate whose registers
+  change only under its enable, the exhaustive sweep of an exp2 mask bit, and the bank schedule's
+  bound on refusals of the score writer for two more. The twin comparison behind that evidence
+  ran in a scratch copy and is not one of the project's checks.
 - The open items of releases 1.0 to 1.6 in `doc/release_notes.rst` hold for release 1.7 where
   they concern the RTL, the testbench, the SRAM views and the views' method.
 
@@ -108,7 +142,8 @@ The test command, which CI runs, is
 
 It runs the model's selftest, lint, sign-off's function checks on the RTL of releases 1.0, 1.1,
 1.4 and 1.5, the mutant checks of the changes of releases 1.1, 1.4 and 1.5 with their planted
-faults, the flows of release 1.0, the grade, release 1.4 and releases 1.6 and 1.7 through
+faults, the bench model's old ZERO_ROWS rule on release 1.1's RTL, which must fail
+(`eco-bench-fault`), the flows of release 1.0, the grade, release 1.4 and releases 1.6 and 1.7 through
 placement with their early checks, constraints, equivalence and floorplan checks, and shows the
 RTL and testbench of release 1.6 equal to release 1.5's and release 1.7's equal to release 1.6's,
 so that the bench runs once for the three; release 1.7 takes release 1.6's synthesized netlist
@@ -118,7 +153,7 @@ database, so it runs in `make signoff` and not in CI.
 
 `make signoff` rebuilds the eight releases from a clean checkout with their views, signs off
 their eight configurations (`signoff/attn_engine*.toml`, the trial's aside), runs the own checks
-on the eight layouts, compares the released outputs of releases 1.0 to 1.6 with their sums, and
+on the eight layouts, compares the released outputs of releases 1.0 to 1.7 with their sums, and
 signs off release 1.5's ECO run with the change switched off, which must fail. `make views`
 builds the hand-off views, release 1.6's and 1.7's into `build/derivative/tall/views` and
 `build/derivative/compact/views` with their Liberty arcs compared with release 1.5's. Release
