@@ -93,11 +93,26 @@ clean checkout of commit 28c3d80 beside the project passed 94 of 94 in 93.8 minu
 on the eight configurations with the lock compared and the record renewed (no figure moved), every
 planted fault caught, the own checks passing on the eight layouts, the bench model's old ZERO_ROWS
 rule failing release 1.1's RTL as it must, and releases 1.0 to 1.7 rebuilt byte for byte (62
-files; run 38). Every gap of the locked testbench is closed (B1 to B5, run 37). Releases 1.6 and
-1.7 were first signed off with the locked testbench in run 36, where the release run of release
-1.7's configuration passed with the record compared and nothing pending. Release 1.7's RTL, testbench and synthesized netlist are release 1.6's byte for
-byte, its layout meets the compact outline at its own utilization target, and its views are built
-by `make views`. The view rules copy the final GDS and netlist again whenever their content
+files; run 38). Releases 1.6 and 1.7 were first signed off with the locked testbench in run 36,
+where the release run of release 1.7's configuration passed with the record compared and nothing
+pending. The gaps of the locked testbench (*Design review* B1 to B5, run 37):
+
+- Both resets with the error enable: closed. Both resets at their minimum length with an ERROR
+  bit, both enables and irq high, around every cycle of a START and of a done transfer, either
+  reset released first, with accesses and a beat in the first cycle after each reset, pass on
+  releases 1.1 to 1.7.
+- The model's ZERO_ROWS rule after a core reset: closed. The old rule fails release 1.1's RTL in
+  the new START sequence (`make eco-bench-fault`), the revised one passes.
+- TILE_COUNT in the drain procedure: closed. All 261 polls are compared, with reads at a tile's
+  completing edge; *Interface* gives that edge.
+- Room in the bench's 40 s: closed. Release 1.5's twelve runs take 1.15 s, from 34.83 s, with no
+  case, check or port activity dropped.
+- The six surviving mutants: open, with reasons and evidence, since none of them can be shown at
+  the ports (below).
+
+Release 1.7's RTL, testbench and synthesized netlist are release 1.6's byte for byte, its layout
+meets the compact outline at its own utilization target, and its views are built by `make
+views`. The view rules copy the final GDS and netlist again whenever their content
 changes, so a working build no longer keeps stale copies (run 35). CI (`.ci/run` with an empty
 HOME on a clean clone) passed 21 of 21 in 10.6 minutes at commit c451097, with the revised
 testbench and beside the clean-checkout run (run 38).
