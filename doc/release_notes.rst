@@ -1150,6 +1150,10 @@ Open
 - The six mutants survive, within the bars, and stay listed with their reasons (run 37).
 - The twin comparison and the stress run behind that evidence ran in a scratch copy and are not
   part of the project's checks.
+- Two checks depend on the simulator's order of processes at one cfg edge (the master's
+  back-pressure flag, and ``expect_irq_step`` waiting on the irq samples); both orders are legal
+  and every run passes. The 700-cycle wait for a held row's FIFO would be too short at 8 lanes,
+  which no run uses (run 37).
 
 Building the releases
 ---------------------

@@ -144,8 +144,9 @@ case or check was cut.
 The largest bench, release 1.5's, takes 1.12 s for its twelve runs with the new cases, against the
 aim of about 30 s. No case moved between runs. Every run keeps its cycle count but two: the
 registers run ends 2 cycles later (4,273 against 4,271) and the minimum-reset run 4 cycles earlier
-(18,833 against 18,837) after the change of the callers' wait. Their checks are the same, and the
-cause of the shift was not traced further. The irq_error run
+(18,833 against 18,837) after the change of the callers' wait, since a caller that resumes on the
+master's event now runs after the cfg edge's monitors rather than before them. Their checks are
+the same. The irq_error run
 grew from 15,323 to 41,523 cycles and the irq_status run from 26,279 to 52,427, with the cases
 below.
 
@@ -281,6 +282,17 @@ million. The copy and its stress run are not part of the project and are not rer
        never two in a row, never by the softmax write-back, and the score capture was held at
        most 16 cycles against at least 64 between captures. Output back-pressure only stalls the
        value array, which then reads less.
+
+Weaknesses found
+----------------
+
+A profile of the bench found two places where its outcome depends on the order in which the
+simulator runs processes at one cfg edge, both orders being legal and every run passing:
+``axil_backpressure`` is set at the edge at which the block that drives s_axil_bready and
+s_axil_rready reads it, and ``expect_irq_step`` waits on ``irq_samples``, which the cfg monitor
+fills at that same edge. The fixed wait of 700 cycles for a held row's output FIFO to fill (390
+cycles measured at 16 lanes) would be too short at 8 lanes, which the bench does not run. These
+stay as they are and are listed here.
 
 Not done
 --------

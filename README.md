@@ -146,6 +146,10 @@ Open:
   change only under its enable, the exhaustive sweep of an exp2 mask bit, and the bank schedule's
   bound on refusals of the score writer for two more. The twin comparison behind that evidence
   ran in a scratch copy and is not one of the project's checks.
+- Two of the testbench's checks depend on the order in which the simulator runs processes at one
+  cfg edge (the master's back-pressure flag, and `expect_irq_step` waiting on the irq samples);
+  both orders are legal and every run passes. Its 700-cycle wait for a held row's FIFO would be
+  too short at 8 lanes, which no run uses (run 37).
 - The open items of releases 1.0 to 1.6 in `doc/release_notes.rst` hold for release 1.7 where
   they concern the RTL, the testbench, the SRAM views and the views' method.
 
