@@ -506,3 +506,4 @@ include grade/spares/spares.mk
 include eco/error_status/eco.mk
 include derivative/tall/tall.mk
 include derivative/compact/compact.mk
+include derivative/low_power/rtl.mk

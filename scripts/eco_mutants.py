@@ -6,7 +6,10 @@ the patched copy. The unchanged copy runs first and must pass every run of
 the design description; each mutant then runs the same runs, the ones named
 by --first ahead of the rest, until one fails. A mutant that passes every run
 survives. The check fails on a survivor, on a mutant that cannot be applied,
-and on a control run that does not pass.
+and on a control run that does not pass. A mutant whose section gives a reason
+under 'survives' is listed as one that no run can show: its survival is
+reported with the reason, and its capture fails the check, since the list is
+then wrong.
 """
 
 import argparse
@@ -32,7 +35,7 @@ def read_mutants(path):
         missing = [key for key in ("file", "from", "to") if key not in section]
         if missing:
             raise SystemExit(f"{path}: mutant {name} lacks {', '.join(missing)}")
-        mutants.append((name, section["file"], section["from"], section["to"]))
+        mutants.append((name, section["file"], section["from"], section["to"], section.get("survives")))
     if not mutants:
         raise SystemExit(f"{path}: no mutant")
     return mutants
@@ -110,8 +113,8 @@ def main():
             print("eco mutants: FAIL (the unchanged copy does not pass)")
             return 1
 
-    survivors, broken = [], []
-    for name, file, old, new in mutants:
+    survivors, broken, listed, wrongly_listed = [], [], [], []
+    for name, file, old, new, reason in mutants:
         root = work / name
         shutil.copytree(copy / "rtl", root / "rtl")
         target = root / file
@@ -133,18 +136,31 @@ def main():
             if outcome != "pass":
                 caught = (plusarg, outcome, seconds)
                 break
-        if caught:
+        if caught and reason:
+            print(f"{name}: caught by {caught[0]} ({caught[1]}, {caught[2]:.1f} s), though listed as surviving",
+                  flush=True)
+            wrongly_listed.append(name)
+        elif caught:
             print(f"{name}: caught by {caught[0]} ({caught[1]}, {caught[2]:.1f} s)", flush=True)
+        elif reason:
+            print(f"{name}: SURVIVED all {len(plusargs)} runs, listed: {reason}", flush=True)
+            listed.append(name)
         else:
             print(f"{name}: SURVIVED all {len(plusargs)} runs", flush=True)
             survivors.append(name)
 
     total = len(mutants)
-    caught_count = total - len(survivors) - len(broken)
-    print(f"{caught_count} of {total} mutants caught, {len(survivors)} survived, {len(broken)} not applied")
-    if survivors or broken:
-        print("eco mutants: FAIL (" + ", ".join(survivors + broken) + ")")
+    caught_count = total - len(survivors) - len(listed) - len(broken)
+    summary = f"{caught_count} of {total} mutants caught, {len(survivors) + len(listed)} survived"
+    if listed:
+        summary += f" ({len(listed)} of them listed)"
+    print(f"{summary}, {len(broken)} not applied")
+    if survivors or broken or wrongly_listed:
+        print("eco mutants: FAIL (" + ", ".join(survivors + broken + wrongly_listed) + ")")
         return 1
+    if listed:
+        print("eco mutants: PASS, with the listed survivors " + ", ".join(listed))
+        return 0
     print("eco mutants: PASS")
     return 0
 
