@@ -507,3 +507,4 @@ include eco/error_status/eco.mk
 include derivative/tall/tall.mk
 include derivative/compact/compact.mk
 include derivative/low_power/rtl.mk
+include derivative/low_power/census.mk
