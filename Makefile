@@ -122,11 +122,14 @@ $(FLOW)/3_1_global_place.sum: $(FLOW)/$(PLACE_START).odb FORCE
 $(FLOW)/3_1_global_place.odb: $(FLOW)/3_1_global_place.sum
 	$(call pnr_run,flow/global_place.tcl,$(LOGS)/3_1_global_place.log)
 
+# a level whose registers need another chain order names its stitch script
+SCAN_STITCH_SCRIPT ?= flow/scan_stitch.tcl
+
 $(FLOW)/3_2_scan_stitch.sum: $(FLOW)/3_1_global_place.odb FORCE
-	@$(SUM) $@ $< flow/scan_stitch.tcl $(LAYOUT_COMMON)
+	@$(SUM) $@ $< $(SCAN_STITCH_SCRIPT) $(LAYOUT_COMMON)
 
 $(FLOW)/3_2_scan_stitch.odb: $(FLOW)/3_2_scan_stitch.sum
-	$(call pnr_run,flow/scan_stitch.tcl,$(LOGS)/3_2_scan_stitch.log)
+	$(call pnr_run,$(SCAN_STITCH_SCRIPT),$(LOGS)/3_2_scan_stitch.log)
 
 # a level's settings may name a step of its own at the end of placement
 # (PLACE_HOOK), which make then counts among the stage's inputs
@@ -193,11 +196,14 @@ eco: $(FLOW)/6_1_eco.odb
 final: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 
+# a level whose clock tree needs steps of its own names its tree script
+CTS_SCRIPT ?= flow/cts.tcl
+
 $(FLOW)/4_cts.sum: $(FLOW)/3_place.odb FORCE
-	@$(SUM) $@ $< flow/cts.tcl flow/corners.tcl $(LAYOUT_COMMON) $(FUNC_SDC)
+	@$(SUM) $@ $< $(CTS_SCRIPT) flow/corners.tcl $(LAYOUT_COMMON) $(FUNC_SDC)
 
 $(FLOW)/4_cts.odb $(FLOW)/4_cts.def &: $(FLOW)/4_cts.sum
-	$(call pnr_run,flow/cts.tcl,$(LOGS)/4_cts.log)
+	$(call pnr_run,$(CTS_SCRIPT),$(LOGS)/4_cts.log)
 
 # global and detailed routing, and fill
 $(FLOW)/5_route.sum: $(FLOW)/4_cts.odb FORCE
@@ -507,4 +513,5 @@ include eco/error_status/eco.mk
 include derivative/tall/tall.mk
 include derivative/compact/compact.mk
 include derivative/low_power/rtl.mk
+include derivative/low_power/low_power.mk
 include derivative/low_power/census.mk

@@ -164,3 +164,19 @@ build = "make fault-revision_bit_back FAULT_DB=build/derivative/low_power/flow/6
 command = "make low-power-check-revision NUM_CORES=1"
 says = "check_revision: FAIL"
 needs = ["build/derivative/low_power/flow/6_final.odb"]
+
+# release 1.8's own checks: every clock gate's test enable on scan_en, and
+# the abstract LEF's outline, pins and M7 stripes against release 1.7's
+[[fault]]
+name = "gates_test_enable"
+build = "make fault-gates_test_enable FAULT_DB=build/derivative/low_power/flow/6_final.odb NUM_CORES=1"
+command = "make low-power-check-gates NUM_CORES=1"
+says = "check_gates: FAIL"
+needs = ["build/derivative/low_power/flow/2_1_floorplan.odb", "build/derivative/low_power/flow/6_final.odb"]
+
+[[fault]]
+name = "lef_pin_moved_against_compact"
+build = "tclsh tests/faults/lef_pin_moved.tcl build/derivative/low_power/views/attn_engine.lef"
+command = "make low-power-compare-lef"
+says = "compare_lef: FAIL"
+needs = ["build/derivative/low_power/views/attn_engine.lef", "build/derivative/compact/views/attn_engine.lef"]
