@@ -109,7 +109,7 @@ def read_report(path):
         except (json.JSONDecodeError, KeyError, TypeError) as error:
             fail(f"{path}: no figures section ({error})")
     wanted = ("power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw",
-              "leakage_power_mw")
+              "leakage_power_mw", "workload_ns")
     for figure in wanted:
         if not isinstance(figures.get(figure), (int, float)):
             fail(f"{path}: figure {figure} missing")
@@ -365,23 +365,75 @@ class Design:
                 claimed.setdefault(name, flop)
         return claimed
 
+    # the cells a gate's branch reaches through buffers and inverters
+    def branch_sinks(self, gate):
+        found = []
+        seen = set()
+        pending = list(self.outputs(gate))
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name, pin in self.sinks.get(net, []):
+                if name in self.tree:
+                    pending.extend(self.outputs(name))
+                else:
+                    found.append((name, pin))
+        return found
+
+    # A macro gate's branch ends at macro clock pins alone. A unit gate's
+    # wrapper is instantiated in the top module, and every other gate is a
+    # storage gate.
+    def gate_class(self, gate):
+        sinks = self.branch_sinks(gate)
+        if not sinks:
+            fail(f"clock gate {gate} drives no cell")
+        macro_pins = [self.kind(name) == "macro" and pin in self.cells[self.instances[name][0]]["clock_pins"]
+                      for name, pin in sinks]
+        if all(macro_pins):
+            return "macro"
+        if any(macro_pins):
+            fail(f"clock gate {gate} drives macro clock pins and other cells")
+        return "unit" if gate.count(".") == 1 else "storage"
+
 
 def mw(watts):
     return watts * 1e3
 
 
-def breakdown(arguments):
-    signoff = arguments.signoff
-    instances = read_instances(os.path.join(signoff, "power", "instances.tsv"))
-    activity = read_activity(os.path.join(signoff, "activity", "activity.tcl"))
-    report = read_report(os.path.join(signoff, "report.json"))
-    macro_mw = read_macro_mw(arguments.config)
-    macro_views = [read_clock_energy(path) for path in arguments.macro_liberty]
+MACRO_ROWS = ["macros' clock pins (estimate)", "macros' other pins (estimate)", "macros' assumed power (specification)"]
+TREE_ROWS = ["clock tree: buffers and inverters", "clock tree: unit gates", "clock tree: storage gates",
+             "clock tree: macro gates", "clock tree: macro clock buffers"]
+LEAKAGE_ROWS = [("leakage: standard cells", "cells"), ("leakage: macros (estimate)", "macros")]
+ESTIMATE_NOTE = "Rows marked estimate rest on the kit's abstract SRAM view."
+GROUP_NOTE = ("The clock tree is every buffer and inverter driven from a clock port through buffers, inverters and "
+              "clock gates, and every clock gate fed at its clock pin. A macro gate's branch ends at macro clock pins "
+              "alone, a unit gate's wrapper is instantiated in the top module, and every other gate is a storage gate. "
+              "A macro clock buffer drives macro clock pins alone. A hold multiplexer is the cell driving a "
+              "flip-flop's D (through at most one buffer or inverter) that reads the flip-flop's own output, directly "
+              "or through an inverter. Each net's switching power is its driver's.")
+
+
+def read_views(arguments):
     liberty = read_liberty(arguments.liberty)
     for cell, view in read_liberty(arguments.macro_liberty).items():
         view["kind"] = "macro"
         liberty[cell] = view
-    design = Design(arguments.netlist or os.path.join(signoff, "layout", "final.v"), liberty, arguments.clock)
+    energy = {}
+    for path in arguments.macro_liberty:
+        cell, pin, joules = read_clock_energy(path)
+        energy[cell] = (pin, joules)
+    return liberty, energy
+
+
+# one sign-off folder's instance table added up by group
+def measure(signoff, config, netlist, liberty, energy, clocks):
+    instances = read_instances(os.path.join(signoff, "power", "instances.tsv"))
+    activity = read_activity(os.path.join(signoff, "activity", "activity.tcl"))
+    report = read_report(os.path.join(signoff, "report.json"))
+    macro_mw = read_macro_mw(config)
+    design = Design(netlist or os.path.join(signoff, "layout", "final.v"), liberty, clocks)
 
     for name in design.instances:
         if name not in instances:
@@ -390,12 +442,11 @@ def breakdown(arguments):
         if name not in design.instances and row["total_w"] != 0.0:
             fail(f"instance {name} of instances.tsv is not in the netlist and draws {row['total_w']} W")
 
-    energy = {cell: (pin, joules) for cell, pin, joules in macro_views}
     rows = defaultdict(lambda: {"count": 0, "internal": 0.0, "switching": 0.0})
     units = defaultdict(lambda: {"flops": 0, "flop_w": 0.0, "hold": 0, "hold_w": 0.0})
     leakage = {"cells": 0.0, "macros": 0.0}
     macro_counts = defaultdict(int)
-    macro_access = {}
+    macros = []
 
     def add(row, internal, switching):
         rows[row]["count"] += 1
@@ -428,13 +479,13 @@ def breakdown(arguments):
             leakage["macros"] += row["leakage_w"]
             macro_counts[cell] += 1
             enable = f"{name}.ce_in"
-            macro_access[name] = activity[enable][1] if enable in activity else None
+            macros.append((name, clock_w, activity[enable][1] if enable in activity else None))
             continue
         if design.kind(name) == "macro":
             fail(f"macro {name} ({cell}) has no clock pin energy; name its Liberty with --macro-liberty")
         leakage["cells"] += row["leakage_w"]
         if name in design.gates:
-            add("clock tree: clock gates", internal, switching)
+            add(f"clock tree: {design.gate_class(name)} gates", internal, switching)
         elif name in macro_clock_buffers:
             add("clock tree: macro clock buffers", internal, switching)
         elif name in design.tree:
@@ -456,69 +507,171 @@ def breakdown(arguments):
         rows["macros' assumed power (specification)"]["count"] += count
         rows["macros' assumed power (specification)"]["internal"] += macro_mw[cell] * 1e-3 * count
 
-    order = ["macros' clock pins (estimate)", "macros' other pins (estimate)", "macros' assumed power (specification)",
-             "clock tree: buffers and inverters", "clock tree: clock gates", "clock tree: macro clock buffers"]
-    order += sorted(row for row in rows if row.startswith("flip-flops: "))
+    order = MACRO_ROWS + TREE_ROWS + sorted(row for row in rows if row.startswith("flip-flops: "))
     order += ["hold multiplexers", "other logic"]
+    order = [row for row in order if row in rows]
+    for row in rows:
+        if row not in order:
+            fail(f"group '{row}' has no place in the breakdown")
+    power = {row: rows[row]["internal"] + rows[row]["switching"] for row in order}
+    total = sum(power.values()) + leakage["cells"] + leakage["macros"]
+    cells_part = sum(power[row] for row in order if not row.startswith("macros'")) + leakage["cells"]
+    return {"signoff": signoff, "config": config, "report": report, "rows": rows, "order": order, "power": power,
+            "leakage": leakage, "units": units, "macros": sorted(macros), "clock_logic": sorted(design.clock_logic),
+            "total": total, "cells": cells_part}
 
+
+def difference_mw(result):
+    return mw(result["total"]) - result["report"]["power_mw"]
+
+
+def format_breakdown(result, level):
+    rows, report = result["rows"], result["report"]
     lines = []
-    lines.append(f"power breakdown of {arguments.level} on the workload at TT")
-    lines.append(f"sign-off folder {signoff}, configuration {arguments.config}")
+    lines.append(f"power breakdown of {level} on the workload at TT")
+    lines.append(f"sign-off folder {result['signoff']}, configuration {result['config']}")
     lines.append("")
     lines.append(f"{'group':44} {'cells':>6} {'internal mW':>12} {'switching mW':>13} {'total mW':>10}")
-    total = 0.0
-    for row in order:
-        figures = rows.get(row)
-        if not figures:
-            continue
-        value = figures["internal"] + figures["switching"]
-        total += value
+    for row in result["order"]:
+        figures = rows[row]
         lines.append(f"{row:44} {figures['count']:6d} {mw(figures['internal']):12.4f} {mw(figures['switching']):13.4f} "
-                     f"{mw(value):10.4f}")
-    for label, key in (("leakage: standard cells", "cells"), ("leakage: macros (estimate)", "macros")):
-        total += leakage[key]
-        lines.append(f"{label:44} {'':6} {'':12} {'':13} {mw(leakage[key]):10.4f}")
+                     f"{mw(result['power'][row]):10.4f}")
+    for label, key in LEAKAGE_ROWS:
+        lines.append(f"{label:44} {'':6} {'':12} {'':13} {mw(result['leakage'][key]):10.4f}")
     lines.append("")
-    cells_part = sum(rows[row]["internal"] + rows[row]["switching"] for row in order
-                     if row in rows and not row.startswith("macros'")) + leakage["cells"]
-    macros_part = total - cells_part
-    lines.append(f"{'standard cells (tree, flops, logic, leakage)':44} {'':6} {'':12} {'':13} {mw(cells_part):10.4f}")
-    lines.append(f"{'macros (Liberty and assumed)':44} {'':6} {'':12} {'':13} {mw(macros_part):10.4f}")
-    lines.append(f"{'total of the rows':44} {'':6} {'':12} {'':13} {mw(total):10.4f}")
-    difference = mw(total) - report["power_mw"]
-    lines.append(f"{'sign-off power_mw':44} {'':6} {'':12} {'':13} {report['power_mw']:10.4f}")
-    lines.append(f"{'difference':44} {'':6} {'':12} {'':13} {difference:10.6f}")
+    blank = f"{'':6} {'':12} {'':13}"
+    lines.append(f"{'standard cells (tree, flops, logic, leakage)':44} {blank} {mw(result['cells']):10.4f}")
+    lines.append(f"{'macros (Liberty and assumed)':44} {blank} {mw(result['total'] - result['cells']):10.4f}")
+    lines.append(f"{'total of the rows':44} {blank} {mw(result['total']):10.4f}")
+    lines.append(f"{'sign-off power_mw':44} {blank} {report['power_mw']:10.4f}")
+    lines.append(f"{'difference':44} {blank} {difference_mw(result):10.6f}")
     lines.append("")
     lines.append("sign-off's own groups: " + ", ".join(
         f"{figure.replace('_power_mw', '')} {report[figure]:.3f}" for figure in
         ("clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "leakage_power_mw")) + " mW")
     lines.append("")
     lines.append(f"{'unit':24} {'flops':>6} {'flops mW':>9} {'hold cells':>11} {'hold mW':>8} {'uW a flop':>10}")
-    for unit in sorted(units):
-        figures = units[unit]
+    for unit in sorted(result["units"]):
+        figures = result["units"][unit]
         each = 1e6 * figures["flop_w"] / figures["flops"] if figures["flops"] else 0.0
         lines.append(f"{unit:24} {figures['flops']:6d} {mw(figures['flop_w']):9.4f} {figures['hold']:11d} "
                      f"{mw(figures['hold_w']):8.4f} {each:10.3f}")
     lines.append("")
     lines.append(f"{'macro':20} {'clock mW':>9} {'ce_in duty':>11}")
-    for name in sorted(macro_access):
-        cell = design.instances[name][0]
-        pin, joules = energy[cell]
-        clock_w = joules * activity[f"{name}.{pin}"][0]
-        duty = macro_access[name]
+    for name, clock_w, duty in result["macros"]:
         lines.append(f"{name:20} {mw(clock_w):9.4f} {duty if duty is not None else float('nan'):11.4f}")
     lines.append("")
-    if design.clock_logic:
-        lines.append(f"clock nets also reach {len(design.clock_logic)} logic cells, counted as other logic: "
-                     + " ".join(sorted(design.clock_logic)[:8]))
-    lines.append("Rows marked estimate rest on the kit's abstract SRAM view. The clock tree is every buffer and inverter "
-                 "driven from a clock port through buffers, inverters and clock gates, and every clock gate fed at "
-                 "its clock pin; a macro clock buffer drives macro clock pins alone. A hold multiplexer is the cell "
-                 "driving a flip-flop's D (through at most one buffer or inverter) that reads the flip-flop's own "
-                 "output, directly or through an inverter. Each net's switching power is its driver's.")
-    if abs(difference) > arguments.tolerance_mw:
+    if result["clock_logic"]:
+        lines.append(f"clock nets also reach {len(result['clock_logic'])} logic cells, counted as other logic: "
+                     + " ".join(result["clock_logic"][:8]))
+    lines.append(f"{ESTIMATE_NOTE} {GROUP_NOTE}")
+    return lines
+
+
+def breakdown(arguments):
+    liberty, energy = read_views(arguments)
+    result = measure(arguments.signoff, arguments.config, arguments.netlist, liberty, energy, arguments.clock)
+    lines = format_breakdown(result, arguments.level)
+    if abs(difference_mw(result)) > arguments.tolerance_mw:
         print("\n".join(lines))
-        fail(f"the rows sum to {mw(total):.4f} mW against sign-off's {report['power_mw']:.4f} mW")
+        fail(f"the rows sum to {mw(result['total']):.4f} mW against sign-off's {result['report']['power_mw']:.4f} mW")
+    return "\n".join(lines) + "\n"
+
+
+def fall_pct(before, after):
+    return 100.0 * (before - after) / before if before > 0.0 else None
+
+
+def percent(value):
+    return f"{value:8.2f}" if value is not None else f"{'-':>8}"
+
+
+# two sign-off folders side by side, each reconciled with its own power_mw
+def compare(arguments):
+    liberty, energy = read_views(arguments)
+    levels = (arguments.level, arguments.after_level)
+    results = (measure(arguments.signoff, arguments.config, arguments.netlist, liberty, energy, arguments.clock),
+               measure(arguments.after, arguments.after_config, arguments.after_netlist, liberty, energy,
+                       arguments.clock))
+    for result in results:
+        if abs(difference_mw(result)) > arguments.tolerance_mw:
+            fail(f"{result['signoff']}: the rows sum to {mw(result['total']):.4f} mW against sign-off's "
+                 f"{result['report']['power_mw']:.4f} mW")
+    before, after = results
+    workloads = [result["report"]["workload_ns"] for result in results]
+    if abs(workloads[0] - workloads[1]) > 1e-6 * workloads[0]:
+        fail(f"the workloads differ ({workloads[0]} ns against {workloads[1]} ns)")
+
+    lines = []
+    lines.append(f"power by group of {levels[0]} (before) and {levels[1]} (after) on the workload at TT")
+    for label, level, result in (("before", levels[0], before), ("after", levels[1], after)):
+        lines.append(f"{label}: sign-off folder {result['signoff']}, configuration {result['config']}, "
+                     f"power_mw {result['report']['power_mw']:.4f}")
+    lines.append(f"workload {workloads[0]:.3f} ns in both")
+    lines.append("")
+
+    def cells(result, row):
+        return f"{result['rows'][row]['count']:d}" if row in result["rows"] else "-"
+
+    def figure(result, row):
+        return f"{mw(result['power'][row]):.4f}" if row in result["power"] else "-"
+
+    lines.append(f"{'group':40} {'cells':>6} {'before mW':>10} {'cells':>6} {'after mW':>10} {'difference mW':>14}")
+    flop_rows = sorted({row for result in results for row in result["order"] if row.startswith("flip-flops: ")})
+    order = MACRO_ROWS + TREE_ROWS + flop_rows + ["hold multiplexers", "other logic"]
+    for row in order:
+        if row not in before["power"] and row not in after["power"]:
+            continue
+        change = mw(after["power"].get(row, 0.0) - before["power"].get(row, 0.0))
+        lines.append(f"{row:40} {cells(before, row):>6} {figure(before, row):>10} {cells(after, row):>6} "
+                     f"{figure(after, row):>10} {change:+14.4f}")
+    for label, key in LEAKAGE_ROWS:
+        change = mw(after["leakage"][key] - before["leakage"][key])
+        lines.append(f"{label:40} {'':6} {mw(before['leakage'][key]):10.4f} {'':6} {mw(after['leakage'][key]):10.4f} "
+                     f"{change:+14.4f}")
+    lines.append("")
+
+    def part(result, prefix):
+        return sum(value for row, value in result["power"].items() if row.startswith(prefix))
+
+    parts = [("clock tree", lambda result: part(result, "clock tree: ")),
+             ("flip-flops", lambda result: part(result, "flip-flops: ")),
+             ("hold multiplexers", lambda result: part(result, "hold multiplexers")),
+             ("other logic", lambda result: part(result, "other logic")),
+             ("standard-cell leakage", lambda result: result["leakage"]["cells"]),
+             ("standard cells in all", lambda result: result["cells"])]
+    for result in results:
+        if abs(sum(value(result) for _, value in parts[:-1]) - result["cells"]) > 1e-12:
+            fail(f"{result['signoff']}: the standard cells' rows do not add up to their part")
+    lines.append(f"{'standard cells':40} {'before mW':>10} {'after mW':>10} {'difference mW':>14} {'fall %':>8}")
+    for label, value in parts:
+        old, new = value(before), value(after)
+        lines.append(f"{label:40} {mw(old):10.4f} {mw(new):10.4f} {mw(new - old):+14.4f} {percent(fall_pct(old, new))}")
+    lines.append("")
+    macros = [result["total"] - result["cells"] for result in results]
+    lines.append(f"{'macros (estimate and assumed)':40} {mw(macros[0]):10.4f} {mw(macros[1]):10.4f} "
+                 f"{mw(macros[1] - macros[0]):+14.4f} {percent(fall_pct(macros[0], macros[1]))}")
+    lines.append(f"{'total, equal to sign-off power_mw':40} {mw(before['total']):10.4f} {mw(after['total']):10.4f} "
+                 f"{mw(after['total'] - before['total']):+14.4f} {percent(fall_pct(before['total'], after['total']))}")
+    lines.append("")
+    lines.append(f"{'macro':20} {'before clock mW':>15} {'after clock mW':>15} {'ce_in duty':>11}")
+    clock_mw = [{name: clock_w for name, clock_w, _ in result["macros"]} for result in results]
+    if set(clock_mw[0]) != set(clock_mw[1]):
+        fail("the two levels have different macros")
+    for name, clock_w, duty in after["macros"]:
+        lines.append(f"{name:20} {mw(clock_mw[0][name]):15.4f} {mw(clock_w):15.4f} "
+                     f"{duty if duty is not None else float('nan'):11.4f}")
+    lines.append("")
+    lines.append("Rows marked estimate, and the macros' clock figures, rest on the kit's abstract SRAM view, which "
+                 "charges every transition of a macro's clock pin whatever ce_in holds. The assumed power is the "
+                 "specification's fixed figure, from each configuration's power.macro_mw. " + GROUP_NOTE)
+
+    fall = fall_pct(before["cells"], after["cells"])
+    if fall is None:
+        fail(f"{before['signoff']}: the standard cells draw nothing")
+    if arguments.min_cell_fall_pct is not None and fall < arguments.min_cell_fall_pct:
+        print("\n".join(lines))
+        fail(f"the standard cells fall by {fall:.2f}%, less than {arguments.min_cell_fall_pct:g}%")
     return "\n".join(lines) + "\n"
 
 
@@ -536,22 +689,32 @@ def default_macro_liberty():
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Power breakdown of a sign-off power run")
+    parser = argparse.ArgumentParser(description="Power breakdown of a sign-off power run, or of two side by side")
     parser.add_argument("signoff", help="sign-off output folder with power/, activity/, layout/ and report.json")
     parser.add_argument("--config", required=True, help="the level's sign-off configuration, for [power.macro_mw]")
     parser.add_argument("--level", default="the level")
     parser.add_argument("--netlist", help="default: the sign-off folder's layout/final.v")
+    parser.add_argument("--after", help="a second sign-off folder, compared with the first")
+    parser.add_argument("--after-config", help="the second folder's configuration")
+    parser.add_argument("--after-level", default="the second level")
+    parser.add_argument("--after-netlist", help="default: the second folder's layout/final.v")
+    parser.add_argument("--min-cell-fall-pct", type=float,
+                        help="fail when the standard cells' part falls by less than this")
     parser.add_argument("--liberty", nargs="*", default=default_liberty())
     parser.add_argument("--macro-liberty", nargs="*", default=default_macro_liberty())
     parser.add_argument("--clock", nargs="*", default=["core_clk", "cfg_clk"])
     parser.add_argument("--tolerance-mw", type=float, default=0.001)
     parser.add_argument("--output")
     arguments = parser.parse_args()
+    if arguments.after and not arguments.after_config:
+        parser.error("--after needs --after-config")
+    if not arguments.after and (arguments.after_config or arguments.min_cell_fall_pct is not None):
+        parser.error("--after-config and --min-cell-fall-pct need --after")
     if not arguments.liberty or not arguments.macro_liberty:
         print("power_breakdown: FAIL (no Liberty files; set FLOW_HOME or name them)", file=sys.stderr)
         return 1
     try:
-        text = breakdown(arguments)
+        text = compare(arguments) if arguments.after else breakdown(arguments)
     except BreakdownError as error:
         print(f"power_breakdown: FAIL ({error})", file=sys.stderr)
         return 1
