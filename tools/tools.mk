@@ -33,3 +33,10 @@ sim_run = timeout --verbose $(SIM_TIME_LIMIT) $(SIM) sim --top $(1) --timescale 
 
 # the testbench on RTL sources; the caller adds top, sources, cell models and plusargs
 BENCH_SIM := $(SIM) sim --timescale 1ns/1ps -nospecify --threads 2 --build-threads 2
+
+# release 1.8's RTL against release 1.5's, each clock gate read as a load
+# enable, with the proof of the macro gates: golden and candidate design
+# descriptions, work folder, log. eqcheck could not serve this step (see
+# eqcheck_clock_gates.txt), so the script runs open tools.
+GATE_EQUIV_SCRIPT := scripts/gate_equivalence.sh
+gate_equiv_run = $(GATE_EQUIV_SCRIPT) $(1) $(2) $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
