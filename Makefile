@@ -24,11 +24,13 @@ export PLACE_START ?= 2_5_scan_swap
 # the test command of CI; the patched copies are made first, since the checks
 # run two at a time and several of them read the same copies
 test:
-	$(MAKE) --no-print-directory eco-patch grade-patch spares-patch status-patch tall-patch compact-patch
+	$(MAKE) --no-print-directory eco-patch grade-patch spares-patch status-patch tall-patch compact-patch low-power-patch
 	scripts/run_checks.sh -j 2 model-selftest lint signoff-ci eco-signoff-ci eco-mutants eco-mutants-fault eco-bench-fault ci-flow \
 		grade-ci-flow spares-signoff-ci spares-mutants spares-mutants-fault spares-ci-flow \
 		status-signoff-ci status-mutants status-mutants-fault tall-same-as-status tall-signoff-ci \
-		compact-same-as-tall compact-signoff-ci derivatives-ci-flow
+		compact-same-as-tall compact-signoff-ci derivatives-ci-flow \
+		low-power-signoff-ci low-power-mutants low-power-mutants-fault low-power-equivalence low-power-equivalence-faults \
+		low-power-ci-flow
 
 # Release 1.7 shares release 1.6's synthesis, so the two flows run one after
 # the other.
@@ -274,15 +276,18 @@ signoff-full: $(FLOW)/6_final.gds $(HANDOFF_VIEWS)
 # The releases are judged three at a time, four threads each, since a
 # fourth beside them would pass the machine's memory.
 signoff-runs:
-	$(MAKE) --no-print-directory -j 3 compact-signoff-full tall-signoff-full status-signoff-full spares-signoff-full \
-		grade-signoff-full signoff-full eco-signoff-full leakage-signoff-full
+	$(MAKE) --no-print-directory -j 3 low-power-signoff-full compact-signoff-full tall-signoff-full status-signoff-full \
+		spares-signoff-full grade-signoff-full signoff-full eco-signoff-full leakage-signoff-full
 
 signoff:
 	scripts/run_checks.sh views signoff-runs $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(LEAK_OWN_CHECKS) $(GRADE_OWN_CHECKS) \
 		$(SPARES_OWN_CHECKS) $(STATUS_OWN_CHECKS) grade-compare-lef spares-compare-lef status-compare-lef check-release-sums \
 		eco-mutants eco-mutants-fault eco-bench-fault spares-mutants spares-mutants-fault status-mutants status-mutants-fault status-used \
 		status-equivalence status-unchanged-signoff $(TALL_OWN_CHECKS) tall-same-as-status tall-clock-report tall-g1-path \
-		$(COMPACT_OWN_CHECKS) compact-same-as-tall compact-clock-report compact-g1-path
+		$(COMPACT_OWN_CHECKS) compact-same-as-tall compact-clock-report compact-g1-path \
+		$(LOW_POWER_OWN_CHECKS) low-power-check-gates low-power-compare-lef low-power-compare-lef-fault low-power-mutants \
+		low-power-mutants-fault low-power-equivalence low-power-equivalence-faults low-power-clock-report low-power-g1-path \
+		low-power-breakdowns
 
 # releases 1.0 to 1.7 as built from the commits that runs/release_sums.txt names
 check-release-sums:
@@ -486,10 +491,10 @@ HANDOFF_VIEWS := $(VIEWS)/attn_engine.gds $(ABSTRACT_LEF) $(LIBERTY_VIEWS) $(VIE
 
 # release 1.0's views, then those of releases 1.1 (eco-views), 1.2
 # (leakage-views), 1.3 (grade-views), 1.4 (spares-views), 1.5 (status-views)
-# 1.6 (tall-views) and 1.7 (compact-views), except inside their own make,
-# which builds their views in release 1.0's targets
+# 1.6 (tall-views), 1.7 (compact-views) and 1.8 (low-power-views), except
+# inside their own make, which builds their views in release 1.0's targets
 views: $(HANDOFF_VIEWS) $(if $(ECO_NESTED),,eco-views leakage-views grade-views spares-views status-views tall-views \
-	compact-views)
+	compact-views low-power-views)
 	@ls -l $(HANDOFF_VIEWS)
 
 .PHONY: views
@@ -514,4 +519,5 @@ include derivative/tall/tall.mk
 include derivative/compact/compact.mk
 include derivative/low_power/rtl.mk
 include derivative/low_power/low_power.mk
+include derivative/low_power/equiv.mk
 include derivative/low_power/census.mk
