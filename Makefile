@@ -287,7 +287,7 @@ signoff:
 		$(COMPACT_OWN_CHECKS) compact-same-as-tall compact-clock-report compact-g1-path \
 		$(LOW_POWER_OWN_CHECKS) low-power-check-gates low-power-compare-lef low-power-compare-lef-fault low-power-mutants \
 		low-power-mutants-fault low-power-equivalence low-power-equivalence-faults low-power-clock-report low-power-g1-path \
-		low-power-breakdowns
+		low-power-mutant-proofs low-power-breakdowns
 
 # releases 1.0 to 1.7 as built from the commits that runs/release_sums.txt names
 check-release-sums:

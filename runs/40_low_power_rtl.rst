@@ -155,13 +155,21 @@ low-power-mutants`` reports, and it fails if a listed mutant is ever caught:
        loads both
    * - ``bank_enable_without_writer_second_word``, ``bank_enable_without_held_request``
      - show only while the writer or the value array waits for a bank that another request holds,
-       which no run of the locked testbench causes; the equivalence run is their test
+       which no run of the locked testbench causes; the proof of the macro gates fails on each
+       (``make low-power-mutant-proofs``), which is their test
    * - ``recip_capture_gate_every_pass``
      - shows only when a row's division ends before its first pass is captured, which no run of
-       the locked testbench causes (its closest margin is 2 cycles, in the random and slots
-       runs); the equivalence run is its test
+       the locked testbench causes (its closest margin is 2 cycles, in the random and slots runs);
+       the equivalence run leaves it undecided, since the mutant leaves the value array's pass
+       flags unused and synthesis of the proof drops their registers, which then have no partner
+
+The equivalence run of run 43 was also run on each of the nine in a scratch copy. It finds
+``tile_gate_open``, ``bank_gate_open`` and ``beat_gate_open`` equivalent to release 1.5 at every
+port and register, ``reciprocal_gate_open`` and ``beat_gate_without_reset`` different at their
+registers (which the ports do not show), and ``slot_max_gate_open`` undecided, since the writer's
+slot register is then unused and has no partner.
 
 The planted fault, a mutant that changes only a comment, survives and fails the check, as it must.
 
-Not run here: a bench run at 8 lanes (the testbench has none), the gate-level runs (run 42).
+Not run here: a bench run at 8 lanes (the testbench has none), the gate-level runs (run 43).
 The contention cases of the bank enables are never reached in simulation.

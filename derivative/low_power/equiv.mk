@@ -35,3 +35,28 @@ low-power-equivalence-faults: low-power-patch compact-patch
 	done
 
 endif
+
+# The two bank enable mutants that the locked testbench cannot reach must
+# fail the proof of the macro gates, which is their test.
+LOW_POWER_PROOF_MUTANTS := bank_enable_without_writer_second_word bank_enable_without_held_request
+
+.PHONY: low-power-mutant-proofs
+
+ifeq ($(GRADE_NESTED),)
+
+low-power-mutant-proofs: low-power-patch compact-patch
+	@for mutant in $(LOW_POWER_PROOF_MUTANTS); do \
+		copy=$(LOW_POWER_EQUIV)/mutant_$$mutant; \
+		rm -rf $$copy && mkdir -p $$copy && cp -r $(LOW_POWER)/rtl $(LOW_POWER)/synth_design.json $$copy/ || exit 1; \
+		python3 scripts/apply_mutant.py tests/cases/low_power_mutants.ini $$mutant $$copy || exit 1; \
+		$(GATE_EQUIV_SCRIPT) $(COMPACT)/synth_design.json $$copy/synth_design.json $$copy/proof > $$copy/proof.log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 1 ] && grep -q '^macro gates: FAILED' $$copy/proof.log; then \
+			echo "low-power-mutant-proofs: $$mutant fails the proof of the macro gates"; \
+		else \
+			echo "low-power-mutant-proofs: $$mutant was not caught (exit $$status)"; \
+			tail -n 12 $$copy/proof.log; exit 1; \
+		fi; \
+	done
+
+endif
