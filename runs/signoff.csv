@@ -89,6 +89,21 @@ attn_engine_leakage,setup_slack_ns,0.014981
 attn_engine_leakage,synth_cells,42836
 attn_engine_leakage,timed_endpoints,33688
 attn_engine_leakage,wire_length_um,278278
+attn_engine_low_power,bench_lanes,16
+attn_engine_low_power,bench_row_cycles,523
+attn_engine_low_power,cell_area_um2,6462.4
+attn_engine_low_power,core_area_um2,21068.1
+attn_engine_low_power,die_area_um2,22375.6
+attn_engine_low_power,excepted_endpoints,0
+attn_engine_low_power,exceptions,2
+attn_engine_low_power,hold_slack_ns,0.012645
+attn_engine_low_power,period_ns,0.833
+attn_engine_low_power,power_mw,48.2743
+attn_engine_low_power,row_cycles_x_lanes,8368
+attn_engine_low_power,setup_slack_ns,0.012487
+attn_engine_low_power,synth_cells,35777
+attn_engine_low_power,timed_endpoints,34200
+attn_engine_low_power,wire_length_um,255534
 attn_engine_spares,bench_lanes,16
 attn_engine_spares,bench_row_cycles,523
 attn_engine_spares,cell_area_um2,7059.8
