@@ -16,6 +16,9 @@ own cases. The plan of release 1.6, release 1.5's engine laid out anew in a tall
 reviewed before its work and found T1 to T6, which section Release 1.6 tall outline gives. The plan
 of release 1.7, release 1.5's engine in a compact outline of 79.9% of release 1.4's area, was
 reviewed before its work and found C1 to C11, which section Release 1.7 compact outline gives.
+The plan of release 1.8, release 1.7 with clock gates on the macros and the storage registers,
+was reviewed before its work and found P1 to P5, which section Release 1.8 dynamic power recovery
+gives with the patch's own cases.
 
 .. list-table::
    :header-rows: 1
@@ -833,3 +836,110 @@ releases with the revised bench.
        register.
      - A twin comparison of every output port in a scratch copy, 17.7 million comparisons a
        mutant with no difference, and the sweep of all 65,536 score differences (run 37).
+
+Release 1.8 dynamic power recovery
+----------------------------------
+
+The plan of release 1.8 was reviewed in one read that had the requirements and the whole plan
+and worked its power, enable timing, reset, scan, hold, equivalence and floorplan budgets in
+numbers against the RTL, the run records and the kit's views. The read found three serious faults
+and two minor ones, and the plan was fixed for each. *Specification*, section Release 1.8 dynamic
+power recovery, holds the resulting rules. The covering runs are run 39 (the census), run 40 (the
+RTL patch, its bench runs, mutants and coverage), run 41 (the layout, three runs to the clock
+tree step), run 42 (the leakage and a trial with RVT gates) and run 43 (the equivalence and the
+sign-off). The rows L1 to L4 are cases of the patch itself that the work found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - P1
+     - The plan put the gate wrapper beside each macro in place of its clock buffer. An ICGx1 into
+       the macro's 25 fF clock pin gives about 357 ps of slew at SS against the view's 227 ps, and
+       release 1.7's tree step, which disconnects the macro pins and reattaches them to the
+       ungated tree, would stop or put the macros back on the free-running clock.
+     - serious
+     - Each macro's gate stands at the root of its branch with a BUFx12 beside the pin, and
+       release 1.8 has a tree step of its own that puts the buffer in ahead of the tree and lets
+       the tree builder balance each gate's branch. The enable budget is stated at the gate.
+     - Sign-off's timing and electrical checks on the final layout; the clock report and the gate
+       report with each macro's gate and buffer (macro pins 276.4 to 286.6 ps at SS, K and V gate
+       enables +80.8 ps); the macros' clock pins in the breakdown, 25.83 to 7.53 mW (runs 41 and
+       43).
+   * - P2
+     - The plan let every storage gate take its enable from shallow logic, but the beat register
+       loads on s_axis_tvalid and s_axis_tready, and the output data register on a pop that holds
+       m_axis_tready. A gate's endpoint costs about 110 ps more than a flip-flop's D, against the
+       stream input's 15.9 ps and m_axis_tready's 6.2 ps in release 1.7.
+     - serious
+     - No gate's enable depends on an input port in the same cycle. The beat register's gate opens
+       on the registered s_axis_tready (or reset) with the accepted beat kept in D, and
+       m_axis_tdata stays ungated. The beat gate's open mutant survives for that reason and is
+       listed.
+     - Sign-off's setup on the stream input and m_axis_tready paths (run 43); the beat gate's
+       enable +332.1 ps; the listed survivor ``beat_gate_open`` (run 40).
+   * - P3
+     - The plan gated the banks with a "superset" from the request registers, which is ce_in
+       itself, so the endpoint moved to the gate would lose about 72 ps on a path as deep as the
+       softmax's slot address (11.7 ps in release 1.7).
+     - serious
+     - Each bank's gate takes a flip-flop on core_clk that loads a superset of the next cycle's
+       requests from the requesters' next-state logic and the requests that can hold across the
+       edge.
+     - Sign-off's setup at the bank gates (+428.8 ps at the gates' enables, run 41); the banks'
+       clock pins in the breakdown, 3.23 to 0.34 mW each; the equivalence run, which proves the
+       enable high whenever ce_in is (run 43).
+   * - P4
+     - The plan said that every register outside the three unit gates runs on a free-running clock,
+       and counted 736 capture flip-flops.
+     - minor
+     - The text and counts corrected (753 with the reciprocal's 17), and the census counts load
+       rates against the unit's clock; gates inside a gated unit stand in series behind it.
+     - The census (run 39) and the clock report (run 41).
+   * - P5
+     - The project's equivalence script reads the macros as boxes, whose clock input changes from
+       core_clk to a gated clock, so the proof would fail on correct RTL or leave the macro gates
+       unproved.
+     - minor
+     - The equivalence run covers the macro gates as run 43 gives, and is seen failing on a macro
+       gate fault as well as a storage gate fault.
+     - ``make low-power-equivalence`` and ``make low-power-equivalence-faults`` (run 43).
+   * - L1
+     - The bank enable's superset holds only because the writer's and the value array's own
+       requests keep their unit's clock running, so that no other request of theirs can hold
+       across an edge. A change of the unit gates' enables could break it without any bench run
+       seeing it, since the contention cases are never reached in simulation.
+     - minor
+     - The dependence is stated in the RTL beside the enables and in *Specification*.
+     - The equivalence run, which proves the enable over every state it reaches (run 43); the
+       mutants ``bank_enable_without_held_request`` and ``bank_enable_without_writer_second_word``
+       (run 40).
+   * - L2
+     - Nine of the patch's 39 mutants pass every run of the locked testbench.
+     - minor
+     - Six cannot be shown at the ports and three need a wait for a bank or an early division,
+       which no run causes. Each is listed with its reason, and the mutant check fails if a listed
+       mutant is ever caught.
+     - ``make low-power-mutants`` (run 40).
+   * - L3
+     - Chains stitched by place hopped between neighbouring gated branches, so the first layout
+       needed 1,885 hold buffers at FF.
+     - minor
+     - Release 1.8's stitch step orders each chain by clock branch.
+     - 701 hold buffers at FF after routing (run 41); scan shift through the eight chains on the
+       final netlist (run 43).
+   * - L4
+     - The tree step and the repairs after it sized the gates into LVT and SLVT, which the Vt
+       recovery does not try on the clock network, and which leaked 1.72 uW of release 1.8's
+       20.28 uW at TT.
+     - minor
+     - None. Holding the gates at RVT through the tree and the repairs saved 1.90 uW in the gates
+       and lost 3.60 uW elsewhere, since the slower gates raised the skew and the repairs closed
+       it with LVT and SLVT cells, so the trial was dropped and the leakage is listed as open.
+     - The trial in run 42: 21.98 uW at TT against 20.28 uW.
+

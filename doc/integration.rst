@@ -6,7 +6,7 @@ head group. The outline is fixed at RTL freeze. The die is 210.384 um wide and 1
 with a core of 206.064 by 128.79 um inside a margin of 2.16 um, sized from the first synthesis
 (run 01, *First synthesis and the lane count*). The ports and registers are specified in
 *Interface*. Releases 1.6 and 1.7 have outlines of their own, which sections Release 1.6 and
-Release 1.7 give. Every figure below that rests on the SRAM macros' typical-only views is an
+Release 1.7 give, and release 1.8 takes release 1.7's. Every figure below that rests on the SRAM macros' typical-only views is an
 estimate, and section Estimates lists them.
 
 Hand-off views
@@ -1092,6 +1092,97 @@ The comparison reads 328 pins, and 1,063 of their pin capacitances and limits ch
    Release 1.7's final layout, with the 74 spare clusters in green, the band along the south edge
    below the macro row, and the register block's placement region with the revision's tie pairs
    (orange) at the south centre. Drawn by ``make compact-pictures`` from the layout of run 35.
+
+Release 1.8
+-----------
+
+Release 1.8 is release 1.7 with clock gates on the eight macros and on the storage registers, a
+drop-in for release 1.7. Its outline, pins, M7 stripes and power straps are release 1.7's, and
+``make low-power-compare-lef`` finds the abstract LEF's outline, pins and M7 obstructions equal to
+release 1.7's, so a chip that plans a slot for release 1.7 takes release 1.8 without change, and
+the pin, stripe and strap tables of section Release 1.7 hold for it. Software sees release 1.5's
+engine: revision 3, ID 0x41544E03, and every register, transfer, latency and CYCLES as release
+1.5. ``make low-power-views`` builds the views into ``build/derivative/low_power/views`` under the
+same file names. The chip must take release 1.8's own Liberty models, since the gated branches make
+the clock insertion later. The figures come from runs 41 and 43 on the working build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - release 1.8 against release 1.7
+   * - abstract LEF
+     - Outline, pins, M7 obstructions and power pins equal release 1.7's.
+   * - Liberty models
+     - New models. core_clk's clock-tree-path arcs are about 25 ps later at SS, input setup arcs
+       about 23 ps shorter and hold arcs about 23 ps longer on average with them, and output
+       clock-to-output about 10 ps longer on average (-110 to +83 ps by port, with the registers
+       placed anew).
+   * - netlist, SPEF, GDS
+     - A new layout of 40,542 standard cells against 48,941, with 104 clock gates (the three unit
+       gates, eight macro gates, 93 storage gates), 1,036 spare cells in 74 clusters, none used,
+       and the revision's tie cells.
+   * - timing
+     - Sign-off gives setup +12.5 ps at SS, +117.2 ps at TT and +169.9 ps at FF, hold +29.7 ps at
+       SS, +20.9 ps at TT and +12.6 ps at FF, and shift setup +4,671 ps at SS (run 43). The block
+       keeps its 10 ps of hold at FF.
+   * - power and IR drop at TT on the workload
+     - 48.27 mW against 71.90 mW (run 43). Static IR drop 0.46% on VDD and 0.56% on VSS. The
+       macros' share is an estimate, as in section Estimates, and the saving on their clock pins
+       rests on the abstract SRAM view, which charges every clock edge; a compiled SRAM gates part
+       of its clock inside, so a chip's figure may differ.
+   * - leakage
+     - 20.28 uW for the standard cells after recovery (34.60 uW before), against release 1.7's
+       16.96 uW, with SLVT 2.46% and RVT 87.99% of the cells (run 42 gives the cause).
+   * - scan
+     - Eight chains of 1,011 and 1,012 flip-flops with one lockup latch, stitched anew in the order
+       of the clock branches, so the table below replaces release 1.7's. Every gate's test enable
+       is scan_en, so shift mode clocks every flip-flop.
+   * - spare cells and revision
+     - 74 clusters of 14 cells, every logic cell within 14.31 um of a cluster;
+       ``derivative/low_power/spares_used.txt`` lists none. ID[7:0] comes from release 1.7's
+       eight tie pairs.
+
+The clock insertion on the final layout, measured by ``make low-power-clock-report`` as for
+release 1.7. The gated registers' mean is 6.1 ps later than the free-running registers' at SS and
+8.1 ps later at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - clock, corner
+     - registers (ps)
+     - macros (ps)
+     - port registers (ps)
+   * - core_clk, SS
+     - 257.5 to 287.2, mean 275.0
+     - 276.4 to 286.6
+     - 266.2 to 284.6
+   * - core_clk, FF
+     - 136.3 to 165.0, mean 152.6
+     - 150.8 to 153.6
+     - 142.0 to 162.7
+   * - cfg_clk, SS
+     - 84.8 to 90.2
+     -
+     - 88.1 to 90.0
+   * - cfg_clk, FF
+     - 47.4 to 52.6
+     -
+     - 50.0 to 52.4
+
+.. include:: integration_tables_low_power.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
+
+.. figure:: figures/layout_low_power.png
+   :width: 60%
+
+   Release 1.8's final layout, drawn by ``make low-power-pictures`` from the layout of run 41,
+   with the 74 spare clusters in green and the register block's region with the revision's tie
+   pairs at the south centre, as release 1.7's.
 
 Estimates
 ---------

@@ -2047,6 +2047,224 @@ rewrites every view made from it.
      - byte for byte release 1.6's patched files
      - ``make compact-same-as-tall``
 
+Release 1.8 dynamic power recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 draws 71.90 mW on the workload at TT. Of this, 24.96 mW is the macros' assumed power,
+which the specification adds at a fixed figure, and 25.83 mW is the macros' clock pins, which the
+kit's SRAM view charges 1.345 pJ at every transition whatever ce_in holds, while the K and V macros
+are accessed on 47.9% of the workload's cycles and each bank on 10.3%. The standard cells take
+19.97 mW, and about 4,000 flip-flops that hold data for hundreds of cycles load through hold
+multiplexers at every edge of their clock (run 39). Release 1.8 is release 1.7 with clock gates on
+the eight macros and on these storage groups, a drop-in for release 1.7 in the same outline. Its
+level is ``attn_engine_low_power``, signed off against the limits of its own, which hold release
+1.7's bars and outline and the workload's power at most 54.0 mW, a quarter below release 1.7. Its
+files are in ``derivative/low_power`` and its build is ``build/derivative/low_power``. The top
+module stays ``attn_engine``. Releases 1.0 to 1.7 keep their RTL, scripts, settings and outputs,
+and rebuild byte for byte.
+
+Function. Release 1.5's, exactly: the register map, ID 0x41544E03, the order, values and cycles of
+every port's transfers, CYCLES, the reset minimum lengths and what each reset does. The RTL is
+``rtl/`` with the patches of releases 1.1, 1.4 and 1.5 and a patch of release 1.8's own, which adds
+clock gates and removes the hold multiplexers that they replace, and nothing else. The testbench
+is the locked one with the patches of releases 1.1 and 1.5, unchanged, and a row of the workload
+takes 523 cycles.
+
+Choice of groups. The census of run 39 counts each register group's flip-flops and the fraction of
+the workload's edges of its own clock on which it loads. A group is gated where its flip-flops at
+that rate cost clearly more than a gate, its latch and its enable logic (an ICG's clock pin costs
+about as much as one flip-flop's), and groups of fewer than 8 flip-flops a gate are left. The
+query buffer, the output FIFO, the two capture registers, the beat register and the slot table
+rank first, second, fourth, third, seventh and ninth, and are gated. The array pipelines and the
+exponent lanes load on nearly every edge of their unit's clock and are left. The tile write
+registers, the value array's probability FIFO and the writer's queue rank next and stay ungated in
+this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 10 44
+
+   * - group
+     - clock
+     - flip-flops
+     - gates
+     - gate enable
+   * - query buffer, each beat of each row
+     - core_clk
+     - 8 x 128
+     - 8
+     - a query beat written, to this row and beat
+   * - slot table, each slot's max
+     - softmax_clk
+     - 32 x 16
+     - 32
+     - the writer's max write, to this slot
+   * - slot table, each slot's sum
+     - softmax_clk
+     - 32 x 15
+     - 32
+     - the softmax's sum write, to this slot
+   * - output FIFO, each entry
+     - value_clk
+     - 16 x 65
+     - 16
+     - a push, at this entry's write pointer
+   * - score capture
+     - score_clk
+     - 352
+     - 1
+     - the accumulators done and the capture register empty
+   * - value capture
+     - value_clk
+     - 384
+     - 1
+     - the same, in the value array
+   * - value capture's reciprocal
+     - value_clk
+     - 17
+     - 1
+     - the value capture's load at the row's first pass
+   * - reciprocal's result
+     - softmax_clk
+     - 17
+     - 1
+     - the division's last step
+   * - stream input's beat register
+     - core_clk
+     - 131
+     - 1
+     - s_axis_tready, or reset
+   * - K and V macros
+     - core_clk
+     - macro
+     - 4
+     - the wrapper's read or write request
+   * - score banks
+     - core_clk
+     - macro
+     - 4
+     - the bank's registered enable
+
+A gated group loads at every edge of its gated clock. Its load condition lives in the gate's
+enable alone, so the hold multiplexers of 3,826 flip-flops are removed, and a gate held open
+corrupts its group where the ports can show it. The beat register is the exception: s_axis_tvalid
+arrives 425 ps into the cycle, too late for a gate's enable, so its gate opens on the registered
+s_axis_tready and the accepted beat is still chosen in its D logic (design review P2). For the same
+reason m_axis_tdata, whose load holds m_axis_tready, stays ungated. No gate's enable depends on an
+input port in the same cycle. The gates of the slot table, the FIFO, the capture registers and the
+reciprocal stand in series behind their unit's gate, 84 of the 93 storage gates.
+
+Macro gates. Each macro's clock comes from a gate of its own in its wrapper, at the root of the
+macro's clock branch, and release 1.7's BUFx12 stays beside the clock pin, since an ICGx1 into the
+pin's 25 fF gives about 357 ps of slew at SS against the view's 227 ps (design review P1). A K or
+V macro's gate opens on the wrapper's read or write request, which is its ce_in. A bank's ce_in is
+set by any request that names the bank, through a compare and an OR from the requesters'
+registers, as deep as the softmax's slot address, so each bank's gate takes a registered enable
+(design review P3). The four enable flip-flops in the bank arbiter run on core_clk and load a
+superset of the next cycle's requests: the banks that the writer, the softmax's read and
+write-back and the value array may name after the edge, from each requester's next-state logic,
+and the banks named now by a request that can hold across the edge (the softmax's, and a writer
+request that loses its bank to the value read). The writer's and the value array's own requests
+keep their unit's clock running, so no other request of theirs can hold. The enable is therefore
+high in every cycle in which the bank's ce_in is high, which the equivalence run proves, and on
+the workload it is high on 3,616 cycles against 3,584 with ce_in high. Read data is used only in
+the cycle after its read, and a macro holds its output while its clock stops, so a macro whose
+clock stops keeps no state that the design reads.
+
+Reset and scan. Only the beat register's TUSER and TLAST bits among the gated groups have a reset.
+Their gate takes the unit gates' forced-open enable during reset, the core reset's second stage,
+so the specification's minimum reset lengths stay. The other groups hold data that is written
+before it is read and take their enables as they are. Every gate's test enable is scan_en, so shift
+mode clocks every flip-flop and the eight chains stay whole.
+
+The saving on the macros rests on the kit's abstract SRAM view, which charges the clock pin at
+every transition. A compiled SRAM gates part of its clock inside, so the macro rows of release
+1.8's figures are estimates, and the assumed 24.96 mW stays in every figure.
+
+Hold aim. Release 1.7's post-route hold repair aimed at 19 ps on every path, to cover the 5.8 ps
+by which sign-off's choice of the input delay's reference register differs from the flow's on the
+stream inputs (run 34), which doubled the hold buffers at FF. Release 1.8 aims at release 1.4's
+15 ps and gives the extra margin to the input port paths only, through a stricter minimum input
+delay in the flow's own hold repair session. The sign-off SDC is unchanged.
+
+Floorplan and layout. Release 1.7's outline, pins, macro places and orientations, M7 stripes,
+grid, 74 spare clusters, revision pairs, placement regions and port buffers, so the abstract LEF's
+outline, pins and M7 stripes equal release 1.7's, which ``make low-power-compare-lef`` checks, and
+the chip takes release 1.8 in release 1.7's slot without change. The floorplan's utilization is
+release 1.8's own, 65.3%: the macros and its synthesized cells (5,330 um2, against release 1.7's
+5,974 um2 without the hold multiplexers) in release 1.7's core. The floorplan check holds it to
+that figure within 2 points.
+
+Clock tree. Release 1.8 has a tree step of its own. Before the tree is built, a BUFx12 is put
+beside each macro's clock pin, driven by the macro's gate, and the tree builder then takes each
+gate as the root of a branch and balances it, gate and buffer included, against the registers.
+Release 1.7's step took the macro pins off the tree and fed each buffer after it from the net
+above the nearest leaf, which with the gate in between put the routed macro pins 38 to 77 ps after
+the registers' mean and gave the gates' clock inputs 74 to 104 ps of slew at SS (run 41). The
+storage gates are branch points of the same tree and stand beside their groups, and the gates
+behind a unit's gate form branches two gates deep. The scan chains are ordered by clock branch, so
+that a chain leaves a gated branch once, since a chain that hopped between neighbouring gated
+branches left 1,395 register endpoints under 15 ps of hold and took 1,885 hold buffers at FF
+(run 41).
+
+Every gate's enable meets the gate's setup, about 35 ps longer than a flip-flop's, at a clock edge
+that reaches the gate ahead of its registers. The enable paths are reported by kind by ``make
+low-power-gate-report``, with those of the stream input and m_axis_tready.
+
+Power. Sign-off's power check on the workload at TT gives release 1.8 48.27 mW against release
+1.7's 71.90 mW and the limit of 54.0 mW (run 43). The project's breakdown of both final layouts
+on the same workload (``make low-power-breakdowns``) gives each group before and after:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - group, on the workload at TT
+     - release 1.7 (mW)
+     - release 1.8 (mW)
+     - change
+   * - macros' clock pins (estimate)
+     - 25.83
+     - 7.53
+     - -18.31
+   * - macros' other pins and leakage (estimate)
+     - 1.14
+     - 1.14
+     - 0.00
+   * - macros' assumed power
+     - 24.96
+     - 24.96
+     - 0.00
+   * - clock tree, with the gates and the macros' buffers
+     - 3.77
+     - 2.48
+     - -34.3%
+   * - flip-flops
+     - 10.26
+     - 6.40
+     - -37.6%
+   * - hold multiplexers and other logic
+     - 5.92
+     - 5.76
+     - -2.7%
+   * - standard-cell leakage
+     - 0.018
+     - 0.021
+     - +15%
+   * - standard cells in all
+     - 19.97
+     - 14.65
+     - -26.6%
+   * - total, equal to sign-off's power_mw
+     - 71.90
+     - 48.27
+     - -32.9%
+
+The standard cells' part falls by 26.6%, above the fifth that the specification asks. The macros'
+clock pins fall with their access rates, 47.9% for K and V and 10.4% for each bank's gate. Static IR
+drop is 0.46% on VDD and 0.56% on VSS, against 0.52% on each in release 1.7; the worst VSS point
+moved to the root buffer of a gated branch beside the V group.
+
 Floorplan
 ---------
 

@@ -352,3 +352,43 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 0
      - 7,153
+   * - 39
+     - release 1.8 census: release 1.7's 71.90 mW by group and the load rate of each register group on the workload
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 40
+     - release 1.8's RTL patch, 101 clock gates: the locked bench passes, 523 cycles a row; its own mutants, 30 of 39 caught and 9 listed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 41
+     - release 1.8's layout in three runs, to a tree step that balances the gated macros; 701 hold buffers at FF
+     - +10.0
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 6,462
+   * - 42
+     - release 1.8's leakage traced to the gates' Vt and the score array; a trial with RVT gates, 1.70 uW worse, dropped
+     - +8.5
+     - 0
+     - +12.3
+     - 0
+     - 0
+     -
+   * - 43
+     - release 1.8's proof against release 1.5 with two planted faults; sign-off SIGNOFF PASS, 48.27 mW on the workload
+     - +12.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 6,462
