@@ -68,7 +68,10 @@ routed macro pins arrived 38 to 77 ps after the registers' mean, while the gates
 74 to 104 ps of slew at SS, near sign-off's 60 ps clock pin limit at TT. In run 3 each macro's
 BUFx12 goes in beside its pin ahead of the tree, driven by the gate, and the tree builder balances
 each gate's branch with the registers. The macros then arrive at 276.4 to 286.6 ps against the
-registers' 257.5 to 287.2 ps, and the gates' clock input slew is 26 to 36 ps. Detailed routing
+registers' 257.5 to 287.2 ps, and the gates' clock input slew is 26 to 36 ps. Read from the
+clock report before routing, run 3's skew was 20.1 ps at SS and 25.6 ps at FF, and hold at FF into the macros -22.6 to +5.9 ps
+before the FF repair (release 1.7: -25.9 to +4.5 ps), which the repair and the post-route rounds
+took to +15.3 to +18.5 ps. Detailed routing
 left no violation in any run, so no repair stage was added after the four post-route rounds.
 
 Final layout, run 3
@@ -99,7 +102,7 @@ Final layout, run 3
    * - hold at FF into the macros before routing; final (ps)
      - -25.9 to +4.5; 
      - -22.6 to +5.9; +15.3 to +18.5
-   * - hold buffers added at FF after routing (before routing)
+   * - hold buffers added at FF after routing (before routing); release 1.4's 915 after routing
      - 1,853 (1,381)
      - 701 (836)
    * - end-of-job path, m_axis_tready to the s_axis_tready register
