@@ -289,7 +289,7 @@ signoff:
 		low-power-mutants-fault low-power-equivalence low-power-equivalence-faults low-power-clock-report low-power-g1-path \
 		low-power-mutant-proofs low-power-breakdowns
 
-# releases 1.0 to 1.7 as built from the commits that runs/release_sums.txt names
+# releases 1.0 to 1.8 as built from the commits that runs/release_sums.txt names
 check-release-sums:
 	python3 scripts/release_sums.py --check runs/release_sums.txt build
 

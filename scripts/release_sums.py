@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SHA-256 sums of the released outputs of releases 1.0 to 1.7.
+"""SHA-256 sums of the released outputs of releases 1.0 to 1.8.
 
 For each release: the synthesized netlist (releases 1.2 and 1.7 have none of
 their own), the final DEF, netlist and GDS, and the abstract LEF and the
@@ -24,9 +24,10 @@ FLOWS = {"flow": ["1_synth.v", "6_final.def", "6_final.v", "6_final.gds"],
          "eco/error_status/synth": ["1_synth.v"],
          "eco/error_status/flow": ["6_final.def", "6_final.v", "6_final.gds"],
          "derivative/tall/flow": ["1_synth.v", "6_final.def", "6_final.v", "6_final.gds"],
-         "derivative/compact/flow": ["6_final.def", "6_final.v", "6_final.gds"]}
+         "derivative/compact/flow": ["6_final.def", "6_final.v", "6_final.gds"],
+         "derivative/low_power/flow": ["1_synth.v", "6_final.def", "6_final.v", "6_final.gds"]}
 VIEWS = ["views", "eco/irq_error/views", "eco/leakage/views", "grade/1200mhz/views", "grade/spares/views",
-         "eco/error_status/views", "derivative/tall/views", "derivative/compact/views"]
+         "eco/error_status/views", "derivative/tall/views", "derivative/compact/views", "derivative/low_power/views"]
 VIEW_FILES = ["attn_engine.lef", "attn_engine_ss.lib", "attn_engine_tt.lib", "attn_engine_ff.lib"]
 DATED_RECORDS = (0x0102, 0x0502)  # BGNLIB, BGNSTR: twelve 2-byte date fields
 
