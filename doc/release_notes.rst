@@ -8,8 +8,9 @@ interrupt, and release 1.2 swaps Vt on release 1.1's layout to lower leakage. Re
 1.2 GHz grade built anew from release 1.1's RTL, and release 1.4 the same grade rebuilt with spare
 cells and a metal-programmable revision. Release 1.5 adds the error cause to IRQ_STATUS as a
 metal-only ECO on release 1.4, release 1.6 is release 1.5's engine laid out anew in release
-1.4's outline turned a quarter, and release 1.7 the same engine in a compact outline of 79.9% of
-release 1.4's area. Each release keeps its own scripts and settings, and ``make signoff`` rebuilds
+1.4's outline turned a quarter, release 1.7 the same engine in a compact outline of 79.9% of
+release 1.4's area, and release 1.8 is release 1.7 with clock gates on its macros and storage
+registers. Each release keeps its own scripts and settings, and ``make signoff`` rebuilds
 and signs off all of them from a clean checkout. The testbench revision after release 1.7 changed
 no release's RTL or layout, and since run 38 every release is signed off with the revised
 testbench. This document gives every release, the README
@@ -1155,6 +1156,140 @@ Open
   and every run passes. The 700-cycle wait for a held row's FIFO would be too short at 8 lanes,
   which no run uses (run 37).
 
+Release 1.8
+-----------
+
+Release 1.8 is release 1.7 with clock gates on its eight SRAM macros and on the storage registers,
+a drop-in for release 1.7: release 1.5's function, revision 3 at 1.2 GHz, in release 1.7's
+outline, pins, M7 stripes and power straps. Its level is ``attn_engine_low_power``, its files are
+in ``derivative/low_power/`` and its output goes to ``build/derivative/low_power/``. The top
+module stays ``attn_engine``. *Specification*, section Release 1.8 dynamic power recovery,
+derives its gates, and *Design review*, section Release 1.8 dynamic power recovery, gives P1 to
+P5 and L1 to L4. Its figures come from run 43, the sign-off of release 1.8's configuration on the
+final layout of commit a755b26 in the working build, and its flow's from runs 41 and 42; run 39 is
+the census and run 40 the RTL patch. The release run, run 44, is a ``make signoff`` from a clean checkout of commit bddda1f, which
+passed 115 of 115 with SIGNOFF PASS on the nine configurations and release 1.8's layout equal to
+the working build's, and the release run of release 1.8's configuration on the same build, which
+passed 30 checks with the record compared and nothing pending. CI with
+release 1.8's steps passed 27 of 27 in 15.2 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 22 30
+
+   * - target
+     - specification
+     - release 1.7
+     - release 1.8
+   * - sign-off verdict
+     - SIGNOFF PASS, both modes, SS and FF, 5% OCV, 28 / 8 ps uncertainty, 0.833 / 1.666 ns
+     - SIGNOFF PASS (release run 36)
+     - SIGNOFF PASS, 29 checks, the power and outline goals met; release run 30 checks, record compared
+   * - power on the workload at TT
+     - at most 54.0 mW
+     - 71.90 mW
+     - 48.27 mW (estimate)
+   * - standard cells' power on the workload
+     - at least a fifth below release 1.7's
+     - 19.97 mW
+     - 14.65 mW, 26.6% lower
+   * - setup slack at SS
+     - not negative
+     - +6.2 ps
+     - +12.5 ps (the softmax's row sum); +117.2 ps at TT, +169.9 ps at FF
+   * - hold slack at SS, FF
+     - not negative; at least 10 ps at FF
+     - +37.2 ps, +15.9 ps
+     - +29.7 ps, +12.6 ps (the writer's data into s_bank2)
+   * - gate enables at SS (flow)
+     - reported
+     -
+     - unit gates +20.5 ps, K and V gates +80.8 ps, banks +428.8 ps, query buffer +63.5 ps, slot
+       table +46.6 ps, FIFO +134.3 ps, capture +333.2 ps, beat register +332.1 ps
+   * - hold buffers at FF after routing
+     - reported
+     - 1,853
+     - 701
+   * - Vt mix
+     - SLVT at most 35%, RVT at least 30%
+     - SLVT 1.54%, RVT 91.05%
+     - SLVT 2.46%, RVT 87.99%
+   * - standard-cell leakage at TT, before and after recovery
+     - reported
+     - 31.59 uW, 16.96 uW
+     - 34.60 uW, 20.28 uW
+   * - IR drop
+     - at most 3% per rail
+     - 0.52% on each rail
+     - 0.46% on VDD, 0.56% on VSS (estimates)
+   * - throughput at 16 lanes
+     - at most 558 cycles a row
+     - 523
+     - 523
+   * - outline, utilization, cells
+     - release 1.7's outline
+     - 74.47%; 42,841 synthesized, 48,941 final
+     - 65.3% at the floorplan, 71.19% final; 35,742 synthesized, 40,542 final
+   * - spares, revision, scan
+     - 74 clusters; revision 3; eight chains within 5%
+     - 74, worst 14.34 um; 3; 1,011 to 1,012
+     - 74, worst 14.31 um; 3; 1,011 to 1,012, one lockup latch
+   * - DRC, LVS, routing, antennas
+     - clean as sign-off judges them
+     - clean
+     - clean, no overflow at the end of global routing; no antenna rules in the kit
+   * - own checks
+     - each fails on its planted fault
+     - 16 of 16 faults
+     - every own check passes, 18 of 18 faults
+
+Power, IR drop and every SRAM timing figure rest on the fakeram macros' typical-only views and
+assumed powers, and are estimates. The saving at the macros' clock pins rests on the abstract SRAM
+view, which charges every clock edge.
+
+What stays. Release 1.5's function, register map, ID, transfers, latencies, CYCLES and reset
+lengths, checked by the locked testbench unchanged on the RTL and the final netlist and by the
+proof against release 1.5's RTL. Release 1.7's outline, pins, stripes, straps, macro places,
+spare clusters, revision pairs and placement regions, so the abstract LEF's outline, pins and M7
+obstructions equal release 1.7's. Releases 1.0 to 1.7 keep their RTL, scripts, settings and
+outputs.
+
+What changed. A patch of its own adds 101 clock gates (eight on the macros, 93 on 3,957 storage
+flip-flops) and removes 3,826 hold multiplexers; the banks' gates take registered enables. The
+flow has its own synthesis, a clock tree step that puts each macro's BUFx12 in behind its gate
+ahead of the tree, scan chains ordered by clock branch, and a post-route hold aim of 15 ps with
+4 ps more on the input ports in its own session. The Liberty views are new: the tree's insertion
+is about 25 ps later at SS. *Integration notes*, section Release 1.8, give the changes.
+
+Closed
+~~~~~~
+
+Release 1.8 is signed off. Its configuration passes sign-off on its final layout with every own
+check passing and all 18 planted faults caught (run 43), and ``make signoff`` from a clean checkout
+beside the project passed 115 of 115 (run 44). The workload draws 48.27 mW against the limit of
+54.0 mW, the standard cells 26.6% less than release 1.7's, the locked testbench passes unchanged on
+the RTL and the final netlist, and the RTL is proved equal to release 1.5's. The FF hold repair
+adds 701 buffers, against release 1.7's 1,853. Releases 1.0 to 1.7 rebuild byte for byte with
+release 1.8's scripts (62 files), and release 1.8's outputs join the sums (70 files).
+
+Open
+~~~~
+
+None of these items fails a check.
+
+- Standard-cell leakage at TT is 20.28 uW against release 1.7's 16.96 uW: the gates are sized
+  into LVT and SLVT by the tree builder and left so by the Vt recovery, and the score array's
+  datapath keeps more SLVT cells. A trial with RVT gates leaked 1.70 uW more (run 42).
+- Nine of the patch's 39 mutants survive the locked testbench and are listed with their reasons;
+  two of them fail the proof of the macro gates, and one is left undecided by the equivalence run
+  (run 40).
+- The proof against release 1.5 runs on open tools, since eqcheck could not decide it, and holds
+  from equal register states; it does not cover scan shift.
+- Sign-off's rtl check rests 683 of 24,842 compare points, in the output stage, on random cycles
+  rather than a proof, as on releases 1.5 to 1.7.
+- The open items of releases 1.0 to 1.7 hold for release 1.8 where they concern the RTL, the
+  testbench, the SRAM views and the views' method.
+
 Building the releases
 ---------------------
 
@@ -1164,22 +1299,29 @@ release 1.1's (``make leakage-layout``, ``make leakage-gds``, ``make leakage-vie
 1.3 and 1.4 from RTL (``make grade-final``, ``make grade-views``, ``make spares-final``, ``make
 spares-views``), release 1.5 as a metal-only ECO on release 1.4's final database (``make
 status-eco``, ``make status-views``), release 1.6 from release 1.5's RTL in the tall outline
-(``make tall-final``, ``make tall-gds``, ``make tall-views``) and release 1.7 from the same RTL in
-the compact outline (``make compact-final``, ``make compact-gds``, ``make compact-views``), and
-runs the sign-off and the own
-checks of each, with the mutant checks of the changes of releases 1.1, 1.4 and 1.5, the project's
-own equivalence proof of release 1.5's ECO netlist, and the sign-off of release 1.5's ECO run with
+(``make tall-final``, ``make tall-gds``, ``make tall-views``), release 1.7 from the same RTL in
+the compact outline (``make compact-final``, ``make compact-gds``, ``make compact-views``) and
+release 1.8 from that RTL with its clock gate patch in the same outline (``make low-power-final``,
+``make low-power-gds``, ``make low-power-views``), and runs the sign-off and the own
+checks of each, with the mutant checks of the changes of releases 1.1, 1.4, 1.5 and 1.8, the
+project's own equivalence proof of release 1.5's ECO netlist, the proof of release 1.8's RTL
+against release 1.5's with its planted faults (``make low-power-equivalence``, ``make
+low-power-equivalence-faults``, ``make low-power-mutant-proofs``), the power breakdowns of
+releases 1.7 and 1.8 (``make low-power-breakdowns``), and the sign-off of release 1.5's ECO run with
 its change switched off, which must fail. For release 1.6 it also compares the RTL and testbench
 with release 1.5's (``make tall-same-as-status``) and writes the clock tree and end-of-job path
 reports (``make tall-clock-report``, ``make tall-g1-path``); for release 1.7 it compares the RTL
 and testbench with release 1.6's (``make compact-same-as-tall``) and writes the clock tree and
 end-of-job path reports beside releases 1.4's and 1.6's (``make compact-clock-report``, ``make
-compact-g1-path``). Release 1.1's output goes to
+compact-g1-path``); for release 1.8 it compares its abstract LEF with release 1.7's (``make
+low-power-compare-lef``) and writes the clock tree and end-of-job path reports. Release 1.1's
+output goes to
 ``build/eco/irq_error/``, release 1.2's to ``build/eco/leakage/``, release 1.3's to
 ``build/grade/1200mhz/``, release 1.4's to ``build/grade/spares/``, release 1.5's to
-``build/eco/error_status/``, release 1.6's to ``build/derivative/tall/`` and release 1.7's to
-``build/derivative/compact/``. ``make check-release-sums`` compares the released files of
-releases 1.0 to 1.7 with the sums of their release builds.
+``build/eco/error_status/``, release 1.6's to ``build/derivative/tall/``, release 1.7's to
+``build/derivative/compact/`` and release 1.8's to ``build/derivative/low_power/``. ``make
+check-release-sums`` compares the released files of releases 1.0 to 1.8 with the sums of their
+release builds.
 
 ``make views`` builds release 1.0's views into ``build/views`` and each later release's into the
 ``views`` folder of its output, under the same file names. It compares the abstract LEF of each

@@ -392,3 +392,11 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 0
      - 6,462
+   * - 44
+     - clean-checkout make signoff of releases 1.0 to 1.8, 115 of 115, SIGNOFF PASS on the nine configurations; release 1.8's release run; CI 27 of 27 in 15.2 minutes
+     - +12.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 6,462

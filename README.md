@@ -27,11 +27,14 @@ multiplexers that they replace: a gate for each macro behind its wrapper, and ga
 buffer, the slot table, the output FIFO, the capture registers and the stream input's beat
 register (*Specification*, section Release 1.8 dynamic power recovery; *Design review* P1 to P5
 and L1 to L4). Its figures come from the working build: the layout of run 41, whose settings are commit
-a755b26's, and its sign-off in run 43 at commit bddda1f. Release 1.7's come from release run 36 and run 35.
+a755b26's, and its sign-off in run 43 at commit bddda1f. Release run 44, a `make NUM_CORES=8
+signoff SIGNOFF_ARGS=--record` from a clean checkout of commit bddda1f, rebuilt the same release
+1.8 layout byte for byte and signed it off again, and the release run of its configuration
+followed on that build. Release 1.7's figures come from release run 36 and run 35.
 
 | target | specification | release 1.7 | release 1.8 |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, every check, both modes, SS and FF, 5% OCV, 0.833 / 1.666 ns; power and outline goals pass | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks | every check passes, power and outline goals met; the record's row is written (run 43) |
+| sign-off | SIGNOFF PASS, every check, both modes, SS and FF, 5% OCV, 0.833 / 1.666 ns; power and outline goals pass | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks, power and outline goals met (runs 43 and 44); release run SIGNOFF PASS, 30 checks, record compared (run 44) |
 | power on the workload at TT | at most 54.0 mW | 71.90 mW | 48.27 mW, of which the macros' clock pins 7.53 mW (25.83) and the macros' assumed 24.96 mW (estimates) |
 | standard cells' power | at least a fifth below release 1.7 | 19.97 mW | 14.65 mW, 26.6% lower |
 | setup at SS, hold at SS and FF | not negative; hold at FF at least 10 ps | +6.2 ps; +37.2 ps, +15.9 ps | +12.5 ps (the softmax's row sum); +29.7 ps, +12.6 ps |
@@ -53,11 +56,15 @@ which charges every clock edge.
 
 ## Status
 
-Closed: releases 1.0 to 1.7 are signed off with the revised testbench (release run 38, a `make
-signoff` from a clean checkout of commit 28c3d80, 94 of 94). Release 1.8 meets every target of its
-plan in the working build: the census chose its groups (run 39), its RTL passes the locked bench
-and is proved equal to release 1.5's (runs 40 and 43), and its layout passes every sign-off check
-with 48.27 mW on the workload (runs 41 and 43).
+Closed: releases 1.0 to 1.8 are signed off. `make signoff` from a clean checkout of commit
+bddda1f beside the project passed 115 of 115 in 110.1 minutes: SIGNOFF PASS on the nine
+configurations with the record renewed (no figure moved), every planted fault caught, the own
+checks passing on the nine layouts, releases 1.0 to 1.7 rebuilt byte for byte (62 files) and
+release 1.8's outputs added to the sums (70 files; run 44). Release 1.8 meets every target of its
+plan: the census chose its groups (run 39), its RTL passes the locked bench and is proved equal to
+release 1.5's (runs 40 and 43), and its layout passes every sign-off check with 48.27 mW on the
+workload (runs 41, 43 and 44). CI (`.ci/run` with an empty HOME on a clean clone of commit
+d9083e3) passed 27 of 27 in 15.2 minutes, within the 20-minute aim (run 44).
 
 Open:
 
