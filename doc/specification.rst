@@ -2279,7 +2279,8 @@ of 206.064 by 128.79 um, which is 54.06% full at the floorplan. With a margin of
 side the die is 210.384 by 133.11 um. The final layout of release run 09 holds 48,012 cells of
 6,987 um2, which fill 58.54% of the core with the taps and macros. The 54% holds for releases 1.0
 to 1.6. Release 1.7 has an outline of its own with its own utilization target of 68.4%, as section
-Release 1.7 compact outline gives.
+Release 1.7 compact outline gives, and release 1.8 keeps that outline with a target of its own of
+65.3%, as section Release 1.8 dynamic power recovery gives.
 
 Macros
 ~~~~~~

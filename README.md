@@ -116,7 +116,7 @@ it runs in `make signoff` and not in CI.
 
 `make signoff` rebuilds the nine releases from a clean checkout with their views, signs off
 their nine configurations (`signoff/attn_engine*.toml`, the trial's aside), runs the own checks
-on the nine layouts, compares the released outputs of releases 1.0 to 1.7 with their sums, signs
+on the nine layouts, compares the released outputs of releases 1.0 to 1.8 with their sums, signs
 off release 1.5's ECO run with the change switched off, which must fail, and compares the power
 breakdowns of releases 1.7 and 1.8 (`low-power-breakdowns`). `make views` builds the hand-off
 views, release 1.6's, 1.7's and 1.8's into `build/derivative/tall/views`,
