@@ -1283,8 +1283,8 @@ None of these items fails a check.
 - Nine of the patch's 39 mutants survive the locked testbench and are listed with their reasons;
   two of them fail the proof of the macro gates, and one is left undecided by the equivalence run
   (run 40).
-- The proof against release 1.5 runs on open tools, since eqcheck could not decide it, and holds
-  from equal register states; it does not cover scan shift.
+- The proof against release 1.5 runs on open tools, since the team's equivalence tool could not
+  decide it, and holds from equal register states; it does not cover scan shift.
 - Sign-off's rtl check rests 683 of 24,842 compare points, in the output stage, on random cycles
   rather than a proof, as on releases 1.5 to 1.7.
 - The open items of releases 1.0 to 1.7 hold for release 1.8 where they concern the RTL, the

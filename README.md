@@ -75,8 +75,8 @@ Open:
 - Nine of release 1.8's own mutants survive the locked testbench: six that no input can show and
   three that need a wait for a bank or an early division, which no bench run causes; they are
   listed with their reasons (run 40).
-- Release 1.8's RTL proof runs on open tools, since eqcheck refused or could not decide it
-  (`tools/eqcheck_clock_gates.txt`). It proves the release against release 1.5 from equal
+- Release 1.8's RTL proof runs on open tools, since the team's equivalence tool refused or could
+  not decide it (`tools/README.rst`). It proves the release against release 1.5 from equal
   register states and the macro gates from the resets on; scan shift is not covered by it.
 - The saving at the macros' clock pins is an estimate on the abstract SRAM view.
 - Release 1.6's input register stands about 170 um from its pins, so its end-of-job path is
