@@ -400,3 +400,11 @@ for hold, from the stage's own timing unless the stage is sign-off.
      - 0
      - 0
      - 6,462
+   * - 45
+     - the edges at which a reset takes hold, traced on releases 1.0, 1.1, 1.5 and 1.8's RTL by a scratch bench; documents corrected, no design change
+     -
+     -
+     -
+     -
+     -
+     -
