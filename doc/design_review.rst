@@ -170,12 +170,15 @@ gives with the patch's own cases.
        done
    * - R3-5
      - A START whose write takes effect at the core edge at which core_rst_n is first sampled
-       low is passed on and then lost in the reset, with no error and no done, so a driver
-       sleeping on irq waits indefinitely.
+       low is passed on, since CORE_RESET still reads 0 at that edge. The core checks it at its
+       next edge, the last before its logic is reset, and sets every refusal cause that applies,
+       but a job that it starts is aborted with no done, so a driver sleeping on irq waits
+       indefinitely.
      - moderate
      - None to the design, which behaves as release 1.0. *Interface* states the outcome, and that
        whatever asserts core_rst_n must wake a waiting driver.
-     - resets run, with a core reset in each cycle of a START transfer
+     - resets run, with a core reset in each cycle of a START transfer, whose model leaves the
+       refusal bits open in this case, and run 45, which traced the outcome
    * - R3-6
      - The ECO's net target of 600 was below three nets for each of the cells it allowed, and the
        repair allowance and resizes had no basis.
@@ -216,7 +219,8 @@ gives with the patch's own cases.
        when one term falls as another rises.
      - minor
      - *Interface* says that irq follows the edge by a clock-to-output delay and that the chip
-       samples it on cfg_clk or synchronizes it.
+       samples it with a cfg_clk register, and synchronizes only that register's output into
+       another clock domain.
      - every irq check of the testbench, made at cfg edges
    * - R3-12
      - The specification listed the slave's accept register among irq's inputs and the interface

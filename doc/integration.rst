@@ -238,6 +238,10 @@ the latest register as clock-tree-path arcs.
      - 4 ns
      - 4 ns
 
+irq is a combinational function of cfg registers and can glitch after a cfg edge. The chip
+therefore samples it with a cfg_clk register, against which its 940 ps output delay is timed, and
+synchronizes only that register's output into another clock domain.
+
 Hold margin
 -----------
 
@@ -269,9 +273,8 @@ Resets
 ------
 
 core_rst_n and cfg_rst_n are active low and synchronous to core_clk and cfg_clk. Each reset port
-has one register load. The logic behind a port is in reset from the second edge of its clock at
-which the port is sampled low until the second edge at which it is sampled high. Either reset can
-be asserted alone, and the two can be released in either order.
+has one register load. *Interface*, section Resets, gives the edges at which the logic behind a
+port is in reset. Either reset can be asserted alone, and the two can be released in either order.
 
 .. list-table::
    :header-rows: 1

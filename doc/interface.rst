@@ -223,7 +223,9 @@ handshake at the port and is said to wait.
    * - query
      - During a job it proceeds into the query buffer while the job still needs rows and the
        buffer has room, and waits once the job has accepted ROW_COUNT rows. While no job runs it
-       waits if K valid and V valid are both set, and becomes the first beat of the next job.
+       waits if K valid and V valid are both set, and becomes the first beat of the next job. It
+       then leaves the input register at the first core edge after the START edge, and
+       s_axis_tready rises at the START edge.
        While no job runs and either valid bit is clear it is dropped and sets QUERY_DROPPED.
    * - K or V tile
      - Waits while a job runs. Otherwise it is written to its tile memory.
@@ -285,10 +287,11 @@ Access
 
 Addresses are 12-bit byte addresses and data is 32 bits. The write address and write data are
 accepted independently, in either order or in the same cycle, and each is held until the other
-arrives. The write takes effect at the cfg edge at which both are held and no write response is
-pending, and s_axil_bvalid rises at that edge. One write and one read can be outstanding. A read
-returns the register's value at the edge at which its address is accepted, and s_axil_rvalid rises
-at that edge. Every response is OKAY.
+arrives. The write takes effect at the cfg edge after the one that accepts the later of the address
+and data or, while a response is pending, at the cfg edge after the one that accepts that response,
+and s_axil_bvalid rises at that edge. One write and one read can be outstanding. A read returns the
+register's value at the edge at which its address is accepted, and s_axil_rvalid rises at that edge.
+Every response is OKAY.
 
 Byte strobes apply to every writable byte, so a write with s_axil_wstrb[0] low changes no bit of
 byte 0 (START, IRQ_ENABLE, IRQ_STATUS and ERROR included). An address must match an offset below
@@ -362,7 +365,7 @@ Register map
      - CYCLES
      - RO
      - 0
-     - core cycles of the last completed job
+     - [31:0] core cycles of the last completed job, wraps at 32 bits
    * - 0x028
      - TILE_COUNT
      - RO
@@ -479,15 +482,16 @@ and the done event sets IRQ_STATUS.DONE.
 
 In revision 1, irq is IRQ_STATUS.DONE AND IRQ_ENABLE.DONE, and stays high until software clears
 either bit. In revision 2, irq is (IRQ_STATUS.DONE AND IRQ_ENABLE.DONE) OR (any ERROR bit set AND
-IRQ_ENABLE.ERROR), and stays high until software clears the bits or the enables concerned. irq is
-a function of cfg registers only. It is low while the cfg logic is in reset, and otherwise changes
+IRQ_ENABLE.ERROR), and stays high until software clears the bits or the enables concerned. irq is a
+function of cfg registers only. It is low while the cfg logic is in reset, and otherwise changes
 only after a cfg edge at which one of its bits changes, one clock-to-output delay later. It can
-glitch when one term falls and another rises at the same edge, so the chip samples it on cfg_clk
-or synchronizes it. "irq is high from an edge" means that it is high when sampled at the next cfg
-edge. A driver that sleeps on irq after writing START sets both enables, and reads IRQ_STATUS and
-ERROR on waking to find the cause. In revision 3, irq is (IRQ_STATUS.DONE AND IRQ_ENABLE.DONE) OR
-(IRQ_STATUS.ERROR AND IRQ_ENABLE.ERROR), the same value as in revision 2, so every source of irq
-has its bit in IRQ_STATUS and one read of IRQ_STATUS names the cause.
+glitch when one term falls and another rises at the same edge, so the chip samples it with a cfg_clk
+register, and synchronizes only that register's output into another clock domain. "irq is high from
+an edge" means that it is high when sampled at the next cfg edge. A driver that sleeps on irq after
+writing START sets both enables, and reads IRQ_STATUS and ERROR on waking to find the cause. In
+revision 3, irq is (IRQ_STATUS.DONE AND IRQ_ENABLE.DONE) OR (IRQ_STATUS.ERROR AND IRQ_ENABLE.ERROR),
+the same value as in revision 2, so every source of irq has its bit in IRQ_STATUS and one read of
+IRQ_STATUS names the cause.
 
 A job aborted by a core reset raises no event, in either revision, so whatever asserts core_rst_n
 must also wake a driver that waits on irq.
@@ -525,15 +529,19 @@ Errors
      - nothing starts
    * - 5
      - QUERY_DROPPED
-     - a query beat is in the input register while no job runs and a tile is invalid
+     - a query beat leaves the input register while no job runs and a tile is invalid
      - the beat is dropped
 
-Each error and the done event is raised in the core and reaches its sticky bit within two cfg
-cycles. A bit once set stays set until software writes 1 to it. A read accepted two cfg cycles or
-more after the event returns the bit set. START_BUSY from a START written while CORE_RESET reads 1
-is set at the edge at which the write takes effect. In revision 2, irq rises at the edge at which
-an ERROR bit sets while IRQ_ENABLE.ERROR is 1, for every cause alike. Dropped query beats and cut
-units while the stream drains after a core reset therefore raise irq when the enable is set.
+RESERVED_TUSER, BAD_TLAST and QUERY_DROPPED are raised at the core edge at which their beat leaves
+the input register, a refusal at the core's START edge, and done at the edge of the job's last
+output beat. A unit cut by a beat of another kind is dropped when that beat leaves, so not while a
+tile beat waits during a job. Each error and the done event is raised in the core and reaches its
+sticky bit within two cfg cycles. A bit once set stays set until software writes 1 to it. A read
+accepted two cfg cycles or more after the event returns the bit set. START_BUSY from a START written
+while CORE_RESET reads 1 is set at the edge at which the write takes effect. In revision 2, irq
+rises at the edge at which an ERROR bit sets while IRQ_ENABLE.ERROR is 1, for every cause alike.
+Dropped query beats and cut units while the stream drains after a core reset therefore raise irq
+when the enable is set.
 
 Requests that meet
 ------------------
@@ -565,8 +573,9 @@ Requests that meet
    * - a START taken by the core just before a core reset acts
      - the reset aborts whatever it started, and no done is raised
    * - a START whose write takes effect at the core edge at which core_rst_n is first sampled low
-     - CORE_RESET still reads 0 at that edge, so the request is passed on. The core is in reset
-       at the next core edge, so the request is lost, with no error and no done.
+     - CORE_RESET still reads 0 at that edge, so the request is passed on. The core checks it at
+       its next edge, the last before its logic is reset, and sets every refusal cause that
+       applies. A job that it starts is aborted with no done.
    * - score writer, softmax and value array on one score bank
      - a fixed priority decides the order, which changes only the timing, and the output is
        the same bit for bit
@@ -593,9 +602,9 @@ IRQ_ENABLE change.
      - irq falls at that edge unless IRQ_STATUS.DONE and IRQ_ENABLE.DONE are both 1. The bits
        stay set, and irq rises again when the enable is written 1.
    * - a cfg reset alone with an ERROR bit set
-     - irq is low from the edge at which the cfg logic enters reset. ERROR and IRQ_ENABLE read
-       0 after the reset, unless an event within one cfg cycle of the reset's end sets its bit
-       (section Resets), and irq stays low until a set bit meets its enable.
+     - irq is low from the second edge at which cfg_rst_n is sampled low. ERROR and IRQ_ENABLE
+       read 0 after the reset, unless an event within one cfg cycle of the reset's end sets its
+       bit (section Resets), and irq stays low until a set bit meets its enable.
    * - a core reset alone with an ERROR bit set
      - the bit and IRQ_ENABLE are unchanged. During the reset the sticky bits change only
        through events raised before it and through START_BUSY from a START written during it,
@@ -612,10 +621,13 @@ IRQ_ENABLE change.
 Resets
 ------
 
-The logic of a domain is in reset from the second edge of its clock at which its reset port is
-sampled low until the second edge at which it is sampled high. Each reset port must be low for at
-least four cycles of its own clock. No port accepts a transfer while the logic behind it is in
-reset, and every port accepts again from the first cycle after its reset ends.
+The logic of a domain runs normally at the first two edges of its clock at which its reset port is
+sampled low, and is reset at every edge from the third such edge to the second edge at which the
+port is sampled high. Its ready and valid outputs are low from the second edge sampled low until the
+second edge sampled high, so a transfer can still complete at the second edge sampled low, and the
+first transfer after the reset completes at the third edge sampled high. Each reset port must be low
+for at least four cycles of its own clock. No port accepts a transfer while the logic behind it is
+in reset, and every port accepts again from the first cycle after its reset ends.
 
 .. list-table::
    :header-rows: 1
@@ -636,14 +648,17 @@ reset, and every port accepts again from the first cycle after its reset ends.
      - a running job completes with the parameters it sampled, and BUSY and CYCLES follow it
    * - register slave
      - unchanged. The cfg registers keep their values, and a START is refused with START_BUSY.
-     - every ready and valid output low. A transfer in progress is abandoned, and the cfg
+     - every ready and valid output low. A write that takes effect at the second edge at which
+       cfg_rst_n is sampled low is kept, but its response is never given, so a START written
+       there can start a job. Every other transfer in progress is abandoned, and the cfg
        registers return to their reset values.
    * - irq
      - follows the sticky bits, which change only through events raised before the reset and,
        in revision 2, START_BUSY from a START written during it
      - low
    * - core events
-     - an event raised before the reset still sets its bit, and none is raised during it
+     - an event raised up to the second edge at which core_rst_n is sampled low sets its bit,
+       and none is raised after it
      - an event raised while the cfg side is in reset, or within one cfg cycle of its start or
        end, can be lost
 
@@ -653,15 +668,15 @@ cfg reset ended. The two resets may be released in either order, and the
 domain still in reset behaves as its column says until it is released.
 
 In revision 2, both resets together with an ERROR bit set and IRQ_ENABLE.ERROR at 1 take irq low
-from the edge at which the cfg logic enters reset, as the cfg reset alone does. IRQ_ENABLE reads 0
-after the cfg reset, so irq stays low until software writes an enable and a set bit meets it. A job
-that the core reset finds running, or that a START passed on just before it started, is aborted
-with no done event. The first START after the core reset is handled by the rule of section
+from the second edge at which cfg_rst_n is sampled low, as the cfg reset alone does. IRQ_ENABLE
+reads 0 after the cfg reset, so irq stays low until software writes an enable and a set bit meets
+it. A job that the core reset finds running, or that a START passed on just before it started, is
+aborted with no done event. The first START after the core reset is handled by the rule of section
 Starting a job. If CORE_RESET reads 0 when its write takes effect, the core checks it at its next
 edge, by which time the core logic is out of reset. The reset has cleared both tiles, so the START
-is refused with START_NO_TILE, and with ZERO_ROWS as well while ROW_COUNT holds the 0 that the
-cfg reset left in it. Query beats taken after the core reset are dropped with QUERY_DROPPED until
-both tiles are loaded again.
+is refused with START_NO_TILE, and with ZERO_ROWS as well while ROW_COUNT holds the 0 that the cfg
+reset left in it. Query beats taken after the core reset are dropped with QUERY_DROPPED until both
+tiles are loaded again.
 
 After a core reset the stream may still carry the rest of an aborted job. While both tiles are
 invalid its query beats are dropped with QUERY_DROPPED, and a unit cut by the reset is dropped

@@ -457,9 +457,8 @@ second register. A reset forces every clock gate of its domain open, so gated re
 clock edges while it is asserted.
 
 Each reset must be held low for at least four cycles of its own clock, which is four core cycles
-for core_rst_n and four cfg cycles (eight core cycles) for cfg_rst_n. The distributed reset is
-asserted from the second edge at which the port is sampled low until the second edge at which it
-is sampled high, and the logic behind it is in reset for that time.
+for core_rst_n and four cfg cycles (eight core cycles) for cfg_rst_n. *Interface*, section Resets,
+gives the edges at which the logic behind each port is in reset.
 
 One edge inside that window clears every register, gated or not, because the forced enable passes
 each gate's latch in the low phase before the edge. The length is therefore set by the handshakes

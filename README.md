@@ -90,6 +90,10 @@ Open:
   multiplier, on random cycles rather than a proof, on releases 1.5 to 1.8.
 - Six mutants of sign-off's draw survive the testbench on every release since 1.3, within the
   bars, with their reasons (run 37).
+- The testbench leaves open what a START does when its write meets the entry of a reset: the
+  refusal bits of one passed on as core_rst_n is first sampled low, and whether one written at the
+  second cfg edge of a cfg reset starts a job. A scratch bench traced both on every release's RTL
+  (run 45), and *Interface* now gives the outcomes, which no project test checks.
 - Two of the testbench's checks depend on the order in which the simulator runs processes at one
   cfg edge, and its 700-cycle wait for a held row's FIFO would be too short at 8 lanes, which no run
   uses (run 37).
